@@ -73,10 +73,11 @@ Crossing phase
 
 A crossing runs from its start (phase 0) to phase 27.
 
-* A start at phase 1 to 27 ends the running crossing early. That crossing is
-  discarded: it makes no record, and it is counted in the next header as a
-  dropped crossing. A phase error is counted, and the new crossing begins at
-  phase 0 in the same cycle.
+* A start at phase 1 to 27 ends the running crossing early. A phase error is
+  counted, and the new crossing begins at phase 0 in the same cycle. If the
+  short crossing is a physics crossing, it is discarded: it makes no record,
+  and it is counted in the next header as a dropped crossing. A short gap
+  crossing makes no record anyway and counts only the phase error.
 * When phase 27 is not followed by a start in the next cycle, a phase error is
   counted and the unit waits, taking no towers, until the next start.
 
@@ -175,10 +176,10 @@ before N's phase-27 cycle and after the previous header's phase-27 cycle, and
 the count then starts again from zero. The cause of each event is at these
 cycles:
 
-=================================  ===============================================================
+=================================  ======================================================================
 Event                              Cycle of its cause
-=================================  ===============================================================
-Start at phase 1 to 27             The start (a phase error, and a dropped crossing)
+=================================  ======================================================================
+Start at phase 1 to 27             The start (a phase error, and for a physics crossing a dropped one)
 Missing start after phase 27       The cycle after phase 27 (a phase error)
 Misplaced or missing orbit marker  The start (a phase error)
 Streams' starts differ             That cycle (a phase error)
@@ -187,7 +188,9 @@ Malformed header word              That word
 Dropped packet                     Its last word, or the start that closes the window while it is
                                    unfinished
 Refused arm                        The arm word
-=================================  =============================================================== The crossing number, orbit
+=================================  ======================================================================
+
+The crossing number, orbit
 number, active set and calibrated bit travel down the pipeline with their
 crossing's data, so a header never takes a later crossing's values.
 
@@ -273,9 +276,10 @@ crossing.
   swap there is no copy.
 * Writes. Packet writes land in the order in which their packets end. Two
   packets for the same word leave the later one's data.
-* Swap. At the start of an orbit (a start with ``tower0_orbit``) an armed unit
-  makes the shadow set and settings active, becomes calibrated and clears the
-  arm. Crossing 0 of that orbit and all later ones use the new set. The last
+* Swap. At every start that begins crossing 0 (with ``tower0_orbit``, or after
+  crossing 3563 without it) an armed unit makes the shadow set and settings
+  active, becomes calibrated and clears the arm. After reset set A is the
+  active set, so the first load goes to set B. Crossing 0 of that orbit and all later ones use the new set. The last
   physics crossing before the gap has left the tiles long before, so no
   crossing sees part of both sets.
 
@@ -291,7 +295,9 @@ with ``clk`` running. That clears the synchronizer, the reset pipeline into the
 tiles, every valid bit and every flip-flop behind a clock gate (the gates open
 while reset is asserted).
 
-While the unit is in reset, ``out_valid`` is low, ``out_ready`` is ignored, and no
+The logic sees ``rst_n`` three rising edges late in both directions: a reset
+takes effect from the third rising edge after the one at which ``rst_n`` is
+first sampled low. While the unit is in reset, ``out_valid`` is low, ``out_ready`` is ignored, and no
 tower, start or packet is taken. After reset the unit is unsynchronized and
 uncalibrated, its FIFO is empty and its counts are zero. A start at the pins is
 taken from the third rising edge after the one at which ``rst_n`` is first
