@@ -40,7 +40,7 @@ ARM = 3
 class TscModel:
     """Drive with ``step`` once a cycle, then read ``records`` (28 words each)."""
 
-    def __init__(self, leaders_k=8, fifo_drops=()):
+    def __init__(self, leaders_k=15, fifo_drops=()):
         if not 4 <= leaders_k <= 16:
             raise ValueError(f"LEADERS_K {leaders_k} is outside 4 to 16")
         self.leaders_k = leaders_k

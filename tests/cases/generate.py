@@ -23,6 +23,7 @@ EXPECT_DIGITS = 64
 HEADER_MASK = (1 << 256) - 1
 MAX_REPEAT = 65535
 MAX_CYCLES = 8000
+LEADERS_K = 15
 WORD_MASK = (1 << 96) - 1
 
 
@@ -251,8 +252,9 @@ def physics():
         if number == 7:
             towers = case.towers(hot=0.35)
         if number == 13:
-            # Raw ET 4095 in twelve towers of tile 3, most of them tied at 4095
-            for phase in range(12):
+            towers = case.towers(hot=0.0)
+            # Raw ET 4095 in twenty-four towers of tile 3, most of them tied at 4095
+            for phase in range(24):
                 towers[phase][3] |= 0xFFF << (12 * (phase % 8))
         if number == 16:
             valid = {phase: 0xFF ^ (1 << (phase % 8)) for phase in range(0, 28, 3)}
@@ -276,8 +278,8 @@ def physics():
     assert sum(header_field(record, 53, 1) for record in calibrated) == 1
     assert header_field(records[-1], 55, 1) == 0
 
-    # Tile 3 holds more than eight of crossing 13's sixteen highest towers
-    wide = run_stim(case.stim_lines(), 16).records
+    # Tile 3 holds more than LEADERS_K of crossing 13's sixteen highest towers
+    wide = run_stim(case.stim_lines(), LEADERS_K + 1).records
     assert [record[8:10] == other[8:10] for record, other in zip(records, wide)].count(False) == 1
     return case
 
@@ -435,10 +437,10 @@ CASES = (physics, errors, boundary)
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="compare with the files in place instead of writing them")
-    parser.add_argument("--leaders-k", type=int, default=8, help="LEADERS_K of the expected records")
+    parser.add_argument("--leaders-k", type=int, default=LEADERS_K, help="LEADERS_K of the expected records")
     parser.add_argument("--output", type=pathlib.Path, default=HERE, help="folder for the case files")
     options = parser.parse_args()
-    if options.leaders_k != 8 and options.output.resolve() == HERE:
+    if options.leaders_k != LEADERS_K and options.output.resolve() == HERE:
         parser.error("expected records for another LEADERS_K must go outside tests/cases")
 
     stale = []
@@ -449,7 +451,7 @@ def main():
 
         stim = case.stim_lines()
         model = run_stim(stim, options.leaders_k)
-        if options.leaders_k == 8:
+        if options.leaders_k == LEADERS_K:
             assert model.records == case.model.records, f"{case.name}: stimulus file does not replay"
         files = {f"{case.name}.stim": stim, f"{case.name}.expect": expect_lines(model)}
 

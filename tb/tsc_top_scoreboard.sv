@@ -1,0 +1,571 @@
+// Reference of tsc_top at its pins, and checker of every output word
+
+// Loops carry unroll_disable because Verilator otherwise unrolls them into
+// every inlined call, which made the bench's C++ too large to compile.
+
+module tsc_top_scoreboard (
+  input logic             clk,
+  input logic             rst_n,
+  input logic [7:0][95:0] tower_et,
+  input logic [7:0]       tower_valid,
+  input logic [7:0]       tower_start,
+  input logic             tower0_orbit,
+  input logic [255:0]     out_data,
+  input logic             out_valid,
+  input logic             out_last,
+  input logic             out_ready,
+  input logic             enable,
+  input logic             drops_allowed
+);
+
+  class tsc_expected_record;
+    int          crossing;
+    logic [31:0] orbit;
+    logic [255:0] words [28];
+    int          dropped;
+    int          phase_errors;
+    int          packet_errors;
+    bit          start_dropped;
+    longint      end_cycle;
+    bit          reported_late;
+  endclass
+
+  localparam int LAST_PHYSICS = 3443;
+  localparam int LAST_CROSSING = 3563;
+  localparam int WINDOW_FIRST = 3446;
+  localparam int WINDOW_LAST = 3562;
+  localparam int LEADERS_K = 15;
+  localparam int LATENCY_BOUND = 40;
+  localparam int RESET_CYCLES = 8;
+  localparam int RECORD_CAP = 180;
+  localparam int CYCLE_CAP = 10;
+  localparam logic [31:0] MARKER = 32'h7C5A_E1B3;
+
+  // results read by the bench
+  int     errors = 0;
+  longint cycle = 0;
+  int     records_complete = 0;
+  int     records_cut = 0;
+  int     records_skipped = 0;
+  int     first_skipped_crossing = -1;
+  int     worst_latency = 0;
+  int     last_latency = 0;
+  int     last_cut_words = 0;
+  bit     cut_positions [28];
+  longint towers_received = 0;
+  longint cycles_received = 0;
+
+  // reset tracking
+  bit checking = 0;
+  int low_run = 0;
+  int high_run = 0;
+  int stall_cycles = 0;
+
+  // crossing sequencer
+  bit          synced;
+  bit          running;
+  int          phase;
+  int          crossing;
+  logic [31:0] orbit;
+
+  // calibration state
+  logic [255:0] bank [8][2][28];
+  logic [11:0]  active_settings [4];
+  logic [11:0]  shadow_settings [4];
+  bit           active_set;
+  bit           calibrated;
+  bit           armed;
+  bit           swapped;
+  bit           written [8][28];
+  bit           settings_written;
+
+  // packet decoder
+  int           packet_words;
+  bit           packet_in_window;
+  logic [2:0]   packet_bank;
+  logic [4:0]   packet_word;
+  logic [255:0] packet_data;
+
+  // crossing under way
+  bit          crossing_calibrated;
+  bit          crossing_set;
+  logic [11:0] crossing_settings [4];
+  bit          crossing_start_dropped;
+  int          sums [8][14];
+  logic [22:0] kept [$];
+  int          kept_total;
+  bit          cycle_overflow;
+  logic [22:0] tile_leaders [8][$];
+
+  // event counts since the last header
+  int count_dropped;
+  int count_phase;
+  int count_packet;
+
+  // receiver
+  tsc_expected_record expected [$];
+  tsc_expected_record current;
+  int     word_index = 0;
+  bit     header_noted = 0;
+  longint header_cycle = 0;
+  bit     record_bad = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic logic [22:0] leader_key(logic [22:0] record);
+    return {record[11:0], 11'd2047 - record[22:12]};
+  endfunction
+
+  // keep a list sorted highest first, ties to the lower index
+  function automatic void insert_leader(ref logic [22:0] list [$], input logic [22:0] record, input int limit);
+    int position = list.size();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < list.size(); i++)
+      if (leader_key(record) > leader_key(list[i])) begin
+        position = i;
+        break;
+      end
+    if (position < limit)
+      list.insert(position, record);
+    if (list.size() > limit)
+      void'(list.pop_back());
+  endfunction
+
+  function automatic void clear_crossing();
+    /*verilator unroll_disable*/
+    foreach (sums[t, r])
+      sums[t][r] = 0;
+    kept.delete();
+    kept_total = 0;
+    cycle_overflow = 0;
+    /*verilator unroll_disable*/
+    foreach (tile_leaders[t])
+      tile_leaders[t].delete();
+  endfunction
+
+  function automatic void reset_model();
+    synced = 0;
+    running = 0;
+    phase = 0;
+    crossing = 0;
+    orbit = 0;
+    active_set = 0;
+    calibrated = 0;
+    armed = 0;
+    swapped = 0;
+    /*verilator unroll_disable*/
+    foreach (written[t, w])
+      written[t][w] = 0;
+    settings_written = 0;
+    /*verilator unroll_disable*/
+    foreach (active_settings[i]) begin
+      active_settings[i] = 0;
+      shadow_settings[i] = 0;
+    end
+    packet_words = 0;
+    packet_in_window = 0;
+    count_dropped = 0;
+    count_phase = 0;
+    count_packet = 0;
+    clear_crossing();
+  endfunction
+
+  // packet decoder, one valid stream-0 word of a gap crossing
+  function automatic bit decode_word(logic [95:0] word);
+    bit packet_error = 0;
+    if (packet_words == 0) begin
+      logic [7:0] code = word[95:88];
+      logic [3:0] kind = word[87:84];
+      if (code != 8'hA5 || kind < 1 || kind > 3 || (kind == 1 && word[4:0] > 27))
+        return 1;
+      packet_in_window = crossing >= WINDOW_FIRST && crossing <= WINDOW_LAST;
+      case (kind)
+        1: begin
+          packet_words = 1;
+          packet_bank = word[10:8];
+          packet_word = word[4:0];
+        end
+        2: begin
+          if (packet_in_window) begin
+            shadow_settings[0] = word[11:0];
+            shadow_settings[1] = word[23:12];
+            shadow_settings[2] = word[35:24];
+            shadow_settings[3] = word[47:36];
+            settings_written = 1;
+          end else
+            packet_error = 1;
+        end
+        default: begin
+          bit complete = settings_written;
+          /*verilator unroll_disable*/
+          foreach (written[t, w])
+            complete &= written[t][w];
+          if (!packet_in_window || (!swapped && !complete))
+            packet_error = 1;
+          else
+            armed = 1;
+        end
+      endcase
+    end else begin
+      case (packet_words)
+        1: packet_data[95:0] = word;
+        2: packet_data[191:96] = word;
+        default: packet_data[255:192] = word[63:0];
+      endcase
+      packet_words++;
+      if (packet_words == 4) begin
+        packet_words = 0;
+        if (packet_in_window) begin
+          bank[packet_bank][!active_set][packet_word] = packet_data;
+          written[packet_bank][packet_word] = 1;
+        end else
+          packet_error = 1;
+      end
+    end
+    return packet_error;
+  endfunction
+
+  // one cycle of towers of a physics crossing
+  function automatic void physics_cycle();
+    logic [22:0] passing [$];
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/
+      for (int l = 0; l < 8; l++) begin
+        logic [11:0] et = tower_valid[s] ? tower_et[s][12*l +: 12] : 12'd0;
+        int bin = (et >= crossing_settings[0]) + (et >= crossing_settings[1]) + (et >= crossing_settings[2]);
+        int coefficient;
+        int calibrated_et;
+        logic [10:0] index = 11'(64 * phase + 8 * s + l);
+        if (!crossing_calibrated)
+          continue;
+        coefficient = int'(bank[s][crossing_set][phase][8 * (4 * l + bin) +: 8]);
+        calibrated_et = (int'(et) * coefficient + 64) >> 7;
+        if (calibrated_et > 4095)
+          calibrated_et = 4095;
+        if (calibrated_et <= int'(crossing_settings[3]))
+          continue;
+        sums[s][phase / 2] += calibrated_et;
+        passing.push_back({index, 12'(calibrated_et)});
+        insert_leader(tile_leaders[s], {index, 12'(calibrated_et)}, LEADERS_K);
+      end
+    end
+    if (passing.size() > CYCLE_CAP)
+      cycle_overflow = 1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < passing.size() && i < CYCLE_CAP; i++) begin
+      kept.push_back(passing[i]);
+      kept_total++;
+    end
+  endfunction
+
+  function automatic tsc_expected_record finish_crossing();
+    tsc_expected_record record = new();
+    logic [22:0] leaders [$];
+    record.crossing = crossing;
+    record.orbit = orbit;
+    record.dropped = count_dropped;
+    record.phase_errors = count_phase;
+    record.packet_errors = count_packet;
+    record.start_dropped = crossing_start_dropped;
+    record.end_cycle = cycle;
+    /*verilator unroll_disable*/
+    foreach (record.words[w])
+      record.words[w] = '0;
+
+    record.words[0][11:0] = 12'(crossing);
+    record.words[0][43:12] = orbit;
+    record.words[0][51:44] = 8'(kept_total > RECORD_CAP ? RECORD_CAP : kept_total);
+    record.words[0][52] = cycle_overflow;
+    record.words[0][53] = kept_total > RECORD_CAP;
+    record.words[0][54] = crossing_set;
+    record.words[0][55] = crossing_calibrated;
+    record.words[0][255:224] = MARKER;
+
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 7; j++)
+      for (int t = 0; t < 8; t++) begin
+        record.words[1 + j][32 * t +: 16] = 16'(sums[t][2 * j]);
+        record.words[1 + j][32 * t + 16 +: 16] = 16'(sums[t][2 * j + 1]);
+      end
+
+    /*verilator unroll_disable*/
+    for (int t = 0; t < 8; t++)
+      for (int i = 0; i < tile_leaders[t].size(); i++)
+        insert_leader(leaders, tile_leaders[t][i], 16);
+    /*verilator unroll_disable*/
+    foreach (leaders[i])
+      record.words[8 + i / 10][24 * (i % 10) +: 24] = {1'b0, leaders[i]};
+
+    /*verilator unroll_disable*/
+    for (int i = 0; i < kept.size() && i < RECORD_CAP; i++)
+      record.words[10 + i / 10][24 * (i % 10) +: 24] = {1'b0, kept[i]};
+
+    count_dropped = 0;
+    count_phase = 0;
+    count_packet = 0;
+    return record;
+  endfunction
+
+  function automatic void begin_crossing(int number, bit start_dropped);
+    crossing = number;
+    running = 1;
+    phase = 0;
+    crossing_calibrated = calibrated;
+    crossing_set = active_set;
+    crossing_settings = active_settings;
+    crossing_start_dropped = start_dropped;
+    clear_crossing();
+  endfunction
+
+  // one taken cycle at the pins
+  function automatic void step_model();
+    bit dropped_event = 0;
+    bit phase_event = 0;
+    bit packet_event = 0;
+    bit start = tower_start[0];
+    bit starts_differ = tower_start != {8{start}};
+
+    if (!synced) begin
+      if (!(start && tower0_orbit))
+        return;
+      synced = 1;
+      orbit = 0;
+      phase_event = starts_differ;
+      begin_crossing(0, 0);
+    end else begin
+      if (starts_differ)
+        phase_event = 1;
+      if (start) begin
+        int previous = crossing;
+        int number;
+        // a gap crossing cut short loses no record, so only a physics
+        // crossing counts as dropped
+        if (running && phase <= 26) begin
+          dropped_event = crossing <= LAST_PHYSICS;
+          phase_event = 1;
+        end
+        if (tower0_orbit) begin
+          if (previous != LAST_CROSSING)
+            phase_event = 1;
+          number = 0;
+          orbit++;
+        end else if (previous == LAST_CROSSING) begin
+          phase_event = 1;
+          number = 0;
+          orbit++;
+        end else
+          number = previous + 1;
+
+        // window close
+        if (packet_words != 0 && (number == 0 || (packet_in_window && previous == WINDOW_LAST))) begin
+          packet_words = 0;
+          packet_event = 1;
+        end
+
+        // swap, and the gap's copy
+        if (tower0_orbit && armed) begin
+          active_set = !active_set;
+          active_settings = shadow_settings;
+          calibrated = 1;
+          armed = 0;
+          swapped = 1;
+        end
+        if (number == LAST_PHYSICS + 1 && swapped) begin
+          /*verilator unroll_disable*/
+          for (int t = 0; t < 8; t++)
+            for (int w = 0; w < 28; w++)
+              bank[t][!active_set][w] = bank[t][active_set][w];
+          shadow_settings = active_settings;
+        end
+
+        if (number == 0 && previous == LAST_CROSSING)
+          stall_cycles = 0;
+        begin_crossing(number, dropped_event);
+      end else if (running) begin
+        if (phase == 27) begin
+          phase_event = 1;
+          running = 0;
+        end else
+          phase++;
+      end
+    end
+
+    if (running) begin
+      if (crossing <= LAST_PHYSICS)
+        physics_cycle();
+      else if (tower_valid[0])
+        packet_event |= decode_word(tower_et[0]);
+    end
+
+    count_dropped += dropped_event;
+    count_phase += phase_event;
+    count_packet += packet_event;
+
+    if (running && phase == 27 && crossing <= LAST_PHYSICS)
+      expected.push_back(finish_crossing());
+  endfunction
+
+  function automatic int saturate(int value);
+    return value > 255 ? 255 : value;
+  endfunction
+
+  // next expected record for a header, skipping crossings that the FIFO dropped
+  function automatic tsc_expected_record take_expected(logic [255:0] header);
+    tsc_expected_record record;
+    int found = 0;
+    if (expected.size() == 0)
+      return null;
+    if (drops_allowed)
+      foreach (expected[i])
+        if (expected[i].crossing == int'(header[11:0]) && expected[i].orbit == header[43:12]) begin
+          found = i;
+          break;
+        end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < found; i++) begin
+      record = expected.pop_front();
+      expected[0].dropped += record.dropped + (record.start_dropped ? 0 : 1);
+      expected[0].phase_errors += record.phase_errors;
+      expected[0].packet_errors += record.packet_errors;
+      records_skipped++;
+      if (first_skipped_crossing < 0)
+        first_skipped_crossing = record.crossing;
+      $display("BENCH NOTE cycle %0d: crossing %0d of orbit %0d dropped whole", cycle, record.crossing, record.orbit);
+    end
+    record = expected.pop_front();
+    record.words[0][71:64] = 8'(saturate(record.dropped));
+    record.words[0][79:72] = 8'(saturate(record.phase_errors));
+    record.words[0][87:80] = 8'(saturate(record.packet_errors));
+    return record;
+  endfunction
+
+  function automatic string header_text(logic [255:0] header);
+    return $sformatf("crossing %0d orbit %0d records %0d flags %b set %0d calibrated %0d dropped %0d phase %0d packet %0d marker %h",
+                     header[11:0], header[43:12], header[51:44], header[53:52], header[54], header[55],
+                     header[71:64], header[79:72], header[87:80], header[255:224]);
+  endfunction
+
+  // receiver
+  function automatic void receive();
+    int bound = LATENCY_BOUND + stall_cycles;
+
+    if (out_valid && word_index == 0 && !header_noted) begin
+      header_noted = 1;
+      header_cycle = cycle;
+    end
+
+    // late header
+    if (expected.size() != 0 && !drops_allowed && !(word_index == 0 && header_noted)
+        && cycle - expected[0].end_cycle > longint'(bound) && !expected[0].reported_late) begin
+      expected[0].reported_late = 1;
+      fail($sformatf("no header for crossing %0d of orbit %0d within %0d cycles", expected[0].crossing, expected[0].orbit, bound));
+    end
+
+    if (!(out_valid && out_ready))
+      return;
+
+    if (word_index == 0) begin
+      current = take_expected(out_data);
+      record_bad = 0;
+      if (current == null) begin
+        fail($sformatf("record that no crossing explains: %s", header_text(out_data)));
+        record_bad = 1;
+      end else begin
+        int latency = int'(header_cycle - current.end_cycle);
+        if (out_data !== current.words[0]) begin
+          fail($sformatf("header expected %s", header_text(current.words[0])));
+          fail($sformatf("header seen     %s", header_text(out_data)));
+          record_bad = 1;
+        end
+        last_latency = latency;
+        if (latency > worst_latency)
+          worst_latency = latency;
+        if (latency > bound)
+          fail($sformatf("header of crossing %0d after %0d cycles, bound %0d", current.crossing, latency, bound));
+      end
+    end else if (current != null && out_data !== current.words[word_index]) begin
+      fail($sformatf("crossing %0d orbit %0d word %0d: expected %h", current.crossing, current.orbit, word_index, current.words[word_index]));
+      fail($sformatf("crossing %0d orbit %0d word %0d: seen     %h", current.crossing, current.orbit, word_index, out_data));
+      record_bad = 1;
+    end
+
+    if (out_last !== (word_index == 27)) begin
+      fail($sformatf("out_last %b on word %0d", out_last, word_index));
+      record_bad = 1;
+    end
+
+    if (word_index == 27) begin
+      word_index = 0;
+      header_noted = 0;
+      if (!record_bad) begin
+        records_complete++;
+        towers_received += 1792;
+        cycles_received += 28;
+      end
+    end else
+      word_index++;
+  endfunction
+
+  // the unit is in reset for certain, so the record on the way is cut
+  function automatic void cut_record();
+    if (word_index != 0) begin
+      records_cut++;
+      last_cut_words = word_index;
+      cut_positions[word_index] = 1;
+      $display("BENCH NOTE cycle %0d: record of crossing %0d cut after %0d words", cycle, current == null ? -1 : current.crossing, word_index);
+    end else begin
+      last_cut_words = 0;
+      cut_positions[0] = 1;
+    end
+    word_index = 0;
+    header_noted = 0;
+    current = null;
+    expected.delete();
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (enable) begin
+      // outputs
+      if (checking) begin
+        if (low_run >= RESET_CYCLES) begin
+          if (out_valid !== 1'b0)
+            fail($sformatf("out_valid %b after %0d cycles of reset", out_valid, low_run));
+        end else begin
+          if (out_valid === 1'b1 && word_index == 0 && expected.size() == 0)
+            fail($sformatf("out_valid with no record due: %s", header_text(out_data)));
+          if (out_valid !== 1'b0 && out_valid !== 1'b1)
+            fail("out_valid unknown");
+          receive();
+        end
+      end
+
+      // inputs
+      if (!rst_n) begin
+        low_run++;
+        high_run = 0;
+        reset_model();
+        stall_cycles = 0;
+        if (low_run == RESET_CYCLES) begin
+          if (checking)
+            cut_record();
+          checking = 1;
+        end
+      end else begin
+        low_run = 0;
+        if (!out_ready)
+          stall_cycles++;
+        if (high_run >= 3)
+          step_model();
+        else
+          high_run++;
+      end
+    end
+  end
+
+endmodule
