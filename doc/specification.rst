@@ -1,0 +1,176 @@
+Mendipite-TSC specification
+===========================
+
+The tower-sum capture unit takes 1,792 calorimeter towers on every 40.08 MHz
+crossing, calibrates them, sums them into regions, keeps the passing towers and
+the leading towers, and sends one 28-word record per crossing. The scouting
+board's ASIC carries four of these units, each taking a quarter of the barrel's
+7,168 towers. The unit runs on one clock of 1.122 GHz (891 ps), so a crossing
+is 28 cycles, and it takes 64 towers a cycle: eight tower streams of eight
+towers, one stream for each of eight identical tiles.
+
+The tiles (``tsc_tile``) are hardened once and placed eight times under the top
+level (``tsc_top``), which holds the eight calibration banks, the configuration
+packet decoder, the leader merge and the output packer with its FIFO. The kit
+is ASAP7. What is seen at the ports is specified in the interface document
+(:doc:`interface`), and this page explains how the unit is built to do it.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+---------
+
+A crossing's towers arrive in index order, 64 a cycle, and every stage works
+on one cycle's worth of towers at a time.
+
+==========================  ==========================================================
+Stage                       Where
+==========================  ==========================================================
+Tower input registers       Top, one register per stream at the west edge
+Port registers              Tile, next to its pins
+Coefficient alignment       Tile, two cycles, while the bank reads the word
+Bin, multiply, threshold    Tile, one lane per tower
+Region sums                 Tile, eight-input adder tree, two cycles per region
+Compaction                  Tile, dense list of the cycle's passing towers
+Leader sort and rank merge  Tile, running list of ``LEADERS_K``
+Record merge                Top, the eight tiles' lists of a cycle, first ten kept
+Leader merge                Top, sixteen highest of the eight lists
+Packer, FIFO, read side     Top, four record slots in four register-file macros
+==========================  ==========================================================
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, and so one clock domain. The only asynchronous
+input is ``rst_n``, which goes through a two-flop synchronizer and one more
+register before it reaches the top's logic and, inverted, the tiles' ``rst_n``
+pins. Every flip-flop has a synchronous reset or none, because ASAP7's scan
+flops have no asynchronous reset. The tiles register their ``rst_n`` at the pin.
+
+Minimum reset length. A reset must clear the synchronizer (2 cycles), the
+reset register (1), the tiles' reset pin register (1), and then reach every
+valid bit and every flip-flop behind a clock gate (1 edge, with the gates held
+open by the reset). That is 5 cycles from the first edge that samples
+``rst_n`` low. We specify 8 cycles to leave margin for an ``rst_n`` edge that
+arrives just after a clock edge.
+
+Clock gates are ASAP7 ICG cells behind the wrapper ``tsc_clock_gate``. Its test
+enable is ``scan_en``, so scan shift reaches every flop, and its enable is
+forced high while reset is asserted.
+
+Modes
+~~~~~
+
+========  ========  =================================================
+Mode      Period    Settings
+========  ========  =================================================
+``func``  891 ps    ``scan_en`` held at 0
+``shift`` 10 ns     ``scan_en`` held at 1, scan ports at 3 ns budgets
+========  ========  =================================================
+
+Tile
+----
+
+A tile takes one stream's eight towers a cycle. The tower word is registered at
+the tile's pins and then waits two cycles for its calibration word, which the
+top's bank reads for the crossing's phase and which reaches the tile's
+``coef_data`` pins two cycles after the towers. The settings (edges, threshold,
+calibrated) are sampled with the coefficient, so they travel with the word.
+
+Pipeline
+~~~~~~~~
+
+A tower word at the ``tw_`` pins in cycle P moves through these stages.
+
+=======  ===========================================================================
+Cycle    Stage
+=======  ===========================================================================
+P+1      Pin registers
+P+2      Alignment 1 (``coef_`` and ``cfg_`` pin registers load)
+P+3      Alignment 2
+P+4      Bin and coefficient select
+P+5      Carry-save product of the 12 x 8 multiply
+P+6      Rounded product
+P+7      Saturated result, pass bit, lane-pair sum
+P+8      ``rec_`` and ``sum_`` outputs, sort layers 1 and 2
+P+9      Sort layers 3 and 4
+P+10     Sort layers 5 and 6
+P+11     Running list (rank merge)
+P+12     Leader output register
+=======  ===========================================================================
+
+So ``rec_first`` leaves 8 cycles after the start word, a region's sum 8 cycles
+after its second word, and the first leader 12 cycles after the phase-27 word,
+which is the limit that the interface gives the tile.
+
+Multiply. The product ``et * k`` is 20 bits. It is kept in carry-save form for
+one cycle, then rounded by adding 64 and shifting by seven, and saturated to
+4095 in the next. The coefficient is forced to zero when the tile is not
+calibrated, so an unknown word from an unwritten bank never reaches the pass
+bit. A word with ``tw_valid`` low carries a cleared valid flag that blocks the
+pass in the same way.
+
+Sort and rank merge. The new eight records of a cycle are sorted by a
+six-layer odd-even merge network, two layers a cycle. The running list is a
+one-cycle loop. Each running entry is compared with each new entry in one level
+(``LEADERS_K`` x 8 comparators), and because both lists are sorted, each row of
+the comparison matrix is a thermometer code. Entry i of the running list lands
+at position k when exactly k - i new entries beat it, which is one AND of two
+matrix bits, so the select needs no adder. The loop compares calibrated ET
+only: a running entry always comes from an earlier cycle and so has the lower
+index, which settles every tie. Four compare-exchange stages in series would
+need 1.0 to 1.4 ns at SS, against 864 ps after uncertainty.
+
+Column registers. The multiply (``mul_*``), region-sum (``rsum_q``) and
+sort-stage (``sort_layer*_q``) registers sit in per-lane generate blocks
+(``g_lane[L]``), so the placement script finds each one and its lane and bit by
+name.
+
+Top
+---
+
+Front
+~~~~~
+
+The tower input registers are the only stage between the pins and the tiles,
+so a tower word at the top's pins in cycle t is at the tiles' ``tw_`` pins in
+cycle t+1. The register also gates the tiles' ``tw_valid`` and ``tw_start``: they
+get a start only for a physics crossing after synchronization, and valid words
+only inside such a crossing. All eight tiles share one ``tw_start`` flop, because
+the streams are aligned and synthesis would merge eight equal flops anyway.
+``tower0_start`` and ``tower0_orbit`` go from the pins through one or two gates,
+whose other inputs are flops, to the stream registers and to the enables of the
+crossing and orbit number registers.
+
+Banks. All eight banks share one address and read enable. The address of word
+c of the active set reaches the banks two cycles after the tower word of
+cycle c was at the top's pins, so the word leaves the bank in the next cycle,
+straight into its tile's ``coef_data`` pins, two cycles after the towers reached
+the tile. Each bank has its own write enable and a local multiplexer that feeds
+its write data either from the shared 256-bit packet write bus or from its own
+read output, for the copy.
+
+Copy. With t0 the cycle in which crossing 3444 starts at the pins, the copy
+reads word 0 of the active set at t0+2 and writes it to the shadow set at t0+3,
+and so on, alternating, until the last write at t0+57. Packet headers that
+arrive at the pins from t0 to t0+55 are dropped as outside the window. At the
+normal pace crossing 3446 starts at t0+56, so only a test that fast-forwards
+through the gap can meet this hold. A start of crossing 0 stops a running copy
+in the next cycle.
+
+Packet writes. A calibration word is written to its bank two cycles after
+its last word was at the pins. The written bits (224 words and the settings)
+sit behind one clock gate and are used only until the first swap.
+
+Swap. At every start of crossing 0, an armed unit toggles the active set and
+becomes calibrated at once, for the bank address of crossing 0's first word,
+and switches the tiles' ``cfg_`` settings three cycles after the start, together
+with crossing 0's first coefficient word at the tiles.
+
+Counts. The phase and packet error pulses are delayed by the tile's record
+latency (8 cycles) plus the top's input register, so that each reaches the
+output block together with the record word of the cycle in which its cause was
+at the pins. The output block takes the counts into a header when tile 0's
+phase-27 record word arrives.

@@ -1,0 +1,95 @@
+# Tile flow (tsc_tile): synthesis, floorplan and placement
+
+TILE_BUILD := $(BUILD)/tsc_tile
+TILE_THREADS := 8
+TILE_SDC_func ?= constraints/tsc_tile.func.sdc
+TILE_SDC_shift ?= constraints/tsc_tile.shift.sdc
+TILE_PLACE_DENSITY ?= 0.62
+
+# RTL from the design file, or the tile's own modules until that exists
+TILE_RTL := $(if $(wildcard designs/tsc_tile.json),\
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tsc_tile.json"))["files"]))'),\
+  rtl/tsc_clock_gate.sv $(sort $(wildcard rtl/tsc_tile*.sv)))
+
+TILE_ENV = LEVEL=tsc_tile BUILD_DIR=$(TILE_BUILD) THREADS=$(TILE_THREADS) TOP_LAYER=M6
+TILE_OPENROAD = openroad -threads $(TILE_THREADS) -no_splash -exit
+TILE_PYTHON = openroad -python -no_splash -exit
+TILE_COMMON := flow/common/asap7.tcl flow/common/open.tcl
+
+# Runs a stage with its log in the build folder and prints its time; the log's
+# tail is shown when the stage fails.
+define tile_stage
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	@start=$$(date +%s); \
+	$(TILE_ENV) $(2) > $(TILE_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 40 $(TILE_BUILD)/logs/$(1).log; echo "tile stage $(1) failed"; exit 1; }; \
+	echo "tile stage $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-clean
+
+# One stage at a time, each within the thread limit
+.NOTPARALLEL: tile-gpl tile-place
+
+tile-synth: $(TILE_BUILD)/1_synth.v
+tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
+tile-gpl: $(TILE_BUILD)/reports/checks.func.txt $(TILE_BUILD)/reports/checks.shift.txt \
+          $(TILE_BUILD)/reports/floorplan.gpl.txt
+tile-place: tile-gpl $(TILE_BUILD)/reports/3_place.rpt $(TILE_BUILD)/reports/vt_share.txt \
+            $(TILE_BUILD)/reports/columns.txt $(TILE_BUILD)/reports/floorplan.place.txt
+
+tile-clean:
+	rm -rf $(TILE_BUILD)/*
+
+# Synthesis
+$(TILE_BUILD)/1_synth.v: $(TILE_RTL) flow/common/synth.tcl flow/common/abc_delay.script flow/common/asap7.tcl
+	$(call tile_stage,1_synth,RTL_FILES="$(TILE_RTL)" FLATTEN=1 CLOCK_PERIOD=891 yosys -c flow/common/synth.tcl)
+
+# Floorplan: scan flops, outline, taps and grid, pins
+$(TILE_BUILD)/2_1_scan.odb: $(TILE_BUILD)/1_synth.v flow/common/scan_swap.py flow/common/asap7.tcl
+	$(call tile_stage,2_1_scan,INPUT=$< OUTPUT=$@ $(TILE_PYTHON) flow/common/scan_swap.py)
+
+$(TILE_BUILD)/2_2_outline.odb: $(TILE_BUILD)/2_1_scan.odb flow/tsc_tile/floorplan.py flow/common/asap7.tcl
+	$(call tile_stage,2_2_outline,INPUT=$< OUTPUT=$@ $(TILE_PYTHON) flow/tsc_tile/floorplan.py)
+
+$(TILE_BUILD)/2_3_power.odb: $(TILE_BUILD)/2_2_outline.odb flow/tsc_tile/power.tcl flow/common/asap7.tcl
+	$(call tile_stage,2_3_power,INPUT=$< OUTPUT=$@ $(TILE_OPENROAD) flow/tsc_tile/power.tcl)
+
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/2_3_power.odb flow/tsc_tile/pins.py
+	$(call tile_stage,2_4_pins,INPUT=$< OUTPUT=$@ $(TILE_PYTHON) flow/tsc_tile/pins.py)
+
+# Placement: fixed columns, global placement, scan chains, then legal placement
+$(TILE_BUILD)/3_1_columns.odb: $(TILE_BUILD)/2_floorplan.odb flow/tsc_tile/columns.py
+	$(call tile_stage,3_1_columns,INPUT=$< OUTPUT=$@ $(TILE_PYTHON) flow/tsc_tile/columns.py)
+
+$(TILE_BUILD)/3_2_gpl.odb: $(TILE_BUILD)/3_1_columns.odb flow/common/global_place.tcl $(TILE_COMMON) $(TILE_SDC_func)
+	$(call tile_stage,3_2_gpl,INPUT=$< OUTPUT=$@ SDC=$(TILE_SDC_func) PLACE_DENSITY=$(TILE_PLACE_DENSITY) \
+	  $(TILE_OPENROAD) flow/common/global_place.tcl)
+
+$(TILE_BUILD)/3_3_chains.odb: $(TILE_BUILD)/3_2_gpl.odb flow/common/scan_stitch.py
+	$(call tile_stage,3_3_chains,INPUT=$< OUTPUT=$@ SCAN_CHAINS=4 $(TILE_PYTHON) flow/common/scan_stitch.py)
+
+$(TILE_BUILD)/3_4_place.odb: $(TILE_BUILD)/3_3_chains.odb flow/common/detail_place.tcl $(TILE_COMMON) $(TILE_SDC_func)
+	$(call tile_stage,3_4_place,INPUT=$< OUTPUT=$@ SDC=$(TILE_SDC_func) $(TILE_OPENROAD) flow/common/detail_place.tcl)
+
+# Checks after global placement, in both modes
+$(TILE_BUILD)/reports/checks.%.txt: $(TILE_BUILD)/3_3_chains.odb flow/common/checks.tcl $(TILE_COMMON) \
+                                    $(TILE_SDC_func) $(TILE_SDC_shift)
+	$(call tile_stage,checks_$*,INPUT=$< REPORT=$@ SDC=$(TILE_SDC_$*) \
+	  $(TILE_OPENROAD) flow/common/checks.tcl)
+
+$(TILE_BUILD)/reports/floorplan.gpl.txt: $(TILE_BUILD)/3_3_chains.odb scripts/check_floorplan.py
+	$(call tile_stage,floorplan_gpl,INPUT=$< REPORT=$@ $(TILE_PYTHON) scripts/check_floorplan.py)
+
+# Reports of the placed tile
+$(TILE_BUILD)/reports/3_place.rpt: $(TILE_BUILD)/3_4_place.odb flow/common/report.tcl $(TILE_COMMON)
+	$(call tile_stage,3_report,INPUT=$< REPORT=$@ SDC=$(TILE_SDC_func) $(TILE_OPENROAD) flow/common/report.tcl)
+
+$(TILE_BUILD)/reports/vt_share.txt: $(TILE_BUILD)/3_4_place.odb scripts/vt_share.py
+	$(call tile_stage,vt_share,INPUT=$< REPORT=$@ $(TILE_PYTHON) scripts/vt_share.py)
+
+$(TILE_BUILD)/reports/columns.txt: $(TILE_BUILD)/3_4_place.odb scripts/column_report.py flow/tsc_tile/columns.py
+	$(call tile_stage,columns,INPUT=$< REPORT=$@ $(TILE_PYTHON) scripts/column_report.py)
+
+$(TILE_BUILD)/reports/floorplan.place.txt: $(TILE_BUILD)/3_4_place.odb scripts/check_floorplan.py
+	$(call tile_stage,floorplan_place,INPUT=$< REPORT=$@ $(TILE_PYTHON) scripts/check_floorplan.py)
