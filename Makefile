@@ -1,14 +1,42 @@
-# Mendipite-TSC: top-level make file
+# Mendipite-TSC: top-level make file. `make help` lists the main targets.
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD ?= build
 export BUILD
+SIGNOFF_CORES ?= 4
 
--include flow/tile.mk
--include flow/top.mk
--include tb/bench.mk
+include flow/tile.mk
+include flow/top.mk
+include tb/bench.mk
 
-.PHONY: help
+.PHONY: help ci model-test function early
+
 help:
-	@echo "targets: bench bench-tile sim-x tile-gpl ... (see README)"
+	@echo "bench bench-tile sim-x    testbench runs (Verilator, Icarus)"
+	@echo "model-test                reference model tests and the generated cases"
+	@echo "tile-place top-place      flow of each level through placement"
+	@echo "function                  signoff's function checks of both levels"
+	@echo "early                     signoff --early of both levels"
+	@echo "ci                        what CI runs on every landing"
+
+# Reference model and its generated cases
+model-test:
+	python3 -m pytest -q model
+	python3 tests/cases/generate.py --check
+
+# Sign-off function checks on the sources: lock, design, bench and mutants
+function:
+	signoff run signoff/tsc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/tsc_top.function
+	signoff run signoff/tsc_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/tsc_tile.function
+
+# Constraints and taps before routing: the tile's placed database and the top's netlist
+early: tile-gpl top-synth
+	signoff run signoff/tsc_tile.toml --early $(BUILD)/tsc_tile/3_3_chains.odb -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/tsc_tile.early
+	signoff run signoff/tsc_top.toml --early $(BUILD)/tsc_top/1_synth.v -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/tsc_top.early
+
+ci: model-test function early top-check

@@ -7,21 +7,37 @@ estimate_parasitics -placement
 # Electrical repair
 # The scan enable is constant under the functional constraints, so the repair would
 # leave its net alone. It is released for this step only.
-# Registers that a script placed (FIRM: port registers and columns) keep their size,
-# since a larger cell would overlap its neighbours where they stand; their nets are
-# buffered instead.
 set enable [get_ports -quiet scan_en]
-set placed_by_script {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    lappend placed_by_script [get_cells [$inst getName]]
-  }
-}
-set_dont_touch $placed_by_script
 unset_case_analysis $enable
 repair_design
 set_case_analysis 0 $enable
-unset_dont_touch $placed_by_script
+
+# Registers that a script placed (FIRM: port registers and columns) stay where they
+# are. The timing-driven placement can upsize one, which then overlaps its FIRM
+# neighbour in the row, so such a pair is released to the legalizer, which moves
+# them the least distance.
+set firm_rows [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    set box [$inst getBBox]
+    dict lappend firm_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+dict for {y cells} $firm_rows {
+  set previous {}
+  foreach cell [lsort -integer -index 0 $cells] {
+    if {$previous ne {} && [lindex $cell 0] < [lindex $previous 1]} {
+      foreach overlapping [list $previous $cell] {
+        set inst [lindex $overlapping 2]
+        puts "released, overlapping in its row: [$inst getName]"
+        $inst setPlacementStatus PLACED
+      }
+    }
+    if {$previous eq {} || [lindex $cell 1] > [lindex $previous 1]} {
+      set previous $cell
+    }
+  }
+}
 global_connect
 
 # Legal placement
