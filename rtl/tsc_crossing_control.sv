@@ -26,7 +26,8 @@ module tsc_crossing_control #(
   output logic        window_close,
   output logic [11:0] ctx_crossing,
   output logic [31:0] ctx_orbit,
-  output logic        phase_error
+  output logic        phase_error,
+  output logic        crossing_cut
 );
 
   localparam logic [11:0] GAP_FIRST = 12'd3444;
@@ -40,6 +41,7 @@ module tsc_crossing_control #(
   logic [11:0] crossing;
   logic        physics_next;
   logic        start_error;
+  logic        cut_flag;
   logic        at_last_crossing;
   logic        forward_gate;
   logic        running_on;
@@ -55,6 +57,7 @@ module tsc_crossing_control #(
   logic        orbit_enable;
 
   logic [ERROR_DELAY-1:0] error_line;
+  logic [ERROR_DELAY-1:0] cut_line;
 
   // Start decisions at the pins
   assign at_last_crossing = synced & (crossing == LAST_CROSSING);
@@ -79,6 +82,7 @@ module tsc_crossing_control #(
     in_physics <= take;
     phase <= start ? 5'd0 : phase_step;
     start_error <= synced & (start ? (phase < PHASE_LAST) | (orbit ^ at_last_crossing) : (phase == PHASE_LAST));
+    cut_flag <= synced & start & in_physics & (phase < PHASE_LAST) & ~forward_gate;
   end
 
   // Crossing number, on every start
@@ -141,5 +145,14 @@ module tsc_crossing_control #(
   end
 
   assign phase_error = error_line[ERROR_DELAY-1];
+
+  // A start that ends a physics crossing early but begins a gap crossing is not
+  // forwarded, so the tiles finish the short crossing. The output block learns
+  // of it from this pulse, on the same delay line as the errors, and drops it.
+  always_ff @(posedge clk) begin
+    cut_line <= reset ? '0 : {cut_line[ERROR_DELAY-2:0], cut_flag};
+  end
+
+  assign crossing_cut = cut_line[ERROR_DELAY-1];
 
 endmodule

@@ -1,4 +1,4 @@
-// Output FIFO memory: four 128x64 register files side by side, 128 x 256 bits
+// Output FIFO memory, four 128x64 register files side by side making 128 x 256 bits
 
 module tsc_fifo_ram (
   input  logic         clk,

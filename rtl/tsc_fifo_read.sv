@@ -1,4 +1,4 @@
-// FIFO read side: sends complete slots in order, 28 words each.
+// FIFO read side, which sends complete slots in order, 28 words each.
 // A word is read into the macro's output latch and then into the output
 // register. The macro keeps its output while not read, so the two stages stall
 // in place and the output holds until the receiver takes it. The slot is

@@ -1,10 +1,10 @@
-// Leader merge: the sixteen highest records of the eight tiles' leader lists.
-// Each list arrives highest first, one record a cycle from every tile, and is
-// buffered. The merge keeps each tile's head and a matrix of the 28 pairwise
-// comparisons between the heads, so the winner of a cycle is a plain AND of
-// matrix bits. Only the refilled head is compared again, against the other
-// seven, which keeps one comparison level in the loop. Records rank by
-// {et, ~index}; an empty (all-zero) record has et 0 and so ranks lowest.
+// Leader merge, which picks the sixteen highest records of the eight tiles'
+// leader lists, one a cycle. Each list arrives highest first and is buffered,
+// and each tile's head and next record sit in registers. A matrix of the 28
+// pairwise comparisons between the heads gives the winner as an AND of matrix
+// bits, so only the winner's next record is compared with the other seven
+// heads in the loop. Records rank by {et, ~index}, and an empty (all-zero)
+// record has et 0 and so ranks lowest.
 
 module tsc_leader_merge #(
   parameter int LEADERS_K = 15
@@ -22,7 +22,6 @@ module tsc_leader_merge #(
 );
 
   localparam int INDEX_WIDTH = $clog2(LEADERS_K);
-  localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(LEADERS_K - 1);
 
   function automatic logic [22:0] rank_key(input logic [22:0] record);
     rank_key = {record[11:0], ~record[22:12]};
@@ -51,10 +50,11 @@ module tsc_leader_merge #(
     data_in <= lead_data;
   end
 
-  // List buffers: entry 0 goes straight to the heads, entries 1 to K-1 wait here
+  // List buffers for entries 2 to K-1, since entries 0 and 1 go straight to
+  // the head registers
   logic [INDEX_WIDTH-1:0] arrival;
   logic [INDEX_WIDTH-1:0] entry;
-  logic [183:0]           stored [1:LEADERS_K-1];
+  logic [183:0]           stored [2:LEADERS_K-1];
 
   assign entry = first_in ? '0 : arrival;
 
@@ -64,8 +64,9 @@ module tsc_leader_merge #(
     end
   end
 
-  for (genvar e = 1; e < LEADERS_K; e++) begin : g_entry
-    logic entry_clk;
+  for (genvar e = 2; e < LEADERS_K; e++) begin : g_entry
+    logic         entry_clk;
+    logic [183:0] records;
 
     tsc_clock_gate u_entry_gate (
       .clk       (clk),
@@ -75,8 +76,6 @@ module tsc_leader_merge #(
       .gated_clk (entry_clk)
     );
 
-    logic [183:0] records;
-
     always_ff @(posedge entry_clk) begin
       records <= data_in;
     end
@@ -84,7 +83,7 @@ module tsc_leader_merge #(
     assign stored[e] = records;
   end
 
-  // Step sequence: start with the first records, one idle cycle, 16 pops
+  // Step sequence, entry 0 at step 0 and entry 1 at step 1, then 16 pops
   logic       start;
   logic [4:0] step;
   logic       pop;
@@ -107,8 +106,9 @@ module tsc_leader_merge #(
   assign first_word_done = step == 5'd11;
   assign second_word_done = step == 5'd17;
 
-  // Heads, read positions and the comparison matrix
+  // Heads, next records, read positions and the comparison matrix
   logic [7:0][22:0]            head;
+  logic [7:0][22:0]            next;
   logic [7:0][INDEX_WIDTH-1:0] position;
   logic [27:0]                 above;
   logic [7:0][22:0]            refill;
@@ -118,14 +118,16 @@ module tsc_leader_merge #(
   logic [7:0]                  beats;
   logic [27:0]                 first_above;
 
+  // The record after next is read at position + 2. At one pop a cycle it can
+  // be the one arriving now, so the input register is read as well.
   for (genvar t = 0; t < 8; t++) begin : g_head
     logic [6:0] row;
 
     always_comb begin
       refill[t] = '0;
-      for (int e = 1; e < LEADERS_K; e++) begin
-        if (position[t] == INDEX_WIDTH'(e - 1)) begin
-          refill[t] = stored[e][23*t +: 23];
+      for (int e = 2; e < LEADERS_K; e++) begin
+        if (int'(position[t]) == e - 2) begin
+          refill[t] = (valid_in && int'(entry) == e) ? data_in[23*t +: 23] : stored[e][23*t +: 23];
         end
       end
     end
@@ -145,7 +147,7 @@ module tsc_leader_merge #(
     refilled = '0;
     leader = '0;
     for (int t = 0; t < 8; t++) begin
-      refilled = refilled | (refill[t] & {23{win[t]}});
+      refilled = refilled | (next[t] & {23{win[t]}});
       leader = leader | (head[t] & {23{win[t]}});
     end
   end
@@ -165,7 +167,7 @@ module tsc_leader_merge #(
 
   tsc_clock_gate u_merge_gate (
     .clk       (clk),
-    .enable    (start || pop),
+    .enable    (start || step != '0),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (merge_clk)
@@ -177,11 +179,14 @@ module tsc_leader_merge #(
       head <= data_in;
       position <= '0;
       above <= first_above;
+    end else if (!pop) begin
+      next <= data_in;
     end else begin
       for (int t = 0; t < 8; t++) begin
         if (win[t]) begin
-          head[t] <= refill[t];
-          if (position[t] != LAST_INDEX) begin
+          head[t] <= next[t];
+          next[t] <= refill[t];
+          if (int'(position[t]) != LEADERS_K - 1) begin
             position[t] <= position[t] + 1'b1;
           end
         end

@@ -1,7 +1,7 @@
-// Output side of the top: record merge, region sums, leader merge, packer,
-// FIFO and output stream. Tile 0's markers pace everything, because all tiles
-// take the same starts and run in step. Every input from the tiles is
-// registered before any logic, since the tiles' outputs arrive over long wires.
+// Output side of the top, from the tiles' record, sum and leader outputs to
+// the output stream. Tile 0's markers pace everything, because all tiles take
+// the same starts and run in step. Every tile output is registered before any
+// logic, since it arrives over a long wire.
 
 module tsc_output #(
   parameter int LEADERS_K = 15
@@ -24,6 +24,7 @@ module tsc_output #(
   input  logic          ctx_active_set,
   input  logic          ctx_calibrated,
   input  logic          phase_error,
+  input  logic          crossing_cut,
   input  logic          packet_error,
   output logic [255:0]  out_data,
   output logic          out_valid,
@@ -112,6 +113,7 @@ module tsc_output #(
     .ctx_active_set     (ctx_active_set),
     .ctx_calibrated     (ctx_calibrated),
     .phase_error        (phase_error),
+    .crossing_cut       (crossing_cut),
     .packet_error       (packet_error),
     .merged_records     (merged_records),
     .merged_count       (merged_count),

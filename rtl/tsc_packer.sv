@@ -1,12 +1,11 @@
-// Packer: turns the crossing streams into 28 writes to one FIFO slot each.
-// Tile 0's record markers open and close crossings in the input cycle, so a
-// slot is taken (or the crossing dropped), counts are kept and the context is
-// sampled there, and the slot travels with the records through the merge. The
-// single write port serves, in order: a sum word, a leader word, record words
-// of a crossing that has ended, that crossing's header, partial word and zero
-// words, then the running crossing's record words and its certain zero words.
-// A slot is complete after its 21 header, leader and record writes and its
-// last sum word, and it is free again when the read side has sent it.
+// Packer, which turns each crossing into 28 writes to one FIFO slot. Tile 0's
+// record markers take a slot (or drop the crossing), keep the counts and sample
+// the context in the input cycle, and the slot travels with the records through
+// the merge. The single write port serves, in order: a sum word, a leader word,
+// record words of a crossing that has ended, that crossing's header, partial
+// word and zero words, then the running crossing's record and zero words. A
+// slot is complete after its 21 header, leader and record writes and its last
+// sum word, and it is free again once the read side has sent it.
 
 module tsc_packer (
   input  logic         clk,
@@ -19,6 +18,7 @@ module tsc_packer (
   input  logic         ctx_active_set,
   input  logic         ctx_calibrated,
   input  logic         phase_error,
+  input  logic         crossing_cut,
   input  logic         packet_error,
   input  logic [179:0] merged_records,
   input  logic [3:0]   merged_count,
@@ -82,6 +82,7 @@ module tsc_packer (
   logic valid_in;
   logic first_in;
   logic phase_error_in;
+  logic cut_in;
   logic packet_error_in;
 
   always_ff @(posedge clk) begin
@@ -89,11 +90,13 @@ module tsc_packer (
       valid_in <= 1'b0;
       first_in <= 1'b0;
       phase_error_in <= 1'b0;
+      cut_in <= 1'b0;
       packet_error_in <= 1'b0;
     end else begin
       valid_in <= rec_valid;
       first_in <= rec_first;
       phase_error_in <= phase_error;
+      cut_in <= crossing_cut;
       packet_error_in <= packet_error;
     end
   end
@@ -111,17 +114,22 @@ module tsc_packer (
   logic       allocate;
   logic       no_slot;
   logic       header_due;
+  logic       cut;
 
   assign start = valid_in && first_in;
   assign next_word = valid_in && !first_in && in_crossing;
   assign last_word = next_word && word_index == 5'd26;
-  assign discard = start && in_crossing && current_kept;
+  // A cut crossing runs on to its 28th word unkept, so that its leader lists are
+  // taken and dropped like those of a crossing without a slot; its own slot is
+  // freed and the allocation steps back, which keeps the slots in order.
+  assign cut = cut_in && !start && in_crossing && current_kept;
+  assign discard = (start && in_crossing && current_kept) || cut;
   assign discard_slot = current_slot;
   assign allocate = start && !discard && !slot_used[allocate_slot];
   assign no_slot = start && !discard && slot_used[allocate_slot];
   assign crossing_slot = allocate ? allocate_slot : current_slot;
-  assign crossing_kept = start ? !no_slot : current_kept;
-  assign header_due = last_word && current_kept;
+  assign crossing_kept = start ? !no_slot : current_kept && !cut;
+  assign header_due = last_word && current_kept && !cut;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -137,6 +145,8 @@ module tsc_packer (
       current_kept <= crossing_kept;
       if (allocate) begin
         allocate_slot <= allocate_slot + 2'd1;
+      end else if (cut) begin
+        allocate_slot <= allocate_slot - 2'd1;
       end
     end
   end
@@ -185,7 +195,7 @@ module tsc_packer (
     if (reset) begin
       stage_live <= '0;
     end else begin
-      stage_live[0] <= (start && !no_slot) || (next_word && current_kept);
+      stage_live[0] <= (start && !no_slot) || (next_word && current_kept && !cut);
       for (int s = 1; s < 3; s++) begin
         stage_live[s] <= stage_live[s-1] && !(discard && stage_slot[s-1] == discard_slot);
       end
@@ -203,7 +213,6 @@ module tsc_packer (
   logic [1:0]   pack_slot;
   logic [1:0]   packing_slot;
   logic         pack_cancel;
-  logic         pack_active;
   logic         zero_taken;
   logic         word_push;
   logic [229:0] word_records;
@@ -239,7 +248,6 @@ module tsc_packer (
     .cycle_overflow      (merged_overflow),
     .cancel              (pack_cancel),
     .zero_taken          (zero_taken),
-    .active              (pack_active),
     .word_push           (word_push),
     .word_records        (word_records),
     .word_number         (word_number),
@@ -257,6 +265,7 @@ module tsc_packer (
   logic         queue_pop;
   logic         head_valid;
   logic         head_live;
+  logic         head_ended;
   logic [229:0] head_records;
   logic [4:0]   head_number;
   logic [1:0]   head_slot;
@@ -274,15 +283,17 @@ module tsc_packer (
     .pop          (queue_pop),
     .discard      (discard),
     .discard_slot (discard_slot),
+    .finish       (finish),
+    .finish_slot  (packing_slot),
     .head_valid   (head_valid),
     .head_live    (head_live),
+    .head_ended   (head_ended),
     .head_records (head_records),
     .head_number  (head_number),
     .head_slot    (head_slot)
   );
 
-  // Header of the crossing that ended last: context and counts at its 28th
-  // record word, record count and flags when the accumulator has finished it
+  // Context and counts for the header, taken at the 28th record word
   logic        counts_clk;
   logic [11:0] header_crossing;
   logic [31:0] header_orbit;
@@ -310,19 +321,23 @@ module tsc_packer (
     header_packet_errors <= packet_sum;
   end
 
-  // Tail of the crossing that the accumulator has just finished: header,
-  // partial word and the zero words still missing. It is loaded in the last
-  // record cycle itself, because with 28 writes a crossing the write port has
-  // no cycle to spare between the crossing's own zero words and its tail.
+  // Tail of the crossing that the accumulator has just finished (header,
+  // partial word, missing zero words). It is loaded in the last record cycle
+  // itself, because with 28 writes a crossing the write port has no cycle to
+  // spare. Only raw values are taken then, and the zero count follows a cycle
+  // later while the pending header keeps the tail busy.
   logic         tail_clk;
   logic [1:0]   tail_slot;
-  logic [7:0]   header_records;
+  logic [4:0]   tail_words;
+  logic [3:0]   tail_fill;
   logic         header_cycle_overflow;
   logic         header_crossing_overflow;
   logic [229:0] partial_records;
   logic [4:0]   partial_number;
   logic         header_pending;
+  logic         partial_open;
   logic         partial_pending;
+  logic         tail_new;
   logic [4:0]   tail_zero_number;
   logic [4:0]   tail_zero_count;
   logic         tail_zero_pending;
@@ -331,6 +346,8 @@ module tsc_packer (
   logic         partial_taken;
   logic         tail_zero_taken;
 
+  assign partial_number = tail_words + 5'd10;
+  assign partial_pending = partial_open && tail_fill != '0;
   assign tail_zero_pending = tail_zero_count != '0;
   assign tail_pending = header_pending || partial_pending || tail_zero_pending;
 
@@ -344,30 +361,35 @@ module tsc_packer (
 
   always_ff @(posedge tail_clk) begin
     tail_slot <= packing_slot;
-    header_records <= 8'(final_words) * 8'd10 + 8'(final_fill);
+    tail_words <= final_words;
+    tail_fill <= final_fill;
     header_cycle_overflow <= final_cycle_overflow;
     header_crossing_overflow <= final_crossing_overflow;
     partial_records <= final_records;
-    partial_number <= final_words + 5'd10;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       header_pending <= 1'b0;
-      partial_pending <= 1'b0;
+      partial_open <= 1'b0;
+      tail_new <= 1'b0;
       tail_zero_count <= '0;
-    end else if (finish) begin
-      header_pending <= 1'b1;
-      partial_pending <= final_fill != '0;
-      tail_zero_count <= final_zero_number + 5'd1 - final_words - 5'd10 - 5'(final_fill != '0);
     end else begin
-      if (header_taken) begin
-        header_pending <= 1'b0;
+      tail_new <= finish;
+      if (finish) begin
+        header_pending <= 1'b1;
+        partial_open <= 1'b1;
+      end else begin
+        if (header_taken) begin
+          header_pending <= 1'b0;
+        end
+        if (partial_taken) begin
+          partial_open <= 1'b0;
+        end
       end
-      if (partial_taken) begin
-        partial_pending <= 1'b0;
-      end
-      if (tail_zero_taken) begin
+      if (tail_new) begin
+        tail_zero_count <= tail_zero_number + 5'd1 - partial_number - 5'(tail_fill != '0);
+      end else if (tail_zero_taken) begin
         tail_zero_count <= tail_zero_count - 5'd1;
       end
     end
@@ -411,7 +433,7 @@ module tsc_packer (
   always_ff @(posedge clk) begin
     if (last_word) begin
       leader_slot <= current_slot;
-      leader_kept <= current_kept;
+      leader_kept <= current_kept && !cut;
     end
   end
 
@@ -434,18 +456,16 @@ module tsc_packer (
   end
 
   // Write arbitration, one word a cycle, oldest crossing first
-  logic head_old;
-  logic queue_old_write;
+  logic queue_ended_write;
   logic tail_write;
   logic queue_write;
   logic zero_write;
 
-  assign head_old = head_valid && head_live && !(pack_active && head_slot == pack_slot);
-  assign queue_old_write = head_old && !sum_write && !leader_write;
-  assign tail_write = tail_pending && !head_old && !sum_write && !leader_write;
-  assign queue_write = head_valid && head_live && !head_old && !tail_pending && !sum_write && !leader_write;
+  assign queue_ended_write = head_ended && !sum_write && !leader_write;
+  assign tail_write = tail_pending && !head_ended && !sum_write && !leader_write;
+  assign queue_write = head_valid && head_live && !head_ended && !tail_pending && !sum_write && !leader_write;
   assign zero_write = zero_ready && !(head_valid && head_live) && !tail_pending && !sum_write && !leader_write;
-  assign queue_pop = (head_valid && !head_live) || queue_old_write || queue_write;
+  assign queue_pop = (head_valid && !head_live) || queue_ended_write || queue_write;
   assign header_taken = tail_write && header_pending;
   assign partial_taken = tail_write && !header_pending && partial_pending;
   assign tail_zero_taken = tail_write && !header_pending && !partial_pending;
@@ -453,6 +473,9 @@ module tsc_packer (
 
   logic [255:0] header_word;
 
+  logic [7:0]   header_records;
+
+  assign header_records = 8'(tail_words) * 8'd10 + 8'(tail_fill);
   assign header_word = {MARKER, 136'd0, header_packet_errors, header_phase_errors, header_dropped, 8'd0, header_calibrated, header_active_set, header_crossing_overflow, header_cycle_overflow, header_records, header_orbit, header_crossing};
 
   logic         any_write;
@@ -461,7 +484,7 @@ module tsc_packer (
   logic [255:0] write_data;
   logic         write_counts;
 
-  assign any_write = sum_write || leader_write || queue_old_write || tail_write || queue_write || zero_write;
+  assign any_write = sum_write || leader_write || queue_ended_write || tail_write || queue_write || zero_write;
 
   always_comb begin
     write_slot = pack_slot;
@@ -479,7 +502,7 @@ module tsc_packer (
       write_slot = leader_slot;
       write_number = 5'd9;
       write_data = record_word({92'd0, leader_second_word});
-    end else if (queue_old_write || queue_write) begin
+    end else if (queue_ended_write || queue_write) begin
       write_slot = head_slot;
       write_number = head_number;
       write_data = record_word(head_records);
@@ -539,7 +562,7 @@ module tsc_packer (
 
   assign ram_write = written;
 
-  // Slot state: 21 counted writes and the last sum word make a slot complete
+  // Slot state, complete after 21 counted writes and the last sum word
   logic [3:0][4:0] write_count;
   logic [3:0]      sums_done;
 
@@ -554,6 +577,8 @@ module tsc_packer (
       end else if (allocate && allocate_slot == 2'(s)) begin
         slot_used[s] <= 1'b1;
       end else if (slot_release && release_slot == 2'(s)) begin
+        slot_used[s] <= 1'b0;
+      end else if (cut && discard_slot == 2'(s)) begin
         slot_used[s] <= 1'b0;
       end
     end

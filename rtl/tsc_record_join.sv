@@ -1,6 +1,5 @@
 // Join of two dense record lists in order, keeping the first ten. Each joined
-// record gets one more high bit, set when it came from the second list, so
-// three levels of joins rebuild the tile number of the index.
+// record gets one more high bit, set when it came from the second list.
 
 module tsc_record_join #(
   parameter int A_SIZE = 8,

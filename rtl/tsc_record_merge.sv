@@ -1,9 +1,7 @@
-// Record merge: the eight tiles' lists of one cycle joined in tile order.
-// The lists are registered at the input and then joined in three registered
-// levels (pairs, halves, whole), so the result leaves four cycles after the
-// tiles' word arrived. Only the first ten records are carried past the first
-// level, and the last level turns the full count into the kept count (at most
-// ten) and the cycle-overflow flag. A record travels as {lane, et}: each level
+// Record merge, which joins the eight tiles' lists of one cycle in tile order
+// and keeps the first ten. The lists are registered at the input and joined in
+// three registered levels (pairs, halves, whole cycle), so the result leaves
+// four cycles after the tiles' word. A record travels as {lane, et}, each level
 // adds one bit of the tile number, and the accumulator adds the cycle.
 
 module tsc_record_merge (
@@ -32,7 +30,7 @@ module tsc_record_merge (
     data_in <= lane_records;
   end
 
-  // Level 1: tile pairs
+  // Tile pairs
   logic [3:0][159:0] pair_records;
   logic [3:0][4:0]   pair_count;
 
@@ -60,7 +58,7 @@ module tsc_record_merge (
     end
   end
 
-  // Level 2: halves
+  // Halves
   logic [1:0][169:0] half_records;
   logic [1:0][5:0]   half_count;
 
@@ -88,7 +86,7 @@ module tsc_record_merge (
     end
   end
 
-  // Level 3: whole cycle, capped at ten
+  // Whole cycle, capped at ten
   logic [179:0] whole_records;
   logic [6:0]   whole_count;
 

@@ -1,11 +1,10 @@
-// Record accumulator: packs each cycle's kept records ten to a word, in index
-// order, into record words 10 to 27. The merge hands over {tile, lane, et}, and
-// the cycle is added here to complete the index. A cycle's list is rotated by the fill of
-// the open word, and whatever passes ten starts the next word. After 18 words
-// (180 records) everything is dropped and the crossing-overflow flag is set.
-// A word position that no later record can reach is offered as a zero word as
-// soon as that is certain, so the zero words of a thin crossing are written
-// during the crossing and not all after it.
+// Record accumulator, which packs each cycle's kept records ten to a word in
+// index order into record words 10 to 27, adding the cycle to the {tile, lane,
+// et} that the merge hands over. A cycle's list is rotated by the fill of the
+// open word, and whatever passes ten starts the next word, up to 18 words (180
+// records). A word position that no later record can reach is offered as a
+// zero word as soon as that is certain, so a thin crossing writes its zero
+// words during the crossing and not after it.
 
 module tsc_record_pack (
   input  logic         clk,
@@ -19,7 +18,6 @@ module tsc_record_pack (
   input  logic         cycle_overflow,
   input  logic         cancel,
   input  logic         zero_taken,
-  output logic         active,
   output logic         word_push,
   output logic [229:0] word_records,
   output logic [4:0]   word_number,
@@ -34,6 +32,7 @@ module tsc_record_pack (
 );
 
   // State after the last cycle taken
+  logic         active;
   logic [229:0] open_records;
   logic [3:0]   fill;
   logic [4:0]   full_words;

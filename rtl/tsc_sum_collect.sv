@@ -1,8 +1,8 @@
-// Region-sum collector: pairs the eight tiles' sums into output words 1 to 7.
-// An even region is held until the odd one arrives two cycles later, and the
-// word then goes to the FIFO at once, so no sum word waits in the queue. The
-// slot is taken at region 0 from the crossing that the record stream opened
-// last, and a discard of that crossing stops its remaining words.
+// Region-sum collector, which pairs the eight tiles' sums into output words 1
+// to 7. An even region waits for the odd one two cycles later, and the word
+// then goes straight to the write port, so no sum word is queued. Region 0
+// takes the slot of the crossing that the record stream opened last, and a
+// discard of that crossing stops its remaining words.
 
 module tsc_sum_collect (
   input  logic         clk,
@@ -40,8 +40,7 @@ module tsc_sum_collect (
     data_in <= sum_data;
   end
 
-  // Region count and slot of the running crossing. Region 0 takes the slot
-  // that the record stream has just opened, and only odd regions write.
+  // Region count and slot
   logic [3:0] next_region;
   logic [3:0] region;
   logic [1:0] slot;
@@ -87,7 +86,7 @@ module tsc_sum_collect (
     even_sums <= data_in;
   end
 
-  // Word 1+j: tile t at [32t+31:32t], region 2j in the low half
+  // Word 1+j, tile t at [32t+31:32t] with region 2j in the low half
   assign word_write = valid_in && region[0] && live;
   assign word_number = region[3:1] + 3'd1;
   assign word_slot = slot;

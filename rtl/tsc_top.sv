@@ -107,6 +107,7 @@ module tsc_top (
   logic [11:0] ctx_crossing;
   logic [31:0] ctx_orbit;
   logic        phase_error;
+  logic        crossing_cut;
 
   tsc_crossing_control #(
     .ERROR_DELAY (RECORD_LATENCY)
@@ -129,7 +130,8 @@ module tsc_top (
     .window_close (window_close),
     .ctx_crossing (ctx_crossing),
     .ctx_orbit    (ctx_orbit),
-    .phase_error  (phase_error)
+    .phase_error  (phase_error),
+    .crossing_cut (crossing_cut)
   );
 
   // Packet decoder
@@ -544,6 +546,7 @@ module tsc_top (
     .ctx_active_set (active_set),
     .ctx_calibrated (calibrated),
     .phase_error    (phase_error),
+    .crossing_cut   (crossing_cut),
     .packet_error   (packet_error),
     .out_data       (out_data),
     .out_valid      (out_valid),

@@ -1,8 +1,9 @@
 // Record-word queue in front of the FIFO write port.
 // Full record words wait here in arrival order, each with its slot and word
-// number. A discarded crossing's entries are marked dead by slot and are
-// popped without a write. The depth is the worst case of the write schedule
-// and must never be exceeded.
+// number, and are marked once their crossing has ended, which gives them
+// priority over the next crossing's. A discarded crossing's entries are marked
+// dead by slot and are popped without a write. The depth is the worst case of
+// the write schedule and must never be exceeded.
 
 module tsc_write_queue #(
   parameter int DEPTH = 15
@@ -17,8 +18,11 @@ module tsc_write_queue #(
   input  logic         pop,
   input  logic         discard,
   input  logic [1:0]   discard_slot,
+  input  logic         finish,
+  input  logic [1:0]   finish_slot,
   output logic         head_valid,
   output logic         head_live,
+  output logic         head_ended,
   output logic [229:0] head_records,
   output logic [4:0]   head_number,
   output logic [1:0]   head_slot
@@ -30,6 +34,7 @@ module tsc_write_queue #(
   logic [DEPTH-1:0] tail;
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] live;
+  logic [DEPTH-1:0] ended;
   logic [236:0]     entry [DEPTH];
   logic             full;
 
@@ -74,6 +79,14 @@ module tsc_write_queue #(
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (load) begin
+        ended[i] <= finish;
+      end else if (finish && contents[1:0] == finish_slot) begin
+        ended[i] <= 1'b1;
+      end
+    end
+
     tsc_clock_gate u_entry_gate (
       .clk       (clk),
       .enable    (load),
@@ -101,6 +114,7 @@ module tsc_write_queue #(
 
   assign head_valid = |(valid & head);
   assign head_live = |(live & head);
+  assign head_ended = |(valid & live & ended & head);
   assign {head_records, head_number, head_slot} = head_entry;
 
   no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && full && !pop));

@@ -307,9 +307,11 @@ def errors():
     case.note("orbit marker after crossing 5")
     case.crossing(case.towers(hot=0.2), orbit=True)
 
-    case.skip_to(GAP_FIRST - 1)
-    case.note("crossing 3443 of orbit 1, counts saturated")
+    case.skip_to(GAP_FIRST - 2)
+    case.note("crossing 3442 of orbit 1, counts saturated")
     case.crossing(case.towers(hot=0.2))
+    case.note("crossing 3443, cut at phase 20 by the start of gap crossing 3444: dropped")
+    case.crossing(case.towers(hot=0.2), length=20)
 
     case.note("crossings 3444 and 3445: packets outside the window")
     late = calibration_packet(1, 2, case.random.getrandbits(256))
@@ -364,10 +366,10 @@ def errors():
     case.idle(120)
 
     headers = [(header_field(record, 12, 32), header_field(record, 0, 12)) for record in case.model.records]
-    assert headers == [(0, 0), (0, 2), (0, 3), (0, 4), (0, 5), (1, 0), (1, 3443), (2, 0), (2, 1), (3, 0), (3, 1)]
+    assert headers == [(0, 0), (0, 2), (0, 3), (0, 4), (0, 5), (1, 0), (1, 3442), (2, 0), (2, 1), (3, 0), (3, 1)]
     counts = [[header_field(record, low, 8) for low in (64, 72, 80)] for record in case.model.records]
     assert counts[:7] == [[0, 0, 0], [1, 1, 0], [0, 0, 0], [0, 3, 0], [0, 0, 0], [0, 1, 0], [255, 255, 0]]
-    assert counts[7] == [0, 116, 15]
+    assert counts[7] == [1, 117, 15]
     assert counts[9] == [1, 1, 0]
     assert not any(header_field(record, 55, 1) for record in case.model.records)
     return case
