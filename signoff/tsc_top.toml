@@ -3,6 +3,14 @@ include = "signoff/tsc_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# Scan ports carry nothing in functional mode (scan_en is 0), so the chains'
+# wires get most of the cycle there; their shift-mode budgets are the limits'.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [files]
 synth = "build/tsc_top/1_synth.v"
 odb = "build/tsc_top/6_final.odb"

@@ -1,0 +1,48 @@
+# tsc_top, scan shift mode (ps, fF)
+
+# Clock
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Mode
+# Every flop shifts from its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views exist only at the typical corner, so their cells carry 10% instead of 5%.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Scan shift at 100 MHz: every port has 3 ns outside the unit
+set shift_inputs [get_ports {tower* out_ready scan_in*}]
+set_input_delay {*}$outside -max 3000 $shift_inputs
+set_input_delay {*}$outside -min 0 $shift_inputs
+set shift_outputs [get_ports {out_data* out_valid out_last scan_out*}]
+set_output_delay {*}$outside -max 3000 $shift_outputs
+set_output_delay {*}$outside -min 0 $shift_outputs
+
+# Reset
+set_input_delay {*}$outside -max 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# rst_n is asynchronous at the pin and meets only the first flop of its synchronizer,
+# so it is bounded to one functional period there and has no hold check.
+set sync_input [get_pins u_reset_sync.rst_n_meta_reg/D]
+set_max_delay 891 -ignore_clock_latency -from [get_ports rst_n] -to $sync_input
+set_false_path -hold -from [get_ports rst_n] -to $sync_input

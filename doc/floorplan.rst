@@ -1,0 +1,174 @@
+Top floorplan
+=============
+
+The top (``tsc_top``) is an L. Its bounding box is split into four equal
+quarters, and the northeast quarter belongs to the board-link controller, so
+the top holds no cell, wire or pin there. The southwest quarter is the corner,
+where the top's own logic sits. Tiles 0 to 3 stand in the northwest leg,
+stacked from the corner upward, and tiles 4 to 7 in the southeast leg, stacked
+from the south edge upward. Every tile faces west, because all of its signal
+pins are on its west edge. The numbers below come from the floorplan script
+(``flow/tsc_top/floorplan.py``), which sizes everything from the macros' LEF
+views, so a new tile size moves the whole plan with it.
+
+Data flow
+---------
+
+The floorplan follows the data. Tower words enter on the west edge and pass one
+register at the edge before they go to their tile. Every tile reads its own
+calibration bank each cycle, 256 bits a word, and returns records, region sums
+and leaders to the corner, where the merges, the packer and the FIFO build the
+output record. The output stream leaves on the corner's south edge.
+
+The heaviest traffic is the coefficient word from each bank into its tile, so
+every bank stands right beside its tile with its pin edge toward the tile's
+west edge. What remains to carry between the legs and the corner is the
+return traffic, one shared 256-bit bank write bus, and a few controls.
+
+========================  ==================================================================
+Block                     Place
+========================  ==================================================================
+Tiles 0 to 3              Northwest leg, west edges on the corridor, tile 0 at the corner
+Tiles 4 to 7              Southeast leg, west edges facing the corner, tile 4 at the south edge
+Banks 0 to 3              In the corridor, each beside its tile, pins facing east
+Banks 4 to 7              Along the corner's east side, each beside its tile, pins facing east
+FIFO macros               By the corner's south edge, between the packer and the output pins
+Top logic                 Corner and corridor, placed by the global placer
+Tower pins                West edge, each stream level with its tile's tower pins
+Output, clock, reset      Corner's south edge, the 256 data bits under the two FIFO channels
+Scan pins                 Corner's south edge, chains of tiles 0 to 3 and the top's own to the
+                          west, those of tiles 4 to 7 to the east
+========================  ==================================================================
+
+Tile size
+---------
+
+After the flop swap for scan, the tile's netlist has 3,441.7 um2 of cells, so
+at 52% utilization and 2:1 its outline is 116.64 x 58.32 um. Until the tile is
+hardened, the top is planned on a floorplan-only copy of it, built in the top's
+build folder from the tile's netlist with the tile's own floorplan, power and
+pin scripts. Its abstract has the tile's real pin order: towers at
+the north end of the west edge, the coefficient word below them, then the
+settings, clock, reset and scan, and the returns at the south end.
+
+Corridor
+--------
+
+The corridor is the strip between the die's west edge and the west edges of
+tiles 0 to 3. From west to east it holds the tower pins and input registers,
+the bank, and a hop of 8 um to the tile, where the bank's inputs get their
+hold buffers and its read data turns into the tile's pins.
+
+The width is set by the wires that climb past tile 0 to tiles 1 to 3 and
+their banks. We counted them from the tile ports and the top's RTL. The
+tower buses of streams 1 to 3 are counted in full, although their pins sit
+level with their own tiles, so the count still holds if the link layer moves
+those pins toward the corner.
+
+=========================================  ===========  =====
+Wires climbing past tile 0                 Per tile     Total
+=========================================  ===========  =====
+Records ``rec_``, tiles 1 to 3             190          570
+Region sums ``sum_``, tiles 1 to 3         18           54
+Leaders ``lead_``, tiles 1 to 3            25           75
+Bank write bus, shared                                  256
+Bank address, read, copy, write enables    1            11
+Settings ``cfg_``, shared                               49
+Tile reset and start, shared                            2
+Towers of streams 1 to 3                   98           294
+Scan in and out, tiles 1 to 3, and enable  8            25
+Total                                                   1,336
+=========================================  ===========  =====
+
+The top routes on M1 to M7, and the vertical layers are M3 (0.036 um
+pitch), M5 (0.048 um) and M7 (0.064 um). M1 is left to the cells. The bank
+blocks M1 to M4, so over its 33.25 um only M5 and M7 pass. The table gives the
+free vertical tracks of a 54.432 um corridor, counted on the floorplan's track
+grid less the bank and the supply straps with their spacing.
+
+=======================  ==========  ==========  ==========  =======
+Cut across the corridor  M3 tracks   M5 tracks   M7 tracks   Total
+=======================  ==========  ==========  ==========  =======
+Beside bank 0            589         1,064       804         2,457
+Foot, below bank 0       1,512       1,064       804         3,380
+=======================  ==========  ==========  ==========  =======
+
+The 1,336 wires use 54% of the 2,457 tracks beside bank 0, under the 60% that
+we allow. At the corridor's foot, tile 0's own returns, scan and towers join
+(340 more wires), but no bank stands there, so the foot runs at 50%. Had all eight banks stayed in
+the corner, the three northwest coefficient buses alone would have added 768
+wires past tile 0, which would not fit.
+
+Outline
+-------
+
+=================================  ============  ==============================================
+Figure                             Value (um)    From
+=================================  ============  ==============================================
+Core margin                        1.08          four rows
+Tower strip                        12.0          pins, input registers, part of the bus
+Bank width                         33.25         ``fakeram7_64x256``
+Hop, bank pins to tile             8.0           hold buffers at the bank inputs
+Corridor                           54.432        sum of the above, on a 0.432 um grid
+Tile                               116.64 x      tile netlist at 52%
+                                   58.32
+Channel between tiles              5.424         tile pitch 63.744 um on the pins' 0.192 um grid
+Quarter, W/2                       172.368       corridor, tile, margin
+Quarter, H/2                       253.530       margin, four tiles, three channels and a half
+Die                                344.736 x     bounding box of the L
+                                   507.060
+=================================  ============  ==============================================
+
+The channels carry no signal, because the tiles' pins are all on their west
+edges, so they are kept small and hold no rows. Tiles stand on a 0.192 um grid
+in y, where their M4 and M6 pins fall on the top's own tracks, and the banks
+and FIFO macros on a 0.048 um grid, where their M4 pins do.
+
+The quarters must be equal, so the southeast leg is as wide as the
+northwest one, and a strip of about 51 um east of tiles 4 to 7 stays empty.
+The corner holds four banks, the FIFO and most of the top's own cells (about
+8,400 um2 after placement), and the spare room lets the returns from both legs
+converge.
+
+The banks' pins sit on every M4 track of their east edges, and the tiles' pins
+on every second M4 and M6 track of their west edges, so the 8 um hop between
+them is where the router is busiest. That is where global routing leaves its
+few overflowing cells, not on the climbing buses.
+
+FIFO macros
+-----------
+
+The four ``fakeregfile_128x64`` macros stand upright in two facing pairs
+(``MY`` and ``R0``) 10 um above the south edge, each pair around a 12 um channel
+that takes the 424 pin wires of both macros. Upright, their M4 supply pins stay
+horizontal and cross the M5 straps. Bits 0 to 127 of ``out_data`` leave under
+the first channel and bits 128 to 255 under the second, with the handshake,
+clock and reset between them.
+
+Power grid
+----------
+
+The grid runs from the M1 and M2 rails up to a mesh on M8 and M9, which the
+bumps feed. M7 straps cross the tiles and drop onto their M6 supply pins, and
+M5 straps cross the SRAMs' M4 supply pins.
+
+=====  =========  ==========  ======================================================
+Layer  Width      Pair pitch  Use
+=====  =========  ==========  ======================================================
+M1,M2  0.018      0.54        rails under every row
+M5     0.12       5.4         straps down to the rails, and over the SRAMs
+M6     0.288      5.4         straps across the corner and corridor
+M7     0.544      21.6        straps over everything, onto the tiles' M6 pins
+M8     1.6        10.8        mesh
+M9     1.6        50.0        mesh, one strap under each bump column
+=====  =========  ==========  ======================================================
+
+The cuts between M6 and M7 are spread to a 0.078 um pitch and those between M8
+and M9 to 0.114 um, because the generator's own via arrays break the V6
+spacing rule and the GDS wire check.
+
+The bumps are 16 x 16 um pads on M9, each on a strap of its own rail. VDD and
+VSS columns alternate every 25 um, and each rail's bumps lie on a 50 x 50 um
+grid, with the two rails staggered by 25 um in y. The L takes 45 VDD and 48 VSS
+bumps, which are the top's supply pins, so that drop analysis feeds the grid
+where a package would.

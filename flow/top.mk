@@ -1,0 +1,152 @@
+# Top flow (tsc_top): synthesis, floorplan and placement
+
+TOP_BUILD := $(BUILD)/tsc_top
+TOP_CPUS ?= 0-5
+TOP_THREADS ?= 6
+TOP_PLACE_DENSITY ?= 0.55
+TOP_SDC_FUNC ?= constraints/tsc_top.func.sdc
+TOP_SDC_SHIFT ?= constraints/tsc_top.shift.sdc
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TILE_DIR := $(BUILD)/tsc_tile
+
+# RTL from the design file less the tile's own modules, which the top sees as a black box
+TOP_RTL := $(if $(wildcard design.json),\
+  $(filter-out rtl/tsc_tile%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')),\
+  $(filter-out $(wildcard rtl/tsc_tile*.sv),$(wildcard rtl/*.sv)))
+
+# Tile views: the hardened tile's own once they exist, else the outline built here
+TOP_TILE_LEF := $(if $(wildcard $(TILE_DIR)/tsc_tile.lef),$(TILE_DIR)/tsc_tile.lef,$(TOP_BUILD)/outline/tsc_tile.lef)
+TOP_TILE_LIB := $(if $(wildcard $(TILE_DIR)/tsc_tile_slow.lib),$(TILE_DIR)/tsc_tile_slow.lib,$(TOP_BUILD)/outline/tsc_tile_slow.lib)
+TOP_TILE_DB := $(if $(wildcard $(TILE_DIR)/3_4_place.odb),$(TILE_DIR)/3_4_place.odb,$(TOP_BUILD)/outline/2_floorplan.odb)
+TOP_MACRO_LEFS := $(TOP_PLATFORM)/lef/fakeram7_64x256.lef $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef $(TOP_TILE_LEF)
+TOP_MACRO_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
+                  $(TOP_TILE_LIB)
+
+TOP_ENV = LEVEL=tsc_top BUILD_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) TOP_LAYER=M7 PLATFORM_DIR=$(TOP_PLATFORM) \
+  TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)" TOP_SUMMARY=$(TOP_BUILD)/floorplan.json
+TOP_OPENROAD = taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
+TOP_PYTHON = taskset -c $(TOP_CPUS) openroad -python -no_splash -exit
+TOP_COMMON := flow/common/asap7.tcl flow/common/open.tcl flow/tsc_top/views.tcl
+
+# The tile's files belong to the tile flow, so they are never prerequisites here: make
+# would run the tile's own stages from this file. A target that reads one of them is
+# forced instead when that file is newer (or the target is missing).
+top_newer = $(if $(wildcard $(1)),$(shell [ $(1) -nt $(2) ] && echo top-force))
+.PHONY: top-force
+top-force:
+
+# Runs a stage with its log in the build folder and prints its time; the log's
+# tail is shown when the stage fails.
+define top_stage
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@start=$$(date +%s); \
+	$(TOP_ENV) $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 40 $(TOP_BUILD)/logs/$(1).log; echo "top stage $(1) failed"; exit 1; }; \
+	echo "top stage $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: top-outline top-synth top-floorplan top-place top-check top-clean
+
+top-outline: $(TOP_TILE_LEF)
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/checks.func.txt $(TOP_BUILD)/reports/checks.shift.txt \
+           $(TOP_BUILD)/reports/3_place.rpt $(TOP_BUILD)/reports/corridor.txt $(TOP_BUILD)/reports/floorplan.txt
+top-check: $(TOP_BUILD)/reports/floorplan.txt
+
+top-clean:
+	rm -rf $(TOP_BUILD)/*
+
+# Tile outline
+# Until the tile is hardened, the top is planned on a floorplan-only copy of it, built
+# here from the tile's netlist with the tile's own floorplan scripts.
+TOP_OUTLINE = $(TOP_BUILD)/outline
+TOP_OUTLINE_ENV = LEVEL=tsc_tile BUILD_DIR=$(TOP_OUTLINE) THREADS=$(TOP_THREADS) TOP_LAYER=M6
+
+$(TOP_OUTLINE)/2_floorplan.odb $(TOP_OUTLINE)/tsc_tile.lef &: flow/tsc_tile/floorplan.py flow/tsc_tile/power.tcl \
+    flow/tsc_tile/pins.py flow/tsc_top/tile_abstract.tcl $(call top_newer,$(TILE_DIR)/1_synth.v,$(TOP_OUTLINE)/tsc_tile.lef)
+	@mkdir -p $(TOP_OUTLINE)
+	@test -f $(TILE_DIR)/1_synth.v || { echo "$(TILE_DIR)/1_synth.v is missing: run make tile-synth"; exit 1; }
+	$(call top_stage,outline_scan,$(TOP_OUTLINE_ENV) INPUT=$(TILE_DIR)/1_synth.v OUTPUT=$(TOP_OUTLINE)/2_1_scan.odb \
+	  $(TOP_PYTHON) flow/common/scan_swap.py)
+	$(call top_stage,outline_floorplan,$(TOP_OUTLINE_ENV) INPUT=$(TOP_OUTLINE)/2_1_scan.odb \
+	  OUTPUT=$(TOP_OUTLINE)/2_2_outline.odb $(TOP_PYTHON) flow/tsc_tile/floorplan.py)
+	$(call top_stage,outline_power,$(TOP_OUTLINE_ENV) INPUT=$(TOP_OUTLINE)/2_2_outline.odb \
+	  OUTPUT=$(TOP_OUTLINE)/2_3_power.odb $(TOP_OPENROAD) flow/tsc_tile/power.tcl)
+	$(call top_stage,outline_pins,$(TOP_OUTLINE_ENV) INPUT=$(TOP_OUTLINE)/2_3_power.odb \
+	  OUTPUT=$(TOP_OUTLINE)/2_floorplan.odb $(TOP_PYTHON) flow/tsc_tile/pins.py)
+	$(call top_stage,outline_abstract,INPUT=$(TOP_OUTLINE)/2_floorplan.odb OUTPUT=$@ \
+	  $(TOP_OPENROAD) flow/tsc_top/tile_abstract.tcl)
+
+# Synthesis, with the tile and the SRAMs as black boxes
+$(TOP_BUILD)/blackboxes.v: $(filter-out $(TILE_DIR)/%,$(TOP_MACRO_LEFS)) flow/tsc_top/blackboxes.py \
+    $(call top_newer,$(TOP_TILE_LEF),$(TOP_BUILD)/blackboxes.v)
+	@mkdir -p $(TOP_BUILD)
+	python3 flow/tsc_top/blackboxes.py $@ fakeram7_64x256=$(word 1,$(TOP_MACRO_LEFS)) \
+	  fakeregfile_128x64=$(word 2,$(TOP_MACRO_LEFS)) tsc_tile=$(TOP_TILE_LEF)
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/blackboxes.v $(TOP_RTL) flow/common/synth.tcl flow/common/abc_delay.script \
+                        flow/common/asap7.tcl
+	$(call top_stage,1_synth,RTL_FILES="$< $(TOP_RTL)" FLATTEN=1 CLOCK_PERIOD=891 \
+	  taskset -c $(TOP_CPUS) yosys -c flow/common/synth.tcl)
+
+# Tile timing model at the slow corner, from the placed tile once it exists
+$(TOP_OUTLINE)/tsc_tile_slow.lib: constraints/tsc_tile.func.sdc flow/tsc_top/tile_model.tcl \
+    $(if $(findstring $(TOP_OUTLINE),$(TOP_TILE_DB)),$(TOP_TILE_DB),$(call top_newer,$(TOP_TILE_DB),$(TOP_OUTLINE)/tsc_tile_slow.lib))
+	$(call top_stage,outline_model,BUILD_DIR=$(TOP_OUTLINE) TOP_LAYER=M6 INPUT=$(TOP_TILE_DB) SDC=constraints/tsc_tile.func.sdc \
+	  OUTPUT=$@ $(TOP_OPENROAD) flow/tsc_top/tile_model.tcl)
+
+# Floorplan: scan flops, outline and macros, pins, taps and grid, bumps
+$(TOP_BUILD)/2_1_scan.odb: $(TOP_BUILD)/1_synth.v flow/common/scan_swap.py flow/tsc_top/with_macros.py
+	$(call top_stage,2_1_scan,INPUT=$< OUTPUT=$@ COMMON_STAGE=flow/common/scan_swap.py \
+	  $(TOP_PYTHON) flow/tsc_top/with_macros.py)
+
+$(TOP_BUILD)/2_2_macros.odb: $(TOP_BUILD)/2_1_scan.odb flow/tsc_top/floorplan.py
+	$(call top_stage,2_2_macros,INPUT=$< OUTPUT=$@ $(TOP_PYTHON) flow/tsc_top/floorplan.py)
+
+$(TOP_BUILD)/2_3_pins.odb: $(TOP_BUILD)/2_2_macros.odb flow/tsc_top/pins.py
+	$(call top_stage,2_3_pins,INPUT=$< OUTPUT=$@ $(TOP_PYTHON) flow/tsc_top/pins.py)
+
+$(TOP_BUILD)/2_4_power.odb: $(TOP_BUILD)/2_3_pins.odb flow/tsc_top/pdn.tcl flow/common/asap7.tcl
+	$(call top_stage,2_4_power,INPUT=$< OUTPUT=$@ $(TOP_OPENROAD) flow/tsc_top/pdn.tcl)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_4_power.odb flow/tsc_top/bumps.py
+	$(call top_stage,2_5_bumps,INPUT=$< OUTPUT=$@ TOP_BUMPS=$(TOP_BUILD)/reports/bumps.json \
+	  $(TOP_PYTHON) flow/tsc_top/bumps.py)
+
+# Placement: global placement, the top's own scan chains, then repair and legal placement
+$(TOP_BUILD)/3_1_gpl.odb: $(TOP_BUILD)/2_floorplan.odb flow/common/global_place.tcl flow/tsc_top/common_stage.tcl \
+                          $(TOP_COMMON) $(TOP_SDC_FUNC) $(filter-out $(TILE_DIR)/%,$(TOP_TILE_LIB))
+	$(call top_stage,3_1_gpl,INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	  COMMON_STAGE=flow/common/global_place.tcl $(TOP_OPENROAD) flow/tsc_top/common_stage.tcl)
+
+# The chains must not end on the reset synchronizer's first flop.
+$(TOP_BUILD)/3_2_chains.odb: $(TOP_BUILD)/3_1_gpl.odb flow/common/scan_stitch.py
+	$(call top_stage,3_2_chains,INPUT=$< OUTPUT=$@ SCAN_CHAINS=4 SCAN_NOT_LAST='rst_n_meta' \
+	  $(TOP_PYTHON) flow/common/scan_stitch.py)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_2_chains.odb flow/common/detail_place.tcl flow/tsc_top/common_stage.tcl \
+                          $(TOP_COMMON) $(TOP_SDC_FUNC)
+	$(call top_stage,3_3_place,INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  COMMON_STAGE=flow/common/detail_place.tcl $(TOP_OPENROAD) flow/tsc_top/common_stage.tcl)
+
+# Checks in both modes: constraints, macros and supplies
+$(TOP_BUILD)/reports/checks.%.txt: $(TOP_BUILD)/3_place.odb flow/common/checks.tcl flow/tsc_top/common_stage.tcl \
+                                   $(TOP_COMMON) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+	$(call top_stage,checks_$*,INPUT=$< REPORT=$@ SDC=constraints/tsc_top.$*.sdc \
+	  COMMON_STAGE=flow/common/checks.tcl $(TOP_OPENROAD) flow/tsc_top/common_stage.tcl)
+
+# Reports of the placed top: timing at the slow corner, then a global route for the corridor
+$(TOP_BUILD)/reports/3_place.rpt $(TOP_BUILD)/3_groute.odb &: $(TOP_BUILD)/3_place.odb flow/tsc_top/report.tcl \
+    $(TOP_COMMON) $(TOP_SDC_FUNC)
+	$(call top_stage,3_report,INPUT=$< OUTPUT=$(TOP_BUILD)/3_groute.odb SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/3_place.rpt CONGESTION=$(TOP_BUILD)/reports/3_congestion.rpt \
+	  $(TOP_OPENROAD) flow/tsc_top/report.tcl)
+
+$(TOP_BUILD)/reports/corridor.txt: $(TOP_BUILD)/3_groute.odb flow/tsc_top/corridor.py
+	$(call top_stage,corridor,INPUT=$< REPORT=$@ CONGESTION=$(TOP_BUILD)/reports/3_congestion.rpt \
+	  $(TOP_PYTHON) flow/tsc_top/corridor.py)
+
+$(TOP_BUILD)/reports/floorplan.txt: $(TOP_BUILD)/3_place.odb scripts/check_floorplan_top.py flow/top.mk
+	$(call top_stage,floorplan_check,INPUT=$< REPORT=$@ FLOW_SETTINGS=flow/top.mk \
+	  $(TOP_PYTHON) scripts/check_floorplan_top.py)

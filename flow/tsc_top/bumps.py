@@ -1,0 +1,78 @@
+# Supply bumps: 16 um pads on the M9 straps, each rail every 50 um, the two rails staggered by 25 um
+
+import json
+import os
+
+import odb
+from openroad import Design, Tech
+
+PAD = 16.0
+ROW_PITCH = 50.0
+STAGGER = 25.0
+
+tech = Tech()
+design = Design(tech)
+design.readDb(os.environ["INPUT"])
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+with open(os.environ["TOP_SUMMARY"]) as source:
+    plan = json.load(source)
+die = block.getDieArea()
+notch_x = int(round(plan["quarter_um"][0] * dbu))
+notch_y = int(round(plan["quarter_um"][1] * dbu))
+half = int(round(PAD * dbu / 2))
+m9 = block.getTech().findLayer("M9")
+
+
+def strap_columns(net):
+    pieces = {}
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if not box.isVia() and box.getTechLayer().getName() == "M9":
+                pieces.setdefault((box.xMin() + box.xMax()) // 2, []).append((box.yMin(), box.yMax()))
+    columns = []
+    for x, spans in sorted(pieces.items()):
+        spans.sort()
+        bottom, top = spans[0]
+        for low, high in spans[1:]:
+            if low > top:
+                columns.append((x, bottom, top))
+                bottom = low
+            top = max(top, high)
+        columns.append((x, bottom, top))
+    return columns
+
+
+bumps = {}
+for name, first_row in (("VDD", STAGGER), ("VSS", 2 * STAGGER)):
+    net = block.findNet(name)
+    if net is None:
+        raise SystemExit(f"bumps: no {name} net")
+    bterm = block.findBTerm(name) or odb.dbBTerm_create(net, name)
+    bterm.setSigType("POWER" if name == "VDD" else "GROUND")
+    bterm.setIoType("INOUT")
+    bterm.setSpecial()
+    sites = []
+    for x, bottom, top in strap_columns(net):
+        y = int(round(first_row * dbu))
+        while y + half <= die.yMax():
+            left, low, right, high = x - half, y - half, x + half, y + half
+            clear = right <= notch_x or high <= notch_y
+            if clear and left >= die.xMin() and right <= die.xMax() and bottom <= low and high <= top:
+                pin = odb.dbBPin_create(bterm)
+                odb.dbBox_create(pin, m9, left, low, right, high)
+                pin.setPlacementStatus("FIRM")
+                sites.append([round(x / dbu, 3), round(y / dbu, 3)])
+            y += int(round(ROW_PITCH * dbu))
+    if not sites:
+        raise SystemExit(f"bumps: no site for {name}")
+    bumps[name] = sites
+
+# Grid connectivity from the bumps down
+for name in bumps:
+    design.evalTclString(f"check_power_grid -net {name}")
+
+design.writeDb(os.environ["OUTPUT"])
+with open(os.environ["TOP_BUMPS"], "w") as out:
+    json.dump({"pad_um": PAD, "row_pitch_um": ROW_PITCH, "stagger_um": STAGGER, "sites": bumps}, out, indent=1)
+print("bumps: " + ", ".join(f"{len(sites)} {name}" for name, sites in bumps.items()))
