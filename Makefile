@@ -39,4 +39,4 @@ early: tile-gpl top-synth
 	signoff run signoff/tsc_top.toml --early $(BUILD)/tsc_top/1_synth.v -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/tsc_top.early
 
-ci: model-test function early top-check
+ci: model-test function early

@@ -57,6 +57,7 @@
   "plusargs": [
    "+test=workload",
    "+test=datapath",
+   "+test=leaders",
    "+test=swap",
    "+test=stalls",
    "+test=phases",

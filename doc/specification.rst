@@ -174,3 +174,115 @@ latency (8 cycles) plus the top's input register, so that each reaches the
 output block together with the record word of the cycle in which its cause was
 at the pins. The output block takes the counts into a header when tile 0's
 phase-27 record word arrives.
+
+Output block
+~~~~~~~~~~~~
+
+``tsc_output`` registers every tile output once at the top and then works from
+tile 0's markers, since all tiles take the same starts and run in step (an
+assertion checks that the other tiles' markers agree).
+
+Record merge. The eight tiles' dense lists of one cycle are joined in tile
+order by three levels of two-list joins (pairs, quads, all eight), one level a
+cycle, each keeping the first ten. A record travels as its lane and ET only,
+and the tile and cycle bits of its index are put back at the end, since the
+index is 64 x cycle + 8 x tile + lane. The cycle-overflow flag is set when the
+eight counts add up to more than ten, and the crossing cap at 180 is applied
+after the join.
+
+Leader merge. Each tile's list is buffered as it arrives (8 x ``LEADERS_K``
+records). A matrix holds the 28 pairwise comparisons of the eight list heads.
+Each cycle the head that beats the seven others leaves, the next record of its
+list takes its place, and only that head's seven comparisons are computed in
+the loop. Sixteen records leave in sixteen cycles.
+
+Packer and write queue. The FIFO's four macros form one write port, and every
+crossing writes exactly 28 words into its slot: the header, seven sum words,
+two leader words and eighteen record words, with unused record positions
+written as zero words as soon as they are certain to stay empty. Sum words go
+straight to the port. Record words wait in a queue, and the header, the leader
+words and the last partial word wait in registers of their own. Each cycle the
+port serves, in order: a sum word, a leader word, queued words of a crossing
+that has ended, that crossing's header and tail, then the running crossing's
+words.
+
+The worst case for the queue is a crossing with ten or more passing towers a
+cycle in cycles 10 to 27, followed by one with them in cycles 0 to 17. That is
+36 queued record words in 36 cycles, while 14 other writes take the port in the
+same window (nine sum words, the leader words of the two previous crossings
+and one header), so the queue reaches 36 + 14 - 35 = 15 words. It has 15
+entries, and an assertion checks that it never overflows. A cycle model of the
+schedule, run exhaustively over five-crossing patterns and on 24,000 random
+sequences, agreed with the RTL and reached 15 without passing it. The queue
+(about 3,600 flops) is smaller than per-slot header and leader registers plus
+the queue that the sum and record words would still need.
+
+Two details of the schedule matter. A zero word written only at the end of a
+crossing would need 18 entries after a run of empty crossings. And the tail
+(header, partial word and zeros) must be ready in the cycle in which the
+crossing's last record word is handled, because the port is fully loaded at
+the cap and a one-cycle gap there would make the header latency grow without
+bound over a run of crossings.
+
+Drops and discards. A crossing that finds no free slot when its first record
+word reaches the packer is dropped whole. A crossing that tile 0 restarts
+early (``rec_first`` again before 28 words) is discarded, and the next crossing
+takes over its slot. A crossing 3443 cut short by the start of the gap is
+reported by a pulse from the front, since the tiles never see that start. The
+packer then frees its slot, steps the allocation back, and lets the crossing
+run on unkept to its 28th word, so that its leader lists are taken and dropped
+like those of a crossing without a slot.
+
+Read side. A slot is complete when all its 28 words are written. Complete
+slots are read in order through a two-entry output stage, so ``out_data`` holds
+while ``out_ready`` is low, and a slot is free again in the cycle after its
+28th word is taken.
+
+Latency
+-------
+
+The bound runs from the phase-27 cycle of a crossing at the top's pins to its
+header on ``out_data``. The figures below are from the RTL.
+
+====================================================  ======  ========
+Step                                                  Plan    RTL
+====================================================  ======  ========
+Top input register                                    1       1
+Tile pin register, alignment, calibrate, sort, merge  10      11
+Leader output register, top capture                   2       2
+Leader merge (sixteen records), last leader written   17      about 20
+Slot complete, FIFO read, output stage                3       2 to 3
+Total                                                 34      at most 37
+====================================================  ======  ========
+
+The workload run of the testbench measures a worst header latency of 36
+cycles over 150 back-to-back calibrated crossings, against the bound of 40.
+
+Size
+----
+
+The plan's estimates were 27,000 cells for a tile and 18,000 for the top's own
+logic, about 234,000 in all. The first synthesis of each level (the project's
+Yosys script, mapped for delay at SS) gives:
+
+=========================  ========  ===========  =======  ===============================
+Level                      Planned   Synthesized  Flops    Note
+=========================  ========  ===========  =======  ===============================
+Tile, ``LEADERS_K`` 15     27,000    27,071       about    ``LEADERS_K`` set to the value
+                                                  2,850    nearest the plan (runs/)
+Top, own logic             18,000    51,379       12,207   See below
+All levels                 234,000   268,000                Eight tiles and the top
+=========================  ========  ===========  =======  ===============================
+
+The top's own logic is almost three times its estimate. The estimate counted
+the write queue (about 3,800 flops) and the leader buffers (about 1,500 at
+``LEADERS_K`` 8) as likely to push it past 18,000. What the RTL holds is: the
+write queue and the words waiting beside it (about 4,600 flops), the leader
+buffers at ``LEADERS_K`` 15 (8 x 15 records, about 2,800 flops), the tower input
+registers (786 flops), the three levels of the record merge with their pipeline
+registers, the 2,048 copy multiplexers in front of the banks' write data, and
+the 256-bit packet write buffer. Mapping for delay at SS roughly doubles the
+cell count of the logic between these registers. We take 51,400 as the top's
+planned size from here on. Nothing is padded and no function is cut; the
+sign-off ceiling of 36,000 cells allows a synthesized netlist of 1.5 times that
+(54,000), which this count is inside.

@@ -1,4 +1,4 @@
-# SLVT share of a placed level's cells, taps aside, at most 35%.
+# SLVT share of a placed level's cells, taps and macros aside, at most 35%.
 # Run with openroad -python. Environment: INPUT (.odb), REPORT (written when the share is within the limit).
 
 import os
@@ -16,7 +16,7 @@ design.readDb(os.environ["INPUT"])
 flavors = Counter()
 for inst in design.getBlock().getInsts():
     master = inst.getMaster()
-    if master.getType() == "CORE_WELLTAP":
+    if master.getType() == "CORE_WELLTAP" or master.isBlock():
         continue
     match = re.search(r"_ASAP7_75t_(L|R|SL|SRAM)$", master.getName())
     if not match:

@@ -94,7 +94,9 @@ module tsc_top_assertions (
   // ready since reset or since the last abort gap.
   // Refinement: a crossing ends in the cycle of its phase 27 at the pins, a
   // header arrives in the first cycle in which it is on out_data with
-  // out_valid high, and the bound becomes a per-crossing age counter.
+  // out_valid high, and the bound becomes a per-crossing age counter. Only
+  // crossings that end while the receiver has been ready since reset or the
+  // last gap are held to it, since after a stall a record may be dropped.
   bit          synced = 0;
   bit          running = 0;
   int          phase = 0;
@@ -103,6 +105,7 @@ module tsc_top_assertions (
   bit          header_noted = 0;
   int          pending_crossing [$];
   longint      pending_end [$];
+  bit          pending_clean [$];
 
   bit     latency_clean = 0;
   bit     header_seen = 0;
@@ -115,9 +118,13 @@ module tsc_top_assertions (
     bit seen;
     int latency;
     bit skipped;
+    bit oldest_found;
+    longint oldest_age;
     seen = 0;
     latency = 0;
     skipped = 0;
+    oldest_found = 0;
+    oldest_age = 0;
     cycle++;
 
     if (!rst_n) begin
@@ -133,6 +140,7 @@ module tsc_top_assertions (
         record_count <= 0;
         pending_crossing.delete();
         pending_end.delete();
+        pending_clean.delete();
       end
     end else begin
       low_run = 0;
@@ -145,15 +153,17 @@ module tsc_top_assertions (
       if (checking && out_valid && word_index == 0 && !header_noted) begin
         header_noted = 1;
         while (pending_crossing.size() != 0 && pending_crossing[0] != int'(out_data[11:0])) begin
+          skipped |= pending_clean[0];
           void'(pending_crossing.pop_front());
           void'(pending_end.pop_front());
-          skipped = 1;
+          void'(pending_clean.pop_front());
         end
         if (pending_crossing.size() != 0) begin
-          seen = 1;
+          seen = pending_clean[0];
           latency = int'(cycle - pending_end[0]);
           void'(pending_crossing.pop_front());
           void'(pending_end.pop_front());
+          void'(pending_clean.pop_front());
         end
       end
       if (out_valid && out_ready) begin
@@ -185,17 +195,26 @@ module tsc_top_assertions (
         if (running && phase == 27 && crossing <= LAST_PHYSICS) begin
           pending_crossing.push_back(crossing);
           pending_end.push_back(cycle);
+          pending_clean.push_back(ready_since_gap);
         end
       end else
         high_run++;
     end
 
+    // oldest crossing held to the bound
+    /*verilator unroll_disable*/
+    foreach (pending_clean[i])
+      if (pending_clean[i] && !oldest_found) begin
+        oldest_found = 1;
+        oldest_age = cycle - pending_end[i];
+      end
+
     latency_clean <= ready_since_gap;
     header_seen <= seen;
     header_latency <= latency;
     header_skipped <= skipped;
-    pending <= pending_crossing.size() != 0;
-    pending_age <= pending_crossing.size() != 0 ? cycle - pending_end[0] : 0;
+    pending <= oldest_found;
+    pending_age <= oldest_age;
   end
 
   a_header_latency: assert property (

@@ -39,6 +39,7 @@ module tsc_top_scoreboard (
   localparam int RESET_CYCLES = 8;
   localparam int RECORD_CAP = 180;
   localparam int CYCLE_CAP = 10;
+  localparam int FIFO_RECORDS = 4;
   localparam logic [31:0] MARKER = 32'h7C5A_E1B3;
 
   // results read by the bench
@@ -109,6 +110,7 @@ module tsc_top_scoreboard (
   bit     header_noted = 0;
   longint header_cycle = 0;
   bit     record_bad = 0;
+  longint sent_cycles [$];
 
   function automatic void fail(string text);
     errors++;
@@ -428,7 +430,17 @@ module tsc_top_scoreboard (
         end
     /*verilator unroll_disable*/
     for (int i = 0; i < found; i++) begin
+      int held = 0;
       record = expected.pop_front();
+
+      // A crossing is dropped only when all four record slots are taken, so
+      // four earlier records must still have been unsent at its start.
+      /*verilator unroll_disable*/
+      foreach (sent_cycles[k])
+        held += sent_cycles[k] > record.end_cycle - 27;
+      if (held < FIFO_RECORDS)
+        fail($sformatf("crossing %0d of orbit %0d dropped while only %0d earlier records were held",
+                       record.crossing, record.orbit, held));
       expected[0].dropped += record.dropped + (record.start_dropped ? 0 : 1);
       expected[0].phase_errors += record.phase_errors;
       expected[0].packet_errors += record.packet_errors;
@@ -502,6 +514,9 @@ module tsc_top_scoreboard (
     if (word_index == 27) begin
       word_index = 0;
       header_noted = 0;
+      sent_cycles.push_back(cycle);
+      if (sent_cycles.size() > FIFO_RECORDS)
+        void'(sent_cycles.pop_front());
       if (!record_bad) begin
         records_complete++;
         towers_received += 1792;
@@ -526,6 +541,7 @@ module tsc_top_scoreboard (
     header_noted = 0;
     current = null;
     expected.delete();
+    sent_cycles.delete();
   endfunction
 
   always @(posedge clk) begin

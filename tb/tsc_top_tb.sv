@@ -356,6 +356,23 @@ module tsc_top_tb;
       drive(8'h00, 0, LAST_CROSSING + 1, 28);
   endtask
 
+  // Cycles outside any crossing, with valid words on every stream. On
+  // stream 0 they would be malformed packet headers if the decoder took them.
+  task automatic wait_with_words(int count);
+    /*verilator unroll_disable*/
+    repeat (count) begin
+      tower_start = '0;
+      tower0_orbit = 0;
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 8; s++) begin
+        tower_et[s] = random_word();
+        tower_valid[s] = 1;
+      end
+      tower_et[0][95:88] = 8'h3C;
+      next_cycle();
+    end
+  endtask
+
   // abort gap; crossings 3444 and 3445 stay whole for the bank copy, and
   // crossings with no packet due are skipped in one cycle when fast is set
   task automatic send_gap(bit fast = 1);
@@ -506,6 +523,142 @@ module tsc_top_tb;
     drain();
   endtask
 
+  // Leader tests. At full scale and threshold 0 every raw ET from 1 to 2047
+  // passes, and a higher raw ET always gives a higher calibrated ET.
+
+  // distinct raw ET values, highest first
+  function automatic void draw_values(int count, ref int values [$]);
+    bit used [2048];
+    values.delete();
+    /*verilator unroll_disable*/
+    while (values.size() < count) begin
+      int value = 1 + $urandom % 2047;
+      if (!used[value]) begin
+        used[value] = 1;
+        values.push_back(value);
+      end
+    end
+    values.rsort();
+  endfunction
+
+  // up to eight towers of one tile and cycle, in shuffled lanes
+  function automatic void place_cycle(int tile, int cycle, int values [$]);
+    int lanes [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    lanes.shuffle();
+    /*verilator unroll_disable*/
+    foreach (values[i])
+      set_tower(64 * cycle + 8 * tile + lanes[i], 12'(values[i]));
+  endfunction
+
+  // one tower in some other tile, in a random cycle and lane
+  function automatic void place_other(int tile, int value);
+    int other = (tile + 1 + $urandom % 7) % 8;
+    set_tower(64 * ($urandom % 28) + 8 * other + $urandom % 8, 12'(value));
+  endfunction
+
+  // Sixteen towers in cycles first and second fill the tile's list. The
+  // insert cycle then brings count keys that rank below the list's first
+  // above entries and ahead of all the others, and keys that rank below the
+  // whole list. Every running entry is passed by none or by all count keys.
+  function automatic void frame_insert(int tile, int count, int above, int first, int second, int insert);
+    int values [$];
+    int rest [$];
+    int early [$];
+    int late [$];
+    frame_fill(0);
+    draw_values(24, values);
+    rest = values[15 + count:23];
+    rest.shuffle();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 15 + count; i++)
+      if (i >= above && i < above + count)
+        late.push_back(values[i]);
+      else
+        early.push_back(values[i]);
+    early.push_back(rest[0]);
+    /*verilator unroll_disable*/
+    for (int i = 1; i < rest.size(); i++)
+      late.push_back(rest[i]);
+    early.shuffle();
+    place_cycle(tile, first, early[0:7]);
+    place_cycle(tile, second, early[8:15]);
+    place_cycle(tile, insert, late);
+  endfunction
+
+  task automatic run_leaders();
+    int values [$];
+
+    reset_and_sync();
+    send_random(1);
+    to_gap();
+    push_load(CONTENT_FULL_SCALE, 4095, 0, 2048, 0);
+    send_gap();
+
+    /*verilator unroll_disable*/
+    for (int tile = 0; tile < 8; tile++) begin
+      int first;
+      int second;
+      int value;
+
+      // one full word and a few more towers, all of them leaders
+      frame_fill(0);
+      draw_values(9 + $urandom % 7, values);
+      values.shuffle();
+      first = $urandom % 27;
+      second = first + 1 + $urandom % (27 - first);
+      place_cycle(tile, first, values[0:7]);
+      place_cycle(tile, second, values[8:$]);
+      send_crossing();
+
+      // equal ET across a word and in later cycles, where the lower index leads
+      frame_fill(0);
+      value = 1 + $urandom % 2047;
+      first = $urandom % 20;
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < 8; lane++) begin
+        set_tower(64 * first + 8 * tile + lane, 12'(value));
+        if (lane % 2 == 1)
+          set_tower(64 * (first + 1 + $urandom % 7) + 8 * tile + lane, 12'(value));
+      end
+      send_crossing();
+
+      // exactly LEADERS_K in the tile, and the sixteenth from other tiles
+      frame_fill(0);
+      draw_values(15, values);
+      values.shuffle();
+      first = $urandom % 20;
+      place_cycle(tile, first, values[0:7]);
+      place_cycle(tile, first + 1 + $urandom % 7, values[8:14]);
+      place_other(tile, 1 + $urandom % 2047);
+      place_other(tile, 1 + $urandom % 2047);
+      send_crossing();
+    end
+
+    // Every list position taken by a running entry that count new keys
+    // passed, and by each new key. The last position, filled straight from
+    // sort lane count - 1, is run twice with the insert cycle's phase bits
+    // inverted the second time.
+    /*verilator unroll_disable*/
+    for (int tile = 0; tile < 8; tile++)
+      for (int count = 1; count <= 8; count++)
+        for (int above = 0; above <= 15 - count; above++) begin
+          int insert = 4 + $urandom % 24;
+          /*verilator unroll_disable*/
+          for (int pass = 0; pass < (above == 15 - count ? 2 : 1); pass++) begin
+            int first = $urandom % insert;
+            int second = (first + 1 + $urandom % (insert - 1)) % insert;
+            frame_insert(tile, count, above, first, second, insert);
+            if ($urandom % 4 != 0)
+              place_other(tile, 1 + $urandom % 2047);
+            send_crossing();
+            insert = 31 - insert;
+          end
+        end
+
+    send_random(2);
+    drain();
+  endtask
+
   task automatic run_swap();
     logic [255:0] single_word = calibration_word(7, 2, 9);
 
@@ -620,6 +773,20 @@ module tsc_top_tb;
     send_random(6);
     drain();
     check(scoreboard.last_latency <= 40, "latency bound not back after the gap");
+
+    // receiver stopped over the end of the orbit, so that crossing 3443
+    // finds no free slot and is then cut short by the gap's first start
+    skip_to(3436);
+    send_random(2);
+    drops_allowed = 1;
+    ready_low_until = cycles + 200;
+    send_random(LAST_PHYSICS - next_number());
+    frame_random(5);
+    send_crossing(20);
+    send_gap();
+    send_random(3);
+    drain();
+    drops_allowed = 0;
   endtask
 
   task automatic run_phases();
@@ -682,9 +849,13 @@ module tsc_top_tb;
     idle(45);
     send_random(4);
 
-    // missing orbit marker after crossing 3563
+    // missing orbit marker after crossing 3563, and a wait inside the gap
     skip_to(LAST_PHYSICS);
     send_random(1);
+    /*verilator unroll_disable*/
+    while (next_number() != WINDOW_FIRST + 2)
+      send_crossing();
+    wait_with_words(6);
     send_gap();
     check(upstream_crossing == LAST_CROSSING, "gap did not end at crossing 3563");
     frame_random(5);
@@ -921,6 +1092,7 @@ module tsc_top_tb;
     case (test)
       "workload": run_workload();
       "datapath": run_datapath();
+      "leaders":  run_leaders();
       "swap":     run_swap();
       "stalls":   run_stalls();
       "phases":   run_phases();
