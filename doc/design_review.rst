@@ -26,16 +26,17 @@ First review
      - serious
      - Rank merge: one level of ``LEADERS_K`` x 8 comparators and a one-hot
        select built from the comparison matrix.
-     - Placed tile timing at SS (runs/); ``make bench-tile`` at
-       ``LEADERS_K`` 4, 8 and 16; leader checks in every top run
+     - Placed and routed tile timing at SS (runs/); ``make bench-tile`` at
+       ``LEADERS_K`` 4, 15 and 16; ``leaders`` (one tile's list at a time,
+       every list position and sort lane)
    * - R2
      - The top's leader merge through an eight-way maximum is three compare
        levels in a one-cycle loop (about 1.05 ns).
      - serious
      - A matrix of the 28 pairwise comparisons of the eight list heads; only
        the refilled head's seven comparisons are in the loop.
-     - Placed top timing at SS (runs/); leader checks in ``datapath``,
-       ``workload`` and the ``physics`` case
+     - Placed top timing at SS (runs/); ``leaders``, ``workload`` and the
+       ``physics`` case
    * - R3
      - With index 224 x tile + 8 x cycle + lane, towers 8 and 224 came out as
        [224, 8], and the caps dropped low indices.
