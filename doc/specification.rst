@@ -286,3 +286,31 @@ cell count of the logic between these registers. We take 51,400 as the top's
 planned size from here on. Nothing is padded and no function is cut; the
 sign-off ceiling of 36,000 cells allows a synthesized netlist of 1.5 times that
 (54,000), which this count is inside.
+
+Power and IR drop
+-----------------
+
+The static drop is limited to 3% of the supply on each rail, and the drops of
+the two levels add, so the budget is shared: 1% inside a tile, measured from
+its M6 power pins, and 2% in the top, from the bumps to the tiles' pins and the
+top's own cells. The tile's grid is M1 and M2 rails with M5 and M6 straps at a
+5.4 um pitch. The top's grid adds M7 straps onto the tiles' M6 pins and an M8
+and M9 mesh fed by 16 x 16 um bumps, each rail on a 50 um grid (see
+:doc:`floorplan`). For the analysis the banks count 3 mW and the FIFO macros
+4 mW each; these are estimates, like every figure that rests on the SRAMs'
+typical-only views.
+
+Verification
+------------
+
+The reference model (``model/tsc_model.py``) follows :doc:`interface` cycle by
+cycle at the pins and writes the expected records of the generated cases in
+``tests/cases/``. It keeps no FIFO timing, so a case that stalls the output long
+enough to drop crossings must name them. The testbench (``tb/``) was written
+from the interface specification; its scoreboard computes every expected word
+itself, and its ``cases`` run also compares the model's records. The runs and
+the review findings that they cover are listed in :doc:`design_review`.
+
+``make bench-tile`` runs a bench of the tile alone at ``LEADERS_K`` 4, 15 and 16,
+and ``make sim-x`` a four-state simulation in Icarus with traffic before any
+packet, which fails if ``out_valid`` or ``out_last`` is ever unknown after reset.
