@@ -1,4 +1,4 @@
-# Tile flow (tsc_tile): synthesis, floorplan and placement
+# Tile flow (tsc_tile): synthesis, floorplan, placement, clock tree, routing and views
 
 TILE_BUILD := $(BUILD)/tsc_tile
 TILE_THREADS := 8
@@ -15,6 +15,7 @@ TILE_ENV = LEVEL=tsc_tile BUILD_DIR=$(TILE_BUILD) THREADS=$(TILE_THREADS) TOP_LA
 TILE_OPENROAD = openroad -threads $(TILE_THREADS) -no_splash -exit
 TILE_PYTHON = openroad -python -no_splash -exit
 TILE_COMMON := flow/common/asap7.tcl flow/common/open.tcl
+TILE_CORNERS := flow/common/asap7.tcl flow/common/open_corners.tcl flow/common/stage_report.tcl
 
 # Runs a stage with its log in the build folder and prints its time; the log's
 # tail is shown when the stage fails.
@@ -26,10 +27,10 @@ define tile_stage
 	echo "tile stage $(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-clean
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-views tile-clean
 
 # One stage at a time, each within the thread limit
-.NOTPARALLEL: tile-gpl tile-place
+.NOTPARALLEL: tile-gpl tile-place tile-cts tile-route tile-final tile-views
 
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
@@ -37,6 +38,11 @@ tile-gpl: $(TILE_BUILD)/reports/checks.func.txt $(TILE_BUILD)/reports/checks.shi
           $(TILE_BUILD)/reports/floorplan.gpl.txt
 tile-place: tile-gpl $(TILE_BUILD)/reports/3_place.rpt $(TILE_BUILD)/reports/vt_share.txt \
             $(TILE_BUILD)/reports/columns.txt $(TILE_BUILD)/reports/floorplan.place.txt
+tile-cts: tile-place $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/reports/columns.4_cts.txt
+tile-route: tile-cts $(TILE_BUILD)/5_1_grt.odb $(TILE_BUILD)/5_2_route.odb $(TILE_BUILD)/5_3_eco.odb
+tile-final: tile-route $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/reports/columns.6_final.txt \
+            $(TILE_BUILD)/reports/vt_share.5_3_eco.txt
+tile-views: tile-final $(TILE_BUILD)/tsc_tile.lef $(foreach role,slow typical fast,$(TILE_BUILD)/tsc_tile_$(role).lib)
 
 tile-clean:
 	rm -rf $(TILE_BUILD)/*
@@ -93,3 +99,51 @@ $(TILE_BUILD)/reports/columns.txt: $(TILE_BUILD)/3_4_place.odb scripts/column_re
 
 $(TILE_BUILD)/reports/floorplan.place.txt: $(TILE_BUILD)/3_4_place.odb scripts/check_floorplan.py
 	$(call tile_stage,floorplan_place,INPUT=$< REPORT=$@ $(TILE_PYTHON) scripts/check_floorplan.py)
+
+# Clock tree and the repair against it, at the slow and fast corners
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_4_place.odb flow/common/cts.tcl $(TILE_CORNERS) $(TILE_SDC_func)
+	$(call tile_stage,4_cts,INPUT=$< OUTPUT=$@ SDC=$(TILE_SDC_func) REPORT=$(TILE_BUILD)/reports/4_cts.rpt \
+	  $(TILE_OPENROAD) flow/common/cts.tcl)
+
+# Routing
+$(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb flow/common/global_route.tcl $(TILE_CORNERS) $(TILE_SDC_func)
+	$(call tile_stage,5_1_grt,INPUT=$< OUTPUT=$@ SDC=$(TILE_SDC_func) REPORT=$(TILE_BUILD)/reports/5_1_grt.rpt \
+	  $(TILE_OPENROAD) flow/common/global_route.tcl)
+
+$(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/5_1_grt.odb flow/common/detail_route.tcl flow/common/extract.tcl $(TILE_CORNERS) \
+                             $(TILE_SDC_func)
+	$(call tile_stage,5_2_route,INPUT=$< OUTPUT=$@ SDC=$(TILE_SDC_func) REPORT=$(TILE_BUILD)/reports/5_2_route.rpt \
+	  $(TILE_OPENROAD) flow/common/detail_route.tcl)
+
+# Last repair on the extracted wires, and a reroute of the nets that it changed
+$(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/extract.tcl $(TILE_CORNERS) \
+                           $(TILE_SDC_func)
+	$(call tile_stage,5_3_eco,INPUT=$< OUTPUT=$@ SDC=$(TILE_SDC_func) REPORT=$(TILE_BUILD)/reports/5_3_eco.rpt \
+	  $(TILE_OPENROAD) flow/common/eco.tcl)
+
+# Final database, fill and stream
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_3_eco.odb flow/common/finish.tcl flow/common/extract.tcl $(TILE_CORNERS) \
+                           $(TILE_SDC_func)
+	$(call tile_stage,6_final,INPUT=$< OUTPUT=$@ SDC=$(TILE_SDC_func) REPORT=$(TILE_BUILD)/reports/6_final.rpt \
+	  $(TILE_OPENROAD) flow/common/finish.tcl)
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb flow/common/stream.py
+	$(call tile_stage,6_gds,INPUT=$(TILE_BUILD)/6_final.def OUTPUT=$@ $(PYTHON_EXE) flow/common/stream.py)
+
+# Views for the top: abstract, and a timing model for each corner in a session of its own
+$(TILE_BUILD)/tsc_tile.lef: $(TILE_BUILD)/6_final.odb flow/common/abstract.tcl
+	$(call tile_stage,abstract,INPUT=$< OUTPUT=$@ $(TILE_OPENROAD) flow/common/abstract.tcl)
+
+TILE_CORNER_slow := SS
+TILE_CORNER_typical := TT
+TILE_CORNER_fast := FF
+$(TILE_BUILD)/tsc_tile_%.lib: $(TILE_BUILD)/6_final.odb flow/common/views.tcl flow/common/asap7.tcl $(TILE_SDC_func)
+	$(call tile_stage,views_$*,INPUT=$< OUTPUT=$@ SDC=$(TILE_SDC_func) CORNER=$(TILE_CORNER_$*) ROLE=$* \
+	  $(TILE_OPENROAD) flow/common/views.tcl)
+
+# Column registers after each detailed placement, threshold flavours of the routed cells
+$(TILE_BUILD)/reports/columns.%.txt: $(TILE_BUILD)/%.odb scripts/column_report.py flow/tsc_tile/columns.py
+	$(call tile_stage,columns_$*,INPUT=$< REPORT=$@ $(TILE_PYTHON) scripts/column_report.py)
+
+$(TILE_BUILD)/reports/vt_share.%.txt: $(TILE_BUILD)/%.odb scripts/vt_share.py
+	$(call tile_stage,vt_share_$*,INPUT=$< REPORT=$@ $(TILE_PYTHON) scripts/vt_share.py)

@@ -1,0 +1,51 @@
+# Global route of a level, and a last timing repair on its wires.
+# Environment: as open_corners.tcl, plus OUTPUT (.odb) and REPORT.
+
+source [file dirname [info script]]/open_corners.tcl
+
+# Route
+# The platform holds back a quarter of every layer. M4 to M6 carry no cell pins and
+# are less than a third used, so they keep only 5% back. On the tile every port net
+# crosses the three columns of port registers at the west edge, where M2 and M3 are
+# full of pins; with a quarter held back the horizontal layers overflowed there, and
+# with 10% three places still did.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.05
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+constrain_to_tree
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Electrical repair on the routed wires
+# The scan enable is constant under the functional constraints, so the repair would
+# leave its net alone; it is released for this step only. Its branches along the
+# port registers came out over the slew limit once routed, so slew and load get 10%
+# of margin for the difference between these wires and the extracted ones.
+set enable [get_ports scan_en]
+unset_case_analysis $enable
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $enable
+
+# Timing repair on the routed wires
+# The port budgets count from the register nearest the mean arrival on these wires,
+# and sign-off, on the extracted ones, may pick another, so setup gets 15 ps of
+# margin. Hold keeps the 10 ps margin of the tree stage: at 15 ps the repair put some
+# 300 more buffers on the scan paths through the port registers, and the west edge
+# then no longer routed.
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_hold 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+check_placement -verbose
+
+# Antennas
+check_antennas -report_file $build_dir/reports/5_1_antennas.rpt
+
+global_connect
+estimate_parasitics -global_routing
+write_db $::env(OUTPUT)
+
+set parasitics "global route estimate"
+source [file dirname [info script]]/stage_report.tcl

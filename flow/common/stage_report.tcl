@@ -1,0 +1,115 @@
+# Timing, size and clock tree of a level after one of the stages that follow placement.
+# Sourced at the end of a stage once its parasitics are set, with their source in the variable parasitics.
+# Environment: as open_corners.tcl, plus OUTPUT and REPORT.
+
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+
+# Cells
+set cells 0
+set cell_area 0.0
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($microns * $microns)}]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($microns * $microns)}]
+
+# Port registers
+# Registers reached from an input or reaching an output through logic alone, as
+# sign-off finds them for the port skew check. The clock and the scan enable reach
+# every register and are left out.
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
+  set inward [expr {[$bterm getIoType] eq "INPUT"}]
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set port_registers [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next ne "NULL" && [$next getSigType] eq "SIGNAL"
+            && ($inward ? [$other isOutputSignal] : [$other isInputSignal])} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+}
+
+# Clock arrivals at every register, from the helper that the constraints source
+set arrivals {}
+if {$::clock_tree_built} {
+  set arrivals [dict get [::clock_arrival::latencies] clk]
+}
+
+set partial $::env(REPORT).partial
+set report [open $partial w]
+puts $report "[file tail $::env(OUTPUT)] with [file tail $::env(SDC)], $parasitics"
+puts $report ""
+puts $report [format "cells              %d (taps and fill excluded)" $cells]
+puts $report [format "cell area          %.1f um2" $cell_area]
+puts $report [format "utilization        %.1f%% (cells and taps over the core)" \
+  [expr {100 * ($cell_area + $tap_area) / $core_area}]]
+foreach corner {slow fast} {
+  puts $report [format "%-5s setup        WNS %7.1f ps  TNS %9.1f ps" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner]]
+  puts $report [format "%-5s hold         WNS %7.1f ps  TNS %9.1f ps" $corner \
+    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+
+# Clock tree by corner
+# Arrivals are midway between early and late, as sign-off takes them.
+if {[dict size $arrivals]} {
+  puts $report ""
+  puts $report "clock arrival at [dict size $arrivals] registers, [dict size $port_registers] of them on port paths (ps)"
+  foreach corner {slow fast} {
+    set all {}
+    set at_ports {}
+    dict for {pin corners} $arrivals {
+      set time [expr {[dict get $corners $corner] * 1e12}]
+      lappend all $time
+      if {[dict exists $port_registers [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+        lappend at_ports $time
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set earliest [tcl::mathfunc::min {*}$all]
+    set latest [tcl::mathfunc::max {*}$all]
+    puts $report [format "%-5s mean %6.1f  min %6.1f  max %6.1f  skew %5.1f  port registers %+6.1f to %+6.1f of the mean" \
+      $corner $mean $earliest $latest [expr {$latest - $earliest}] \
+      [expr {[tcl::mathfunc::min {*}$at_ports] - $mean}] [expr {[tcl::mathfunc::max {*}$at_ports] - $mean}]]
+  }
+  set slews {}
+  dict for {pin corners} $arrivals {
+    lappend slews [get_property $pin slew_max]
+  }
+  puts $report [format "worst slew at a register clock pin %.1f ps (slow corner)" [tcl::mathfunc::max {*}$slews]]
+}
+puts $report ""
+close $report
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $partial
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $partial
+report_checks -path_delay min -scenes slow -group_path_count 5 -format end >> $partial
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $partial
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $partial
+file rename -force $partial $::env(REPORT)

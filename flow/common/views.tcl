@@ -1,0 +1,41 @@
+# Liberty timing model of a routed level at one corner, for the level above.
+# Environment: as open.tcl, plus CORNER (SS, TT or FF), ROLE (slow, typical or fast),
+# INPUT (6_final.odb, with its .spef beside it) and OUTPUT (.lib).
+# One corner per session: with several loaded, every view got the slow corner's
+# clock-to-output, which hides hold misses at the top.
+
+source [file dirname [info script]]/asap7.tcl
+set_thread_count $::env(THREADS)
+
+# Views
+source $platform_dir/liberty_suppressions.tcl
+foreach lib $liberty($::env(CORNER)) {
+  read_liberty $lib
+}
+read_db $::env(INPUT)
+read_spef [file rootname $::env(INPUT)].spef
+
+# Constraints without the driving cell
+# write_timing_model counts the clock port's driving cell into every arc, so the
+# level above would read its hold from the views better than it is. The model is
+# written from a copy of the constraints without it.
+set file [open $::env(SDC)]
+set text [read $file]
+close $file
+if {![regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text]} {
+  error "$::env(SDC) has no set_driving_cell to leave out"
+}
+set copy $::env(BUILD_DIR)/views_$::env(CORNER).sdc
+set file [open $copy w]
+puts -nonewline $file $text
+close $file
+set ::clock_tree_built 1
+tee -variable sdc_log [list read_sdc $copy]
+if {[regexp {\[WARNING} $sdc_log]} {
+  error "$copy does not read cleanly"
+}
+set_propagated_clock [all_clocks]
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_timing_model -library_name $::env(LEVEL)_$::env(ROLE) -cell_name $::env(LEVEL) $::env(OUTPUT)
