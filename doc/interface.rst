@@ -137,17 +137,17 @@ Output record
 Each physics crossing that is not discarded or dropped gives one record of 28
 words of 256 bits, sent in crossing order.
 
-=======  ===========================================================================
-Word     Content
-=======  ===========================================================================
-0        Header
-1 to 7   Word 1+j: regions 2j and 2j+1 of every tile, tile t at bits [32t+31:32t],
-         region 2j in bits [32t+15:32t] and region 2j+1 in bits [32t+31:32t+16]
-8        Leaders 0 to 9, leader i at bits [24i+23:24i], bits [255:240] zero
-9        Leaders 10 to 15, leader 10+i at bits [24i+23:24i], bits [255:144] zero
-10 to 27 Records in index order, record i of the crossing in word 10 + i/10 at bits
-         [24(i mod 10)+23 : 24(i mod 10)], unused positions and bits [255:240] zero
-=======  ===========================================================================
+========  ===================================================================================
+Word      Content
+========  ===================================================================================
+0         Header
+1 to 7    Word 1+j: regions 2j and 2j+1 of every tile, tile t at bits [32t+31:32t],
+          region 2j in bits [32t+15:32t] and region 2j+1 in bits [32t+31:32t+16]
+8         Leaders 0 to 9, leader i at bits [24i+23:24i], bits [255:240] zero
+9         Leaders 10 to 15, leader 10+i at bits [24i+23:24i], bits [255:144] zero
+10 to 27  Records in index order, record i of the crossing in word 10 + i/10 at bits
+          [24(i mod 10)+23 : 24(i mod 10)], unused positions and bits [255:240] zero
+========  ===================================================================================
 
 Header word
 ~~~~~~~~~~~

@@ -63,12 +63,12 @@ forced high while reset is asserted.
 Modes
 ~~~~~
 
-========  ========  =================================================
-Mode      Period    Settings
-========  ========  =================================================
-``func``  891 ps    ``scan_en`` held at 0
-``shift`` 10 ns     ``scan_en`` held at 1, scan ports at 3 ns budgets
-========  ========  =================================================
+=========  ========  =================================================
+Mode       Period    Settings
+=========  ========  =================================================
+``func``   891 ps    ``scan_en`` held at 0
+``shift``  10 ns     ``scan_en`` held at 1, scan ports at 3 ns budgets
+=========  ========  =================================================
 
 Tile
 ----

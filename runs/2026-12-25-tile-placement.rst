@@ -22,18 +22,18 @@ buffer the scan enable net, whose loads include them (RSZ-3006). The detailed
 placement stage now releases only the FIRM registers that overlap a FIRM
 neighbour in their row, and the legalizer moves them the least distance.
 
-=====================  ===========  ===========
-Figure                 tile-p1 (8)  tile-p2 (15)
-=====================  ===========  ===========
-Synthesized cells      20,194       27,071
-Placed cells           20,442       27,175
-Cell area um2          2,705.7      3,479.9
-Outline um             102.6 x 51.3 116.6 x 58.3
-Utilization            53.5%        53.0%
-Worst setup slack ps   +65.7        +36.8
-Setup TNS ps           0            0
-Column registers       1,156, 0 um  1,148, 0 um
-=====================  ===========  ===========
+=====================  =============  =============
+Figure                 tile-p1 (8)    tile-p2 (15)
+=====================  =============  =============
+Synthesized cells      20,194         27,071
+Placed cells           20,442         27,175
+Cell area um2          2,705.7        3,479.9
+Outline um             102.6 x 51.3   116.6 x 58.3
+Utilization            53.5%          53.0%
+Worst setup slack ps   +65.7          +36.8
+Setup TNS ps           0              0
+Column registers       1,156, 0 um    1,148, 0 um
+=====================  =============  =============
 
 The worst paths now end in the first sort layers (from the pass bit of a lane,
 +36.8 ps) and in the rank merge's running list (+49.6 ps). The outline came out

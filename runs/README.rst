@@ -22,4 +22,5 @@ tile-r1  see (2)      tile     routed      -0.7 (3)  -0.7     +6.9  0         0 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
 ``2026-12-25-top-placement.rst`` (top placed on the L floorplan),
-``2026-12-25-tile-route.rst`` (tile routed to GDS).
+``2026-12-25-tile-route.rst`` (tile routed to GDS),
+``2026-12-25-own-checks.rst`` (the project's checks on bad inputs).
