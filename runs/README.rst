@@ -6,17 +6,18 @@ the scan flops, clock gates, 5% OCV and 27 ps setup uncertainty in; before the
 clock tree the clocks are ideal and hold is not judged. Records of the runs that
 decided something are beside this file.
 
-=======  ===========  =======  ==========  ========  =======  ====  ========  ===  ==========  =================================
-Run      Commit       Level    Stage       WNS ps    TNS ps   Hold  Overflow  DRC  Cell um2    Note
-=======  ===========  =======  ==========  ========  =======  ====  ========  ===  ==========  =================================
-tile-p1  4ebf055 (1)  tile     placed      +65.7     0        n/a   n/a       n/a  2,705.7     LEADERS_K 8, 102.6 x 51.3 um
-tile-p2  66fd5f8      tile     placed      +36.8     0        n/a   n/a       n/a  3,479.9     LEADERS_K 15, 116.6 x 58.3 um
-top-p1   3087fce      top      placed      -17.5     -51.2    n/a   343       n/a  8,400       own logic; tile as floorplan view
-tile-r1  see (2)      tile     routed      -0.7 (3)  -0.7     +6.9  0         0    3,680.4     signoff timing/layout, IR 0.45%
-=======  ===========  =======  ==========  ========  =======  ====  ========  ===  ==========  =================================
+=======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
+Run      Commit       Level    Stage       WNS ps    TNS ps   Hold   Overflow  DRC  Cell um2    Note
+=======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
+tile-p1  4ebf055 (1)  tile     placed      +65.7     0        n/a    n/a       n/a  2,705.7     LEADERS_K 8, 102.6 x 51.3 um
+tile-p2  66fd5f8      tile     placed      +36.8     0        n/a    n/a       n/a  3,479.9     LEADERS_K 15, 116.6 x 58.3 um
+top-p1   3087fce      top      placed      -17.5     -51.2    n/a    343       n/a  8,400       own logic; tile as floorplan view
+tile-r1  cb4e59b (2)  tile     routed      -0.7 (3)  -0.7     +6.9   0         0    3,680.4     signoff timing/layout, IR 0.45%
+tile-r2  cb4e59b      tile     routed+ECO  +11.3     0        +10.3  0         0    3,671.9     signoff timing/layout and decks pass
+=======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
-(2) The commit that adds this line, on the RTL of b4c24d1.
+(2) The flow scripts of cb4e59b as they stood before the last fixes of run tile-r2.
 (3) From signoff's own extraction; the flow's report read +11.0 ps.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),

@@ -22,23 +22,22 @@ is open. The figures below come from the runs named, recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, tile, SS | 891 ps, setup slack >= 0 | -0.7 ps routed, one input endpoint, by signoff's extraction (hold at FF +6.9 ps) | tile-r1 |
+| Clock, tile, SS | 891 ps, setup slack >= 0 | +11.3 ps routed and extracted by signoff (hold at FF +10.3 ps) | tile-r2 |
 | Clock, top's own logic, SS | 891 ps, setup slack >= 0 | -17.5 ps after placement (3 endpoints) | top-p1 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
 | Tile outline | 2:1 at 52% | 116.64 x 58.32 um, 52.0% at floorplan, 56.0% routed | tile-r1 |
 | Top outline | L, NE quarter left out, channels at most 12 um | 344.7 x 507.1 um L, channels 5.4 um | top-p1 |
-| Column registers | within 1 um of their slots | 1,148 registers, worst 0.000 um | tile-r1 |
+| Column registers | within 1 um of their slots | 1,148 registers, worst 0.000 um | tile-r2 |
 | SLVT share | at most 35% at each level | tile 14.0%, top 10.5% | tile-r1, top-p1 |
 | Cells | tile 27,000, top own 18,000 | tile 27,071, top own 51,379 (synthesized) | tile-p2, top-p1 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.45% (signoff); top not measured yet | tile-r1 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44% (signoff); top not measured yet | tile-r2 |
 | Mutants | 85% of 30, 70% of 20 in control | top 26/30 and 18/20, tile 28/30 and 18/20 | CI at b4c24d1 |
 | Coverage | 90% lines and branches | 100% at both levels | b4c24d1 |
 
 Open: the top's clock tree, routing and GDS; the full `signoff run` of each
-level (the tile's timing and layout groups pass but for one tower input
-endpoint, 0.7 ps short; its decks, equivalence and gate simulation are not run
-yet); IR drop; the scan shift simulation and the flat timing of both levels;
+level (the tile's timing, layout, DRC and LVS checks pass in run tile-r2;
+its function, logic and project groups on the final netlist are not run yet); IR drop; the scan shift simulation and the flat timing of both levels;
 the three top endpoints from `tower0_orbit` into the stream registers of
 tiles 1 to 3; the top's own cell count, almost three times its estimate
 (see the specification's Size section).
