@@ -10,7 +10,6 @@ module tsc_crossing_control #(
 ) (
   input  logic        clk,
   input  logic        reset,
-  input  logic        scan_en,
   input  logic        start,
   input  logic        orbit,
   input  logic [7:0]  start_seen,
@@ -51,9 +50,6 @@ module tsc_crossing_control #(
   logic [4:0]  phase_step;
   logic        started;
   logic        stream_mismatch;
-  logic        crossing_clk;
-  logic        orbit_clk;
-  logic        context_clk;
   logic        orbit_enable;
 
   logic [ERROR_DELAY-1:0] error_line;
@@ -85,47 +81,23 @@ module tsc_crossing_control #(
     cut_flag <= synced & start & in_physics & (phase < PHASE_LAST) & ~forward_gate;
   end
 
-  // Crossing number, on every start
-  tsc_clock_gate u_crossing_gate (
-    .clk       (clk),
-    .enable    (start),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (crossing_clk)
-  );
-
-  always_ff @(posedge crossing_clk) begin
-    crossing <= crossing_begun;
-  end
-
-  // Orbit number. It changes only at a start of crossing 0, which is always
+  // Crossing, orbit and context numbers
+  // Their enables come straight from the start and orbit pins, so the registers
+  // take plain enables: behind a clock gate the enable met the gate's 107 ps setup
+  // at a clock some 120 ps ahead of the registers and missed by 260 ps at SS.
+  // Each register also loads during reset, as it did behind a gate held open.
+  // The orbit number changes only at a start of crossing 0, which is always
   // forwarded, so it serves as the context's orbit as well.
   assign new_orbit = orbit | at_last_crossing;
   assign orbit_enable = start & new_orbit;
 
-  tsc_clock_gate u_orbit_gate (
-    .clk       (clk),
-    .enable    (orbit_enable),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (orbit_clk)
-  );
-
-  always_ff @(posedge orbit_clk) begin
-    ctx_orbit <= synced ? ctx_orbit + 32'd1 : 32'd0;
-  end
-
-  // Context crossing, held from one forwarded start to the next
-  tsc_clock_gate u_context_gate (
-    .clk       (clk),
-    .enable    (forward),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (context_clk)
-  );
-
-  always_ff @(posedge context_clk) begin
-    ctx_crossing <= crossing_begun;
+  always_ff @(posedge clk) begin
+    if (start | reset)
+      crossing <= crossing_begun;
+    if (orbit_enable | reset)
+      ctx_orbit <= synced ? ctx_orbit + 32'd1 : 32'd0;
+    if (forward | reset)
+      ctx_crossing <= crossing_begun;
   end
 
   // Flags of the last cycle for the packet decoder and bank control

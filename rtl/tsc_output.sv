@@ -169,7 +169,25 @@ module tsc_output #(
     .out_ready        (out_ready)
   );
 
+`ifndef SYNTHESIS
+  // Registers power up at random, and so does the reset synchronizer, which can
+  // pulse reset for a cycle before rst_n has acted. The checks start once reset
+  // has been held for the minimum of eight cycles.
+  logic [3:0] reset_cycles = '0;
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      if (reset_cycles != 4'd8)
+        reset_cycles <= reset_cycles + 4'd1;
+    end else begin
+      if (reset_cycles == 4'd8)
+        checking <= 1'b1;
+      reset_cycles <= '0;
+    end
+
   // The other tiles' markers must match tile 0's
-  tiles_in_step: assert property (@(posedge clk) disable iff (reset) rec_valid == {8{rec_valid[0]}} && rec_first == {8{rec_first[0]}} && sum_valid == {8{sum_valid[0]}} && sum_first == {8{sum_first[0]}} && lead_valid == {8{lead_valid[0]}} && lead_first == {8{lead_first[0]}});
+  tiles_in_step: assert property (@(posedge clk) disable iff (reset || !checking) rec_valid == {8{rec_valid[0]}} && rec_first == {8{rec_first[0]}} && sum_valid == {8{sum_valid[0]}} && sum_first == {8{sum_first[0]}} && lead_valid == {8{lead_valid[0]}} && lead_first == {8{lead_first[0]}});
+`endif
 
 endmodule

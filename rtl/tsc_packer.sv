@@ -600,11 +600,29 @@ module tsc_packer (
     assign slot_complete[s] = slot_used[s] && write_count[s] == 5'd21 && sums_done[s];
   end
 
+`ifndef SYNTHESIS
+  // Registers power up at random, and so does the reset synchronizer, which can
+  // pulse reset for a cycle before rst_n has acted. The checks start once reset
+  // has been held for the minimum of eight cycles.
+  logic [3:0] reset_cycles = '0;
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      if (reset_cycles != 4'd8)
+        reset_cycles <= reset_cycles + 4'd1;
+    end else begin
+      if (reset_cycles == 4'd8)
+        checking <= 1'b1;
+      reset_cycles <= '0;
+    end
+
   // Each holding register is written once a crossing, so it must be empty again
-  header_free: assert property (@(posedge clk) disable iff (reset) !(header_due && header_pending));
-  tail_free: assert property (@(posedge clk) disable iff (reset) !(finish && tail_pending));
-  leader_first_free: assert property (@(posedge clk) disable iff (reset) !(leader_first_done && leader_first_pending));
-  leader_second_free: assert property (@(posedge clk) disable iff (reset) !(leader_second_done && leader_second_pending));
-  leader_order: assert property (@(posedge clk) disable iff (reset) !(last_word && leader_valid && !leader_done));
+  header_free: assert property (@(posedge clk) disable iff (reset || !checking) !(header_due && header_pending));
+  tail_free: assert property (@(posedge clk) disable iff (reset || !checking) !(finish && tail_pending));
+  leader_first_free: assert property (@(posedge clk) disable iff (reset || !checking) !(leader_first_done && leader_first_pending));
+  leader_second_free: assert property (@(posedge clk) disable iff (reset || !checking) !(leader_second_done && leader_second_pending));
+  leader_order: assert property (@(posedge clk) disable iff (reset || !checking) !(last_word && leader_valid && !leader_done));
+`endif
 
 endmodule

@@ -114,7 +114,6 @@ module tsc_top (
   ) u_crossing_control (
     .clk          (clk),
     .reset        (reset),
-    .scan_en      (scan_en),
     .start        (tower0_start),
     .orbit        (tower0_orbit),
     .start_seen   (start_seen),

@@ -15,13 +15,21 @@ module tsc_tower_input (
 );
 
   // The tiles get valid and start only inside physics crossings. take and
-  // forward are one gate level from stream 0's pins, so each stream's valid
-  // is gated right at its register.
+  // forward come from stream 0's pins, up to 400 um from the far streams'
+  // registers, so take gets a register of its own beside stream 0 and each
+  // stream's valid is gated after its register: the gated valid equals that of
+  // a register fed with tower_valid & take, and the long wire gets a cycle.
+  logic [7:0] valid_raw;
+  logic       take_held;
+
   always_ff @(posedge clk) begin
     tile_et <= tower_et;
-    tile_valid <= tower_valid & {8{take}};
+    valid_raw <= tower_valid;
+    take_held <= take;
     tile_start <= forward;
   end
+
+  assign tile_valid = valid_raw & {8{take_held}};
 
   // Raw copies for the phase check and the packet decoder
   always_ff @(posedge clk) begin

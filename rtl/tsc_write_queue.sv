@@ -117,6 +117,24 @@ module tsc_write_queue #(
   assign head_ended = |(valid & live & ended & head);
   assign {head_records, head_number, head_slot} = head_entry;
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && full && !pop));
+`ifndef SYNTHESIS
+  // Registers power up at random, and so does the reset synchronizer, which can
+  // pulse reset for a cycle before rst_n has acted. The checks start once reset
+  // has been held for the minimum of eight cycles.
+  logic [3:0] reset_cycles = '0;
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      if (reset_cycles != 4'd8)
+        reset_cycles <= reset_cycles + 4'd1;
+    end else begin
+      if (reset_cycles == 4'd8)
+        checking <= 1'b1;
+      reset_cycles <= '0;
+    end
+
+  no_overflow: assert property (@(posedge clk) disable iff (reset || !checking) !(push && full && !pop));
+`endif
 
 endmodule

@@ -12,7 +12,11 @@ BENCH_TOP := tb/tsc_top_scoreboard.sv tb/tsc_top_assertions.sv tb/tsc_top_tb.sv
 # Verilator closes a run with its own report lines, which begin with "- "
 BENCH_BODY := grep -v -E '^(- |FIGURE |[[:space:]]*$$)'
 
-VERILATOR_BENCH := verilator --binary --timing -j 4 --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+# Registers and memories start at random values, as on silicon, so that nothing is
+# judged on state that reset has not set.
+VERILATOR_BENCH := verilator --binary --timing -j 4 --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique
+BENCH_RANDOM := +verilator+rand+reset+2 +verilator+seed+1
 
 .PHONY: bench bench-tile sim-x
 
@@ -26,7 +30,7 @@ bench:
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  timeout $(BENCH_TIMEOUT_S) $(BENCH_DIR)/top/tsc_top_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	  timeout $(BENCH_TIMEOUT_S) $(BENCH_DIR)/top/tsc_top_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) $(BENCH_RANDOM) \
 	    > $(BENCH_DIR)/$$run.log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
@@ -47,7 +51,7 @@ bench-tile:
 	  $(VERILATOR_BENCH) --top-module tsc_tile_tb -GLEADERS_K=$$size -Mdir $(BENCH_DIR)/tile_$$size -o tsc_tile_tb \
 	    $(BENCH_MODELS) $(BENCH_RTL) tb/tsc_tile_tb.sv > $(BENCH_DIR)/tile_$$size.build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/tile_$$size.build.log; exit 1; }; \
-	  timeout $(BENCH_TIMEOUT_S) $(BENCH_DIR)/tile_$$size/tsc_tile_tb +period_ns=$(BENCH_PERIOD_NS) \
+	  timeout $(BENCH_TIMEOUT_S) $(BENCH_DIR)/tile_$$size/tsc_tile_tb +period_ns=$(BENCH_PERIOD_NS) $(BENCH_RANDOM) \
 	    > $(BENCH_DIR)/tile_$$size.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$($(BENCH_BODY) $(BENCH_DIR)/tile_$$size.log | tail -n 1)" = "BENCH PASS" ] \
