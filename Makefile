@@ -8,6 +8,8 @@ SIGNOFF_CORES ?= 4
 
 include flow/tile.mk
 include flow/top.mk
+include flow/flat.mk
+include flow/signoff.mk
 include tb/bench.mk
 
 .PHONY: help ci model-test function early

@@ -172,3 +172,28 @@ VSS columns alternate every 25 um, and each rail's bumps lie on a 50 x 50 um
 grid, with the two rails staggered by 25 um in y. The L takes 45 VDD and 48 VSS
 bumps, which are the top's supply pins, so that drop analysis feeds the grid
 where a package would.
+
+Clock tree
+----------
+
+The clock enters on the south edge. The tree builder gives the top's own
+registers and clock gates one tree, and the eight tiles and twelve SRAMs are
+taken off the clock net before it runs. Left on it, the tiles went onto a
+separate macro tree together with the clock gates, whose subtrees the builder
+counts as insertion delay, and the common trunk was padded with delay buffers
+until the registers were clocked 560 to 650 ps after the pin.
+
+The tiles then get a branch of their own, built by the clock tree script: a
+trunk from the clock port with a buffer every 75 um or less, a root where the
+two legs meet, a buffer in the middle of each leg and one beside each tile's
+clock pin. A tile's view gives its clock pin the clock tree path to its
+registers (190 to 234 ps at SS), and the branch is balanced so that the tiles'
+registers, at the pin's arrival plus the midpoint of that range, lie within
+10 ps of the mean arrival at the top's registers. Buffers go in ahead of the
+branch root, or between the clock port and the register tree, whichever is
+earlier. Port budgets count from that mean, so paths between the top's
+registers and the tiles see about the skew of a register-to-register path.
+
+The SRAMs' clock pins are hung on the leaves of the ungated register tree, each
+on the leaf whose buffer is nearest, because an SRAM exchanges data with the
+top's registers like one of them.

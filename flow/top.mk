@@ -1,4 +1,4 @@
-# Top flow (tsc_top): synthesis, floorplan and placement
+# Top flow (tsc_top): synthesis, floorplan, placement, clock tree, routing and views
 
 TOP_BUILD := $(BUILD)/tsc_top
 TOP_CPUS ?= 0-5
@@ -45,7 +45,7 @@ define top_stage
 	echo "top stage $(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: top-outline top-synth top-floorplan top-place top-check top-clean
+.PHONY: top-outline top-synth top-floorplan top-place top-check top-cts top-route top-final top-views top-clean
 
 top-outline: $(TOP_TILE_LEF)
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -53,6 +53,12 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/checks.func.txt $(TOP_BUILD)/reports/checks.shift.txt \
            $(TOP_BUILD)/reports/3_place.rpt $(TOP_BUILD)/reports/corridor.txt $(TOP_BUILD)/reports/floorplan.txt
 top-check: $(TOP_BUILD)/reports/floorplan.txt
+top-cts: top-place $(TOP_BUILD)/4_cts.odb
+top-route: top-cts $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco.odb
+top-final: top-route $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/vt_share.5_3_eco.txt
+top-views: top-final $(TOP_BUILD)/tsc_top.lef $(foreach role,slow typical fast,$(TOP_BUILD)/tsc_top_$(role).lib)
+
+.NOTPARALLEL: top-place top-cts top-route top-final top-views
 
 top-clean:
 	rm -rf $(TOP_BUILD)/*
@@ -150,3 +156,53 @@ $(TOP_BUILD)/reports/corridor.txt: $(TOP_BUILD)/3_groute.odb flow/tsc_top/corrid
 $(TOP_BUILD)/reports/floorplan.txt: $(TOP_BUILD)/3_place.odb scripts/check_floorplan_top.py flow/top.mk
 	$(call top_stage,floorplan_check,INPUT=$< REPORT=$@ FLOW_SETTINGS=flow/top.mk \
 	  $(TOP_PYTHON) scripts/check_floorplan_top.py)
+
+# Stages after placement, with the slow and fast corners loaded
+# The SRAMs have only a typical view, read at both corners; each tile view goes to its own corner.
+TOP_SRAM_LIBS := $(wordlist 1,2,$(TOP_MACRO_LIBS))
+TOP_CORNER_ENV = EXTRA_LIBS="$(TOP_SRAM_LIBS)" EXTRA_LIBS_slow=$(TILE_DIR)/tsc_tile_slow.lib \
+  EXTRA_LIBS_fast=$(TILE_DIR)/tsc_tile_fast.lib
+TOP_CORNERS := flow/common/asap7.tcl flow/common/open_corners.tcl flow/common/stage_report.tcl $(TOP_SDC_FUNC)
+
+# Clock tree, with the SRAMs on the register tree and the tiles balanced by their views
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/tsc_top/cts.tcl $(TOP_CORNERS) \
+    $(call top_newer,$(TILE_DIR)/tsc_tile_slow.lib,$(TOP_BUILD)/4_cts.odb)
+	$(call top_stage,4_cts,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) TILE_LIB=$(TILE_DIR)/tsc_tile_slow.lib \
+	  REPORT=$(TOP_BUILD)/reports/4_cts.rpt $(TOP_OPENROAD) flow/tsc_top/cts.tcl)
+
+# Routing and the last repair on extracted wires
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl $(TOP_CORNERS)
+	$(call top_stage,5_1_grt,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/5_1_grt.rpt $(TOP_OPENROAD) flow/common/global_route.tcl)
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/common/detail_route.tcl flow/common/extract.tcl $(TOP_CORNERS)
+	$(call top_stage,5_2_route,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/5_2_route.rpt $(TOP_OPENROAD) flow/common/detail_route.tcl)
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/extract.tcl $(TOP_CORNERS)
+	$(call top_stage,5_3_eco,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/5_3_eco.rpt $(TOP_OPENROAD) flow/common/eco.tcl)
+
+# Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/finish.tcl flow/common/extract.tcl $(TOP_CORNERS)
+	$(call top_stage,6_final,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/6_final.rpt $(TOP_OPENROAD) flow/common/finish.tcl)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb flow/common/stream.py \
+    $(call top_newer,$(TILE_DIR)/6_final.gds,$(TOP_BUILD)/6_final.gds)
+	$(call top_stage,6_gds,INPUT=$(TOP_BUILD)/6_final.def OUTPUT=$@ EXTRA_GDS=$(TILE_DIR)/6_final.gds \
+	  EXTRA_LEFS="$(TOP_MACRO_LEFS)" EMPTY_CELLS="fakeram7_64x256 fakeregfile_128x64" $(PYTHON_EXE) flow/common/stream.py)
+
+$(TOP_BUILD)/reports/vt_share.%.txt: $(TOP_BUILD)/%.odb scripts/vt_share.py
+	$(call top_stage,vt_share_$*,INPUT=$< REPORT=$@ $(TOP_PYTHON) scripts/vt_share.py)
+
+# Views for chip integration: abstract, and a timing model for each corner in a session of its own
+$(TOP_BUILD)/tsc_top.lef: $(TOP_BUILD)/6_final.odb flow/common/abstract.tcl
+	$(call top_stage,abstract,INPUT=$< OUTPUT=$@ $(TOP_OPENROAD) flow/common/abstract.tcl)
+
+TOP_CORNER_slow := SS
+TOP_CORNER_typical := TT
+TOP_CORNER_fast := FF
+$(TOP_BUILD)/tsc_top_%.lib: $(TOP_BUILD)/6_final.odb flow/common/views.tcl flow/common/asap7.tcl $(TOP_SDC_FUNC)
+	$(call top_stage,views_$*,INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) CORNER=$(TOP_CORNER_$*) ROLE=$* \
+	  EXTRA_LIBS="$(TOP_SRAM_LIBS) $(TILE_DIR)/tsc_tile_$*.lib" $(TOP_OPENROAD) flow/common/views.tcl)

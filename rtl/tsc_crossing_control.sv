@@ -94,10 +94,23 @@ module tsc_crossing_control #(
   always_ff @(posedge clk) begin
     if (start | reset)
       crossing <= crossing_begun;
-    if (orbit_enable | reset)
-      ctx_orbit <= synced ? ctx_orbit + 32'd1 : 32'd0;
     if (forward | reset)
       ctx_crossing <= crossing_begun;
+  end
+
+  // The orbit number is counted a cycle after its start, from registered copies
+  // of the enable and of synced. With the enable from the pins, synthesis merged
+  // it into the 32-bit carry chain, 81 ps too slow. The packer samples the
+  // number with a crossing's first record word, eight cycles or more after the
+  // start, so the later update is never seen.
+  logic orbit_load;
+  logic orbit_counting;
+
+  always_ff @(posedge clk) begin
+    orbit_load <= orbit_enable | reset;
+    orbit_counting <= synced;
+    if (orbit_load)
+      ctx_orbit <= orbit_counting ? ctx_orbit + 32'd1 : 32'd0;
   end
 
   // Flags of the last cycle for the packet decoder and bank control

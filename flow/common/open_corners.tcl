@@ -1,5 +1,6 @@
 # Opens a level's database with the slow and fast corners loaded, for the stages after placement.
-# Environment: as open.tcl, plus EXTRA_LIBS (optional: macro views, read at both corners).
+# Environment: as open.tcl, plus EXTRA_LIBS (optional: macro views, read at both corners)
+# and EXTRA_LIBS_slow and EXTRA_LIBS_fast (optional: macro views of one corner).
 # The constraints are read with ideal clocks. A stage after the clock tree reads them
 # again with constrain_to_tree once its parasitics are set.
 
@@ -16,9 +17,11 @@ foreach {corner kit_corner} {slow SS fast FF} {
   foreach lib $liberty($kit_corner) {
     read_liberty -corner $corner $lib
   }
-  if {[info exists ::env(EXTRA_LIBS)]} {
-    foreach lib $::env(EXTRA_LIBS) {
-      read_liberty -corner $corner $lib
+  foreach name [list EXTRA_LIBS EXTRA_LIBS_$corner] {
+    if {[info exists ::env($name)]} {
+      foreach lib $::env($name) {
+        read_liberty -corner $corner $lib
+      }
     }
   }
 }

@@ -93,6 +93,10 @@ for index, order in enumerate(chains):
     if old_net is not None and not old_net.getBTerms() and len(old_net.getITerms()) == 1:
         odb.dbInst_destroy(list(old_net.getITerms())[0].getInst())
         odb.dbNet_destroy(old_net)
+    elif old_net is not None and old_net.getName() == scan_out.getName():
+        # A constant with other loads keeps its net, which must give up the port's
+        # name: write_verilog would join the two nets that share it.
+        old_net.rename(f"scan_out{index}_constant")
     tail = odb.dbNet_create(block, f"scan_chain{index}_tail")
     scan_out.connect(tail)
     add_buffer(f"scan_out{index}_buffer", order[-1].findITerm("QN").getNet(), tail, port_location(scan_out))

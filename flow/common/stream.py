@@ -1,5 +1,7 @@
 # Streams a level's final DEF to GDS with KLayout, the kit's cells kept as instances.
-# Run with $PYTHON_EXE. Environment: FLOW_HOME, LEVEL (the top cell), INPUT (.def), OUTPUT (.gds).
+# Run with $PYTHON_EXE. Environment: FLOW_HOME, LEVEL (the top cell), INPUT (.def), OUTPUT (.gds),
+# and for a level with macros EXTRA_LEFS, EXTRA_GDS (their layouts) and EMPTY_CELLS (macros
+# without a layout, kept as empty cells).
 
 import os
 import sys
@@ -18,6 +20,7 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in flavors]
+lefs += os.environ.get("EXTRA_LEFS", "").split()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
@@ -35,12 +38,15 @@ for cell in layout.each_cell():
         cell.clear()
 for flavor in flavors:
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds"))
+for gds in os.environ.get("EXTRA_GDS", "").split():
+    layout.read(gds)
 
 # Only the level's own tree is written
 final = db.Layout()
 final.dbu = layout.dbu
 final.create_cell(level).copy_tree(top)
-empty = [cell.name for cell in final.each_cell() if cell.is_empty()]
+allowed = set(os.environ.get("EMPTY_CELLS", "").split())
+empty = [cell.name for cell in final.each_cell() if cell.is_empty() and cell.name not in allowed]
 if empty:
     sys.exit(f"cells without a layout: {' '.join(sorted(empty))}")
 orphans = [cell.name for cell in final.each_cell() if cell.name != level and cell.parent_cells() == 0]

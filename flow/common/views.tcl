@@ -1,6 +1,7 @@
 # Liberty timing model of a routed level at one corner, for the level above.
 # Environment: as open.tcl, plus CORNER (SS, TT or FF), ROLE (slow, typical or fast),
-# INPUT (6_final.odb, with its .spef beside it) and OUTPUT (.lib).
+# INPUT (6_final.odb, with its .spef beside it), OUTPUT (.lib) and EXTRA_LIBS (optional:
+# the macros' views at that corner).
 # One corner per session: with several loaded, every view got the slow corner's
 # clock-to-output, which hides hold misses at the top.
 
@@ -11,6 +12,11 @@ set_thread_count $::env(THREADS)
 source $platform_dir/liberty_suppressions.tcl
 foreach lib $liberty($::env(CORNER)) {
   read_liberty $lib
+}
+if {[info exists ::env(EXTRA_LIBS)]} {
+  foreach lib $::env(EXTRA_LIBS) {
+    read_liberty $lib
+  }
 }
 read_db $::env(INPUT)
 read_spef [file rootname $::env(INPUT)].spef

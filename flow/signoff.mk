@@ -1,0 +1,38 @@
+# Full sign-off of both levels from the sources, the project's own checks, and the hand-off views
+
+SIGNOFF_FULL_CORES ?= 8
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: signoff signoff-tile signoff-top own-checks handoff
+
+# Every level to GDS and its views, tile first, then the command on each level and our own checks.
+# A level's run goes to build/signoff/NAME, where the top's levels check finds the tile's.
+signoff: signoff-tile signoff-top own-checks handoff
+
+signoff-tile: tile-views
+	signoff run signoff/tsc_tile.toml -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/tsc_tile
+
+signoff-top: signoff-tile top-views
+	signoff run signoff/tsc_top.toml -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/tsc_top
+
+# Checks that the command does not make: chains flushed through the netlists, timing
+# flat across the hierarchy, four-state reset, the tile at other sizes
+own-checks: tile-views top-views
+	$(MAKE) scan-flush-tile scan-flush-top flat-timing sim-x bench-tile
+	@cat $(TILE_BUILD)/reports/vt_share.5_3_eco.txt $(TOP_BUILD)/reports/vt_share.5_3_eco.txt
+	@cat $(TILE_BUILD)/reports/columns.6_final.txt | tail -n 5
+	@grep -E "^(cells|cell area|utilization)" $(TILE_BUILD)/reports/6_final.rpt
+
+# Views for chip integration, one folder a level
+handoff: tile-views top-views
+	@for level in tsc_tile tsc_top; do \
+	  source=$(BUILD)/$$level; target=$(HANDOFF_DIR)/$$level; \
+	  rm -rf $$target; mkdir -p $$target; \
+	  cp $$source/6_final.gds $$target/$$level.gds; \
+	  cp $$source/$$level.lef $$target/$$level.lef; \
+	  for role in slow typical fast; do cp $$source/$${level}_$$role.lib $$target/; done; \
+	  cp $$source/6_final.v $$target/$$level.v; \
+	  cp $$source/6_final.spef $$target/$$level.spef; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$target/; \
+	  echo "$$target: $$(ls $$target | tr '\n' ' ')"; \
+	done
