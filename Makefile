@@ -11,6 +11,7 @@ include flow/top.mk
 include flow/flat.mk
 include flow/signoff.mk
 include tb/bench.mk
+include tb/scan.mk
 
 .PHONY: help ci model-test function early
 
