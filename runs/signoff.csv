@@ -1,0 +1,17 @@
+name,figure,value
+tsc_tile,bench_activity_end_ns,7970
+tsc_tile,bench_activity_start_ns,4171
+tsc_tile,bench_header_latency_cycles,36
+tsc_tile,bench_towers_per_cycle,64
+tsc_tile,cell_area_um2,3671.9
+tsc_tile,core_area_um2,6614.65
+tsc_tile,die_area_um2,6802.44
+tsc_tile,excepted_endpoints,0
+tsc_tile,exceptions,2
+tsc_tile,hold_slack_ns,0.010272
+tsc_tile,period_ns,0.891
+tsc_tile,power_mw,10.2555
+tsc_tile,setup_slack_ns,0.01127
+tsc_tile,synth_cells,27071
+tsc_tile,timed_endpoints,11902
+tsc_tile,wire_length_um,173169
