@@ -314,3 +314,24 @@ the review findings that they cover are listed in :doc:`design_review`.
 ``make bench-tile`` runs a bench of the tile alone at ``LEADERS_K`` 4, 15 and 16,
 and ``make sim-x`` a four-state simulation in Icarus with traffic before any
 packet, which fails if ``out_valid`` or ``out_last`` is ever unknown after reset.
+
+Every register and memory of the bench starts at a random value (Verilator's
+``--x-initial unique``, seed 1), as in sign-off's gate-level runs, so nothing is
+judged on state that reset has not set. The RTL's own assertions start once
+reset has been held for the minimum of eight cycles, because a randomly started
+reset synchronizer can pulse ``reset`` for one cycle before ``rst_n`` acts.
+
+``make scan-flush-tile`` and ``make scan-flush-top`` shift a 0110 pattern and a
+pseudo-random one through every scan chain of the final netlists in Icarus with
+the kit's cell models, and check each ``scan_out`` from the chain's traced
+length on. ``make flat-timing`` times the top with every tile read as its routed
+netlist and parasitics, one session per corner and mode.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``0cf62d4``, after the changes that the top's
+placement and clock tree called for, with line and branch coverage of 100% at
+both levels (sign-off's coverage check). From then on a change to ``rtl/``
+needs a reason from a report, a review finding or a failing test, written in
+its commit message.

@@ -34,10 +34,23 @@ set_case_analysis 0 $enable
 # 300 more buffers on the scan paths through the port registers, and the west edge
 # then no longer routed.
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_hold 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+if {[info exists ::env(GRT_HOLD_ON_PLACEMENT)]} {
+  # On the top, hold repair on global-route parasitics had not ended after an
+  # hour (1,849 endpoints), where on placement parasitics it took minutes after
+  # the clock tree. There it runs on placement parasitics, and the ECO stage
+  # repairs what is left on the extracted wires. An incremental route after it
+  # crashed in detailed placement (signal 11 in addDirtyNet), so the whole
+  # design is routed again.
+  estimate_parasitics -placement
+  repair_hold 10
+  detailed_placement
+  global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+} else {
+  repair_hold 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+}
 check_placement -verbose
 
 # Antennas
