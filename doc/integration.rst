@@ -64,3 +64,11 @@ one corner loaded, from constraints without a driving cell), the final
 netlist, SPEF and the SDC. The SRAM macros are the kit's ``fakeram7_64x256``
 and ``fakeregfile_128x64``, whose views are typical-only, so every figure that
 rests on them is an estimate.
+
+``make handoff`` copies them to ``build/handoff/tsc_tile`` and
+``build/handoff/tsc_top``. The kit ships no layout for the two SRAM macros, so
+the top's GDS holds them as empty cells of their names, to be replaced by the
+memory compiler's layouts. The SDC files source the sign-off command's
+port-budget helper (``/opt/signoff/sdc.tcl``), which sets each input and output
+delay against the mean clock arrival of the layout at hand, so that file must be
+present wherever the constraints are read.

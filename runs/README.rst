@@ -14,14 +14,20 @@ tile-p2  66fd5f8      tile     placed      +36.8     0        n/a    n/a       n
 top-p1   3087fce      top      placed      -17.5     -51.2    n/a    343       n/a  8,400       own logic; tile as floorplan view
 tile-r1  cb4e59b (2)  tile     routed      -0.7 (3)  -0.7     +6.9   0         0    3,680.4     signoff timing/layout, IR 0.45%
 tile-r2  cb4e59b      tile     routed+ECO  +11.3     0        +10.3  0         0    3,671.9     signoff timing/layout and decks pass
+tile-s1  bcd428b      tile     signoff     +11.3     0        +10.3  0         0    3,671.9     SIGNOFF PASS, all 26 checks
+top-p2   0cf62d4      top      placed      +21.6     0        n/a    131 (4)   n/a  n/a         tile's own views
+top-c1   0cf62d4      top      CTS         -10.4     -25.9    -43.6  n/a       n/a  77,761.7    registers 600 ps after the pin
+top-g1   c44db45      top      global rt.  -111.9    -2,754   -71.7  0         n/a  77,895.9    11,297 hold cells of 66,558
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
 (2) The flow scripts of cb4e59b as they stood before the last fixes of run tile-r2.
 (3) From signoff's own extraction; the flow's report read +11.0 ps.
+(4) The placement report's route, a quarter of every layer held back; top-g1 has none.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
 ``2026-12-25-top-placement.rst`` (top placed on the L floorplan),
 ``2026-12-25-tile-route.rst`` (tile routed to GDS),
-``2026-12-25-own-checks.rst`` (the project's checks on bad inputs).
+``2026-12-25-own-checks.rst`` (the project's checks on bad inputs),
+``2026-12-26-top-back-end.rst`` (top clock tree and routing).

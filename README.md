@@ -14,33 +14,45 @@ macros: eight calibration banks and four FIFO register files.
 
 ## Status
 
-Both levels are placed on their designed floorplans at full size, and the
-tile is routed to GDS with its views. Nothing is signed off yet: `signoff`
-has passed its function checks (lock, design, bench, mutants, coverage) and
-its early constraint checks at both levels, and the rest of the sign-off run
-is open. The figures below come from the runs named, recorded in `runs/`.
+The tile is signed off: `signoff run signoff/tsc_tile.toml` gave SIGNOFF PASS
+in run tile-s1 (all 26 checks that apply). The top has been through its clock tree and global route, with detailed
+routing under way, and is not signed off: its clock tree is deep, and the hold
+repair that it needs is the main open item. The figures below
+come from the runs named, recorded in `runs/` with their commits.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, tile, SS | 891 ps, setup slack >= 0 | +11.3 ps routed and extracted by signoff (hold at FF +10.3 ps) | tile-r2 |
-| Clock, top's own logic, SS | 891 ps, setup slack >= 0 | -17.5 ps after placement (3 endpoints) | top-p1 |
+| Clock, tile | 891 ps at SS, setup and hold slack >= 0 | setup +11.3 ps SS, hold +10.3 ps FF (signoff) | tile-s1 |
+| Clock, top | 891 ps at SS, setup and hold slack >= 0 | after global route: setup -111.9 ps SS, hold -71.7 ps FF (flow report) | top-g1 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
 | Tile outline | 2:1 at 52% | 116.64 x 58.32 um, 52.0% at floorplan, 56.0% routed | tile-r1 |
-| Top outline | L, NE quarter left out, channels at most 12 um | 344.7 x 507.1 um L, channels 5.4 um | top-p1 |
+| Top outline | L, NE quarter left out, channels at most 12 um | 344.7 x 507.1 um L, channels 5.4 um | top-p2 |
 | Column registers | within 1 um of their slots | 1,148 registers, worst 0.000 um | tile-r2 |
-| SLVT share | at most 35% at each level | tile 14.0%, top 10.5% | tile-r1, top-p1 |
-| Cells | tile 27,000, top own 18,000 | tile 27,071, top own 51,379 (synthesized) | tile-p2, top-p1 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44% (signoff); top not measured yet | tile-r2 |
-| Mutants | 85% of 30, 70% of 20 in control | top 26/30 and 18/20, tile 28/30 and 18/20 | CI at b4c24d1 |
-| Coverage | 90% lines and branches | 100% at both levels | b4c24d1 |
+| SLVT share | at most 35% at each level | tile 14.3%, top 10.5% (placed) | tile-r2, top-p1 |
+| Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,917 synthesized; top 66,558 after global route, 11,297 of them hold cells | tile-p2, top-p2, top-g1 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44% (signoff); top not measured yet | tile-s1 |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff) | tile-s1; top function run at c44db45 |
+| Coverage | 90% lines and branches | 100% at both levels (signoff) | tile-s1; top function run at c44db45 |
+| Scan | every chain flushed | tile: 4 chains pass; top: not run on the final netlist yet | `make scan-flush-tile` |
 
-Open: the top's clock tree, routing and GDS; the full `signoff run` of each
-level (the tile's timing, layout, DRC and LVS checks pass in run tile-r2;
-its function, logic and project groups on the final netlist are not run yet); IR drop; the scan shift simulation and the flat timing of both levels;
-the three top endpoints from `tower0_orbit` into the stream registers of
-tiles 1 to 3; the top's own cell count, almost three times its estimate
-(see the specification's Size section).
+RTL freeze was declared at commit `0cf62d4` (see the specification's RTL freeze
+section).
+
+Open:
+
+- Top: the ECO on the routed database, fill, GDS and views, and the full
+  `signoff run` with its pending list. The clock tree clocks the top's
+  registers about 600 ps after the pin (seven delay buffers balance them
+  against the tiles' branch), and the OCV on so deep a tree took 11,297 hold
+  cells; the port registers lie up to 52.7 ps after the mean clock arrival,
+  against sign-off's 44.6 ps. The runs record says what the next tree will try.
+- Top: the own-logic cell count, almost three times its estimate (see the
+  specification's Size section).
+- The flat timing and the scan flush of the final top, the IR drop of the top.
+- The model keeps no FIFO timing and does not model the copy's hold of packet
+  headers; the reference documents are cut short, and some assertion comments
+  cite sections that rest on their table of contents.
 
 ## Layout of the repository
 
@@ -49,13 +61,13 @@ tiles 1 to 3; the top's own cell count, almost three times its estimate
 | `doc/` | Specification, interface, floorplan, design review, integration notes (reStructuredText) |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | Behavioural models of the kit's SRAM macros |
-| `tb/` | Self-checking testbench, tile bench, four-state check |
+| `tb/` | Self-checking testbench, tile bench, four-state check, scan shift bench |
 | `model/` | Python reference model and its tests |
 | `tests/cases/` | Generated cases with their generator |
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD and Yosys stages under make |
 | `signoff/` | Sign-off configuration, locked limits, pending items |
-| `scripts/` | The project's own checks (floorplan, columns, SLVT share, pictures) |
+| `scripts/` | The project's own checks (floorplan, columns, SLVT share, scan flush, flat timing, pictures) |
 | `runs/` | Table of runs and records of the runs that decided something |
 
 ## Tools
@@ -76,3 +88,13 @@ It installs pytest and runs `make ci`: the reference model's tests, the
 sign-off command's lock, design, bench and mutant checks of both levels, the
 tile's flow through global placement with its constraint, macro and supply
 checks and the floorplan check, and `signoff run --early` on both levels.
+
+## Full build
+
+`make signoff` rebuilds both levels from the sources to GDS, ECO included
+(tile first, then the top on the tile's views), runs `signoff run` on each
+level into `build/signoff/NAME`, then the project's own checks (scan flush
+of both levels, flat timing, four-state reset, the tile at three sizes) and
+collects the hand-off views in `build/handoff`: GDS, LEF, Liberty at the slow,
+typical and fast corners, netlist, SPEF and SDC of each level. It takes
+several hours on 15 cores.
