@@ -54,8 +54,8 @@ top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/checks.func.txt $(TOP_B
            $(TOP_BUILD)/reports/3_place.rpt $(TOP_BUILD)/reports/corridor.txt $(TOP_BUILD)/reports/floorplan.txt
 top-check: $(TOP_BUILD)/reports/floorplan.txt
 top-cts: top-place $(TOP_BUILD)/4_cts.odb
-top-route: top-cts $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco.odb
-top-final: top-route $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/vt_share.5_3_eco.txt
+top-route: top-cts $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/$(TOP_FINAL_FROM).odb
+top-final: top-route $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/vt_share.$(TOP_FINAL_FROM).txt
 top-views: top-final $(TOP_BUILD)/tsc_top.lef $(foreach role,slow typical fast,$(TOP_BUILD)/tsc_top_$(role).lib)
 
 .NOTPARALLEL: top-place top-cts top-route top-final top-views
@@ -184,7 +184,9 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/co
 	  REPORT=$(TOP_BUILD)/reports/5_3_eco.rpt $(TOP_OPENROAD) flow/common/eco.tcl)
 
 # Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/finish.tcl flow/common/extract.tcl $(TOP_CORNERS)
+# TOP_FINAL_FROM=5_2_route takes the final database straight from detailed routing, without the ECO
+TOP_FINAL_FROM ?= 5_3_eco
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb flow/common/finish.tcl flow/common/extract.tcl $(TOP_CORNERS)
 	$(call top_stage,6_final,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
 	  REPORT=$(TOP_BUILD)/reports/6_final.rpt $(TOP_OPENROAD) flow/common/finish.tcl)
 

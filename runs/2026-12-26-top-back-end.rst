@@ -93,3 +93,46 @@ select and data crossing to the southeast leg), the hold misses the settings
 inputs of tile 0 at FF, where the balance made at SS does not hold. The port
 registers lie up to 52.7 ps after the mean, against sign-off's 5% of the
 period (44.6 ps).
+
+Detailed route (top-r1)
+-----------------------
+
+``detailed_route`` on 14 threads ended with no violation after 58 minutes
+(26,109 markers after the first pass, 6,313, 598, then 9 and 0 in the stubborn
+tiles' passes). On the extracted wires:
+
+==============================  ================
+Figure                          top-r1
+==============================  ================
+Setup WNS / TNS at SS, ps       -176.2 / -15,236
+Hold WNS / TNS at FF, ps        -101.6 / -7,292
+Hold WNS at SS, ps              -37.3
+Mean register clock at SS, ps   557.0
+Port registers from the mean    -181.4 to +47.1 ps (tiles' pins included)
+Router violations               0
+==============================  ================
+
+The setup misses are the write data of banks 4 and 5 again. The worst path
+leaves ``u_bank_control.bank_copy_reg`` and crosses to bank 5 through a chain
+of small placement buffers with slews up to 298 ps::
+
+    place14164/Y (BUFx6f_ASAP7_75t_L)    169.1 ps
+    place14163/Y (BUFx3_ASAP7_75t_L)      86.3 ps   slew 233.6
+    place14162/Y (BUFx2_ASAP7_75t_L)     182.6 ps
+    _72479_/Y (AO21x1_ASAP7_75t_R)       155.8 ps   slew 298.0
+    u_bank5.u_ram/wd_in[43]                         -176.2 ps
+
+The hold misses are tile 0's settings inputs at FF (-101.6 ps): the tile
+branch is balanced at SS, and at FF the tile view's hold time at those pins
+outgrows the top's early arrival.
+
+The scripted ECO (``flow/common/eco.tcl``, the stage that closed the tile)
+stopped at its first setup move::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place14162/Y'
+    and net 'net14162' at grid (167295, 74955): found route to 1 pins, expected 2
+
+so the final database of this pass was taken straight from detailed routing
+(``make top-views TOP_FINAL_FROM=5_2_route``), and the misses above stand in
+it. Running the repair outside the incremental route, then routing the
+changed nets again, is the next step for the ECO.

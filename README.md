@@ -12,6 +12,10 @@ macros: eight calibration banks and four FIFO register files.
 
 *The tile after detailed placement (run tile-p2), 116.6 x 58.3 um, cell outlines only: port registers along the west edge, then the register columns of the eight lanes.*
 
+![Routed top](doc/images/tsc_top_routed.png)
+
+*The routed top (run top-r1), 344.7 x 507.1 um, cell outlines only: the eight tiles in two legs of four, each with its calibration bank to the west, the four FIFO macros by the south edge, and the top's own cells (with fill) in the corridor and the corner. The northeast quarter is left out.*
+
 ## Status
 
 The tile is signed off: `signoff run signoff/tsc_tile.toml` gave SIGNOFF PASS
