@@ -18,6 +18,8 @@ tile-s1  bcd428b      tile     signoff     +11.3     0        +10.3  0         0
 top-p2   0cf62d4      top      placed      +21.6     0        n/a    131 (4)   n/a  n/a         tile's own views
 top-c1   0cf62d4      top      CTS         -10.4     -25.9    -43.6  n/a       n/a  77,761.7    registers 600 ps after the pin
 top-g1   c44db45      top      global rt.  -111.9    -2,754   -71.7  0         n/a  77,895.9    11,297 hold cells of 66,558
+top-r1   affa229      top      routed      -176.2    -15,236  -102   0         0    77,895.9    no ECO (RSZ-0074), extracted
+top-s1   affa229      top      signoff     -176.2    -15,236  -102   0         0    77,895.9    fails slack, electrical, clocks, ir
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -30,4 +32,5 @@ Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-top-placement.rst`` (top placed on the L floorplan),
 ``2026-12-25-tile-route.rst`` (tile routed to GDS),
 ``2026-12-25-own-checks.rst`` (the project's checks on bad inputs),
-``2026-12-26-top-back-end.rst`` (top clock tree and routing).
+``2026-12-26-top-back-end.rst`` (top clock tree and routing),
+``2026-12-26-top-signoff.rst`` (the top's first full sign-off run, flat timing and scan flush).

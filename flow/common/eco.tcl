@@ -32,7 +32,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-global_route -start_incremental
+# On the top, the incremental route could not build a tree for a net into an
+# SRAM pin (RSZ-0074) at the first move, with the routed guides or fresh ones.
+# There the repair runs outside it, and the changed nets get guides from a new
+# global route of the whole design below.
+set incremental [expr {![info exists ::env(ECO_FULL_REROUTE)]}]
+if {$incremental} {
+  global_route -start_incremental
+}
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold 10
 
@@ -65,7 +72,11 @@ dict for {name pins} [net_pins $block] {
   incr changed
 }
 puts "nets to reroute: $changed"
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+} else {
+  global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+}
 if {$changed} {
   detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
   set markers [detailed_route_num_drvs]

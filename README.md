@@ -19,41 +19,50 @@ macros: eight calibration banks and four FIFO register files.
 ## Status
 
 The tile is signed off: `signoff run signoff/tsc_tile.toml` gave SIGNOFF PASS
-in run tile-s1 (all 26 checks that apply). The top has been through its clock tree and global route, with detailed
-routing under way, and is not signed off: its clock tree is deep, and the hold
-repair that it needs is the main open item. The figures below
-come from the runs named, recorded in `runs/` with their commits.
+in run tile-s1 (all 26 checks that apply). The top is routed to GDS with no
+router violation and has had its first full `signoff run` (run top-s1), which
+is not a sign-off: timing, electrical, clocks and IR drop fail, and each has
+a row in `signoff/pending`. Function, logic (equivalence, RTL match,
+structure, crossings, gate-level runs), LVS, placement, macros, grid, power,
+SDC and constraint checks pass at the top. The figures below come from the
+runs named, recorded in `runs/` with their commits.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 891 ps at SS, setup and hold slack >= 0 | setup +11.3 ps SS, hold +10.3 ps FF (signoff) | tile-s1 |
-| Clock, top | 891 ps at SS, setup and hold slack >= 0 | after global route: setup -111.9 ps SS, hold -71.7 ps FF (flow report) | top-g1 |
+| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup -176.2 ps SS, hold -101.6 ps FF (signoff); no ECO yet | top-s1 |
+| Flat timing across levels | slack >= 0 | setup -176.2 ps SS, hold -101.8 ps FF (`make flat-timing`) | top-s1 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
 | Tile outline | 2:1 at 52% | 116.64 x 58.32 um, 52.0% at floorplan, 56.0% routed | tile-r1 |
-| Top outline | L, NE quarter left out, channels at most 12 um | 344.7 x 507.1 um L, channels 5.4 um | top-p2 |
+| Top outline | L, NE quarter left out, channels at most 12 um | 344.7 x 507.1 um L, channels 5.4 um, routed with no violation | top-r1 |
 | Column registers | within 1 um of their slots | 1,148 registers, worst 0.000 um | tile-r2 |
 | SLVT share | at most 35% at each level | tile 14.3%, top 10.5% (placed) | tile-r2, top-p1 |
-| Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,917 synthesized; top 66,558 after global route, 11,297 of them hold cells | tile-p2, top-p2, top-g1 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44% (signoff); top not measured yet | tile-s1 |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff) | tile-s1; top function run at c44db45 |
-| Coverage | 90% lines and branches | 100% at both levels (signoff) | tile-s1; top function run at c44db45 |
-| Scan | every chain flushed | tile: 4 chains pass; top: not run on the final netlist yet | `make scan-flush-tile` |
+| Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,917 synthesized (signoff's size check passes); top 66,558 routed, 11,297 of them hold cells | tile-p2, top-p2, top-r1 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top 5.49% VDD, 8.40% VSS at the FIFO macros (signoff, bumps as sources) | tile-s1, top-s1 |
+| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 88.7 ps and 50.4 ps | tile-s1, top-s1 |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff) | tile-s1, top-s1 |
+| Coverage | 90% lines and branches | 100% at both levels (signoff) | tile-s1, top-s1 |
+| Scan | every chain flushed | tile: 4 chains pass (`make scan-flush-tile`); top: see the top-s1 record | tile-r2, top-s1 |
 
 RTL freeze was declared at commit `0cf62d4` (see the specification's RTL freeze
 section).
 
-Open:
+Open, in `signoff/pending` and the runs records:
 
-- Top: the ECO on the routed database, fill, GDS and views, and the full
-  `signoff run` with its pending list. The clock tree clocks the top's
-  registers about 600 ps after the pin (seven delay buffers balance them
-  against the tiles' branch), and the OCV on so deep a tree took 11,297 hold
-  cells; the port registers lie up to 52.7 ps after the mean clock arrival,
-  against sign-off's 44.6 ps. The runs record says what the next tree will try.
-- Top: the own-logic cell count, almost three times its estimate (see the
-  specification's Size section).
-- The flat timing and the scan flush of the final top, the IR drop of the top.
+- Top timing and slew. The ECO on the routed top stopped at its first move
+  (RSZ-0074 in the incremental route), so setup (bank write data) and hold
+  (tile 0's settings at FF) are unrepaired on the detailed routes.
+- Top clock tree. Its registers are clocked about 560 ps after the pin, the
+  tiles' clock entries lie 115 ps apart after routing, tower input registers
+  sit up to 50 ps after the mean, and 50 clock pins exceed 60 ps of slew at TT.
+  The OCV on so deep a tree also took 11,297 hold cells.
+- Top IR drop at the FIFO macros, which the grid reaches over M5 straps only.
+- The top's sign-off figures are not recorded in `runs/signoff.csv` until these
+  close.
+- The top's own-logic cell count, almost three times its estimate (see the
+  specification's Size section); signoff's size check, at 1.5 times the
+  locked ceiling, passes.
 - The model keeps no FIFO timing and does not model the copy's hold of packet
   headers; the reference documents are cut short, and some assertion comments
   cite sections that rest on their table of contents.
