@@ -37,11 +37,15 @@ electrical      fail    slew and one load, see below
 slack           fail    setup and hold, see below
 ir              fail    5.49% VDD, 8.40% VSS
 clocks          fail    port skew and clock pin slew, see below
-routing         open    still running when this record was written
-drc             open    still running when this record was written
-levels, record  open    after routing and drc
+routing         pass
+drc             fail    52 markers of M9.W.5 on the bump pads
+levels          pass    the tile's run tile-s1 passes on the same GDS
+goals           pass    throughput and header latency
+record          error   no row for the top in runs/signoff.csv
 ==============  ======  ================================================
 
+The run took 49 minutes on 10 cores and ended ``SIGNOFF FAIL tsc_top (not
+signed off): 24 passed; failed: ir, drc, slack, clocks, electrical, record``.
 The failures, as the command reported them::
 
     fail setup/func/SS: -0.17618 ns (at least 0), u_bank_control.bank_copy_reg/QN
@@ -57,6 +61,8 @@ The failures, as the command reported them::
     fail port_skew/func/FF/clk: 0.050363 ns (at most 0.04455),
          u_tower_input.tile_et[36]_reg/CLK at 0.3971, mean 0.3467; 87 of 1101 port registers over
     fail slew/func/TT: 88.681 ps (at most 60), u_packet_decoder.data_high[1]_reg/CLK; 50 of 12208 pins over
+    fail rule/M9.W.5: 52 of 'Max. width of M9 : 2000nm' at (38.58, 325.00) in tsc_top, ...
+    error run: runs/signoff.csv has no row for tsc_top: run once with --record, and commit it
 
 Causes
 ------
@@ -80,6 +86,13 @@ IR drop. The FIFO macros (4 mW each by the limits) sit 10 um above the south
 edge and take their supply over the M5 straps of the SRAM grid. Their drop of
 5.5% and 8.4% is far over the top's 2% share, where the tile's own grid reads
 0.44%. The macros need straps of their own on M6 and M7 and bumps over them.
+
+DRC. The floorplan draws each bump as a 16 x 16 um pin on M9, and M9 may be
+at most 2 um wide. The pins must shrink to the 1.6 um strap under each pad,
+which is also the source that the drop analysis should see.
+
+Record. The top's figures are not written to ``runs/signoff.csv`` while so
+much is open, so the record check has nothing to compare.
 
 Flat timing
 -----------

@@ -21,10 +21,10 @@ macros: eight calibration banks and four FIFO register files.
 The tile is signed off: `signoff run signoff/tsc_tile.toml` gave SIGNOFF PASS
 in run tile-s1 (all 26 checks that apply). The top is routed to GDS with no
 router violation and has had its first full `signoff run` (run top-s1), which
-is not a sign-off: timing, electrical, clocks and IR drop fail, and each has
-a row in `signoff/pending`. Function, logic (equivalence, RTL match,
+is not a sign-off: timing, electrical, clocks, IR drop and DRC fail and the
+top's figures are not recorded yet, and each has a row in `signoff/pending`. Function, logic (equivalence, RTL match,
 structure, crossings, gate-level runs), LVS, placement, macros, grid, power,
-SDC and constraint checks pass at the top. The figures below come from the
+SDC, constraint, routing and levels checks pass at the top. The figures below come from the
 runs named, recorded in `runs/` with their commits.
 
 | Target | Required | Measured | Run |
@@ -58,6 +58,8 @@ Open, in `signoff/pending` and the runs records:
   sit up to 50 ps after the mean, and 50 clock pins exceed 60 ps of slew at TT.
   The OCV on so deep a tree also took 11,297 hold cells.
 - Top IR drop at the FIFO macros, which the grid reaches over M5 straps only.
+- Top DRC: the 16 um bump pins on M9 break its 2 um maximum width (52
+  markers); they must shrink to the straps under the pads.
 - The top's sign-off figures are not recorded in `runs/signoff.csv` until these
   close.
 - The top's own-logic cell count, almost three times its estimate (see the
