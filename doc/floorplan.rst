@@ -167,9 +167,10 @@ The cuts between M6 and M7 are spread to a 0.078 um pitch and those between M8
 and M9 to 0.114 um, because the generator's own via arrays break the V6
 spacing rule and the GDS wire check.
 
-The bumps are 16 x 16 um pads on M9, each on a strap of its own rail. VDD and
-VSS columns alternate every 25 um, and each rail's bumps lie on a 50 x 50 um
-grid, with the two rails staggered by 25 um in y. The L takes 45 VDD and 48 VSS
+The bumps are 16 x 16 um pads above M9, each on a strap of its own rail, and
+each is drawn as a pin on the 16 um of strap under it, because M9 may be at
+most 2 um wide. VDD and VSS columns alternate every 25 um, and each rail's
+bumps lie on a 50 x 50 um grid, with the two rails staggered by 25 um in y. The L takes 45 VDD and 48 VSS
 bumps, which are the top's supply pins, so that drop analysis feeds the grid
 where a package would.
 

@@ -7,6 +7,7 @@ import odb
 from openroad import Design, Tech
 
 PAD = 16.0
+STRAP = 1.6
 ROW_PITCH = 50.0
 STAGGER = 25.0
 
@@ -21,6 +22,7 @@ die = block.getDieArea()
 notch_x = int(round(plan["quarter_um"][0] * dbu))
 notch_y = int(round(plan["quarter_um"][1] * dbu))
 half = int(round(PAD * dbu / 2))
+strap_half = int(round(STRAP * dbu / 2))
 m9 = block.getTech().findLayer("M9")
 
 
@@ -59,8 +61,11 @@ for name, first_row in (("VDD", STAGGER), ("VSS", 2 * STAGGER)):
             left, low, right, high = x - half, y - half, x + half, y + half
             clear = right <= notch_x or high <= notch_y
             if clear and left >= die.xMin() and right <= die.xMax() and bottom <= low and high <= top:
+                # The pin is the strap under the pad: M9 may be at most 2 um
+                # wide, and the drop analysis feeds the grid where the pad
+                # meets the strap.
                 pin = odb.dbBPin_create(bterm)
-                odb.dbBox_create(pin, m9, left, low, right, high)
+                odb.dbBox_create(pin, m9, x - strap_half, low, x + strap_half, high)
                 pin.setPlacementStatus("FIRM")
                 sites.append([round(x / dbu, 3), round(y / dbu, 3)])
             y += int(round(ROW_PITCH * dbu))
