@@ -58,8 +58,9 @@ Open, in `signoff/pending` and the runs records:
   sit up to 50 ps after the mean, and 50 clock pins exceed 60 ps of slew at TT.
   The OCV on so deep a tree also took 11,297 hold cells.
 - Top IR drop at the FIFO macros, which the grid reaches over M5 straps only.
-- Top DRC: the 16 um bump pins on M9 break its 2 um maximum width (52
-  markers); they must shrink to the straps under the pads.
+- Top DRC: the 16 um bump pins on M9 broke its 2 um maximum width (52
+  markers). The floorplan now draws them on the straps under the pads
+  (commit 9181a85); the top has not been rebuilt with that change.
 - The top's sign-off figures are not recorded in `runs/signoff.csv` until these
   close.
 - The top's own-logic cell count, almost three times its estimate (see the
