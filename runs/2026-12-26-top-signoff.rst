@@ -72,8 +72,13 @@ southeast leg on chains of small placement buffers, with slews up to 550 ps.
 The flow's repair fixed them once on global-route parasitics (+15 ps), but
 the design was routed globally again after the hold repair and no repair ran
 on the detailed routes, because the ECO stage stopped at its first move
-(RSZ-0074). A run of the ECO outside the incremental route was started after
-this record's run; it is not part of these figures.
+(RSZ-0074). A second try ran the repair outside the incremental route
+(``ECO_FULL_REROUTE=1``, on a copy of the routed database); it crashed in its
+first setup move with signal 11, in ``GlobalRouter::addDirtyNet`` called from
+a threshold swap, the same function as the crash at global route. The ECO of
+the top therefore needs the global router's database callbacks out of the way
+(a session without the routing guides loaded, or a repair on a database
+written without them); that was not tried.
 
 Hold. The project's flat timing (``make flat-timing``, below) shows the cause:
 after routing, the tiles' clock entries lie 376 to 491 ps after the pin at SS,

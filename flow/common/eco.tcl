@@ -33,9 +33,9 @@ foreach inst [$block getInsts] {
 
 # Repair
 # On the top, the incremental route could not build a tree for a net into an
-# SRAM pin (RSZ-0074) at the first move, with the routed guides or fresh ones.
-# There the repair runs outside it, and the changed nets get guides from a new
-# global route of the whole design below.
+# SRAM pin (RSZ-0074) at the first move. ECO_FULL_REROUTE runs the repair
+# outside it and routes the whole design globally again below; on the top that
+# crashed too (signal 11 in addDirtyNet at the first threshold swap).
 set incremental [expr {![info exists ::env(ECO_FULL_REROUTE)]}]
 if {$incremental} {
   global_route -start_incremental

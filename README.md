@@ -51,8 +51,9 @@ section).
 Open, in `signoff/pending` and the runs records:
 
 - Top timing and slew. The ECO on the routed top stopped at its first move
-  (RSZ-0074 in the incremental route), so setup (bank write data) and hold
-  (tile 0's settings at FF) are unrepaired on the detailed routes.
+  (RSZ-0074 in the incremental route; outside it, a crash in the global
+  router's callbacks), so setup (bank write data) and hold (tile 0's settings
+  at FF) are unrepaired on the detailed routes.
 - Top clock tree. Its registers are clocked about 560 ps after the pin, the
   tiles' clock entries lie 115 ps apart after routing, tower input registers
   sit up to 50 ps after the mean, and 50 clock pins exceed 60 ps of slew at TT.
