@@ -150,13 +150,16 @@ Power grid
 
 The grid runs from the M1 and M2 rails up to a mesh on M8 and M9, which the
 bumps feed. M7 straps cross the tiles and drop onto their M6 supply pins, and
-M5 straps cross the SRAMs' M4 supply pins.
+M5 straps cross the SRAMs' M4 supply pins: every 5.4 um over the banks and
+every 1.08 um over the FIFO macros, which draw 4 mW each on 8.4 um of width.
+With the banks' pitch over them, the drop at the FIFO macros reached 8.4% on
+VSS (run top-s1).
 
 =====  =========  ==========  ======================================================
 Layer  Width      Pair pitch  Use
 =====  =========  ==========  ======================================================
 M1,M2  0.018      0.54        rails under every row
-M5     0.12       5.4         straps down to the rails, and over the SRAMs
+M5     0.12       5.4         straps to the rails, over the banks; 1.08 over FIFOs
 M6     0.288      5.4         straps across the corner and corridor
 M7     0.544      21.6        straps over everything, onto the tiles' M6 pins
 M8     1.6        10.8        mesh
@@ -170,9 +173,12 @@ spacing rule and the GDS wire check.
 The bumps are 16 x 16 um pads above M9, each on a strap of its own rail, and
 each is drawn as a pin on the 16 um of strap under it, because M9 may be at
 most 2 um wide. VDD and VSS columns alternate every 25 um, and each rail's
-bumps lie on a 50 x 50 um grid, with the two rails staggered by 25 um in y. The L takes 45 VDD and 48 VSS
-bumps, which are the top's supply pins, so that drop analysis feeds the grid
-where a package would.
+bumps lie on a 50 x 50 um grid, with the two rails staggered by 25 um in y:
+VSS rows from 12.5 um above the south edge and VDD rows from 37.5 um. The L
+takes 45 VDD and 55 VSS bumps, which are the top's supply pins, so that drop
+analysis feeds the grid where a package would. With the first rows at 25 um
+(VDD) and 50 um (VSS), the strip along the south edge, where the FIFO macros
+and the output registers lie, was the worst of the die (run top-s1).
 
 Clock tree
 ----------
@@ -185,15 +191,25 @@ counts as insertion delay, and the common trunk was padded with delay buffers
 until the registers were clocked 560 to 650 ps after the pin.
 
 The tiles then get a branch of their own, built by the clock tree script: a
-trunk from the clock port with a buffer every 75 um or less, a root where the
-two legs meet, a buffer in the middle of each leg and one beside each tile's
-clock pin. A tile's view gives its clock pin the clock tree path to its
-registers (190 to 234 ps at SS), and the branch is balanced so that the tiles'
-registers, at the pin's arrival plus the midpoint of that range, lie within
-10 ps of the mean arrival at the top's registers. Buffers go in ahead of the
-branch root, or between the clock port and the register tree, whichever is
-earlier. Port budgets count from that mean, so paths between the top's
-registers and the tiles see about the skew of a register-to-register path.
+root beside the clock port and a chain of buffers from it to each tile's clock
+pin, with a buffer every 80 um or less and one beside the pin. The chains keep
+to the channels: up the column between the FIFO pairs, then for tiles 0 to 3
+west above the corner and north between the banks and the tiles, and for tiles
+4 to 7 east through the gap between two banks and along the channel beside the
+tiles. Delay buffers at the head of each chain bring every tile's pin to within
+10 ps before and 9 ps after the latest pin of the bare chains, at SS on the
+placement estimate. The first routed top (run top-s1) had a single trunk, one
+buffer for each leg of four tiles and up to 190 um of unbuffered wire after
+each: estimated level, its tile pins came out 115 ps apart on the extracted
+wires.
+
+A tile's view gives its clock pin the clock tree path to its registers (190 to
+234 ps at SS), and the branch is balanced so that the tiles' registers, at the
+pin's arrival plus the midpoint of that range, lie within 10 ps of the mean
+arrival at the top's registers. Buffers go in ahead of the branch root, or
+between the clock port and the register tree, whichever is earlier. Port
+budgets count from that mean, so paths between the top's registers and the
+tiles see about the skew of a register-to-register path.
 
 The SRAMs' clock pins are hung on the leaves of the ungated register tree, each
 on the leaf whose buffer is nearest, because an SRAM exchanges data with the

@@ -4,6 +4,14 @@
 
 source [file dirname [info script]]/open_corners.tcl
 set block [ord::get_db_block]
+
+# Parasitics
+# The repair estimates the nets that it changes from their placement, and reads
+# every other net from the extraction. Placement is named as the source first, and
+# the extracted wires are read over it. Left to the global router, the repair asked
+# it for a tree at its first move and stopped (RSZ-0074 on a net into an SRAM pin
+# inside the incremental route, signal 11 in addDirtyNet outside it).
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $::env(INPUT)].spef
 }
@@ -12,6 +20,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Pins of every routed net, with the places and masters of their cells
+# A cell's threshold flavours (L, R, SL) share one layout, so a swap between them
+# leaves the routes valid and does not count as a change.
+proc layout_name {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
+  return $name
+}
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -19,7 +33,8 @@ proc net_pins {block} {
     set found {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend found [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+      lappend found [list [$inst getName] [[$iterm getMTerm] getName] [layout_name [$inst getMaster]] \
+        [$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $found]
   }
@@ -28,27 +43,60 @@ proc net_pins {block} {
 set before [net_pins $block]
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [layout_name [$inst getMaster]]
 }
 
 # Repair
-# On the top, the incremental route could not build a tree for a net into an
-# SRAM pin (RSZ-0074) at the first move. ECO_FULL_REROUTE runs the repair
-# outside it and routes the whole design globally again below; on the top that
-# crashed too (signal 11 in addDirtyNet at the first threshold swap).
-set incremental [expr {![info exists ::env(ECO_FULL_REROUTE)]}]
-if {$incremental} {
-  global_route -start_incremental
-}
+# The repair runs before the global router is started: inside its incremental
+# mode, the repair's first move asked it for a net's route and stopped (GRT-0703).
+# The scan enable is released for the electrical repair only, as in global routing.
+set enable [get_ports scan_en]
+unset_case_analysis $enable
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 $enable
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold 10
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Changed nets
+# The global router starts now and takes its routes from the database. It routes
+# again every net that is edited while it follows, so each net that the repair
+# changed is disconnected from one of its pins and connected again.
+# ECO_FULL_REROUTE routes the whole design globally again instead; with every
+# routed wire kept, that ended in congestion (GRT-0116).
+# The layers' adjustments are those of the global route stage. With the
+# platform's quarter held back on every layer, the whole design's global route
+# after the repair ended in congestion (GRT-0116), and the incremental one had
+# not ended after 20 minutes.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.05
+set incremental [expr {![info exists ::env(ECO_FULL_REROUTE)]}]
+proc touch_changed {block before} {
+  set touched 0
+  dict for {name pins} [net_pins $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+      incr touched
+    }
+  }
+  return $touched
+}
+if {$incremental} {
+  global_route -start_incremental
+  puts "nets touched for the router: [touch_changed $block $before]"
+}
 
 # Legal placement of the new and resized cells
 # The others are locked for it, so their routing stays valid.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]
-      && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+      && [dict get $masters [$inst getName]] eq [layout_name [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -62,18 +110,33 @@ global_connect
 # Reroute
 # Every net whose pins changed loses its wires, and the router routes it again
 # along its new global route.
+# The log counts them by cause: a new net, other pins on it, or the same pins
+# on a cell that was resized or moved.
 set changed 0
+set causes [dict create new 0 pins 0 cells 0]
 dict for {name pins} [net_pins $block] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  if {![dict exists $before $name]} {
+    dict incr causes new
+  } elseif {[lmap pin [dict get $before $name] {lrange $pin 0 1}] ne [lmap pin $pins {lrange $pin 0 1}]} {
+    dict incr causes pins
+  } else {
+    dict incr causes cells
+  }
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   incr changed
 }
-puts "nets to reroute: $changed"
+puts "nets to reroute: $changed ([dict get $causes new] new, [dict get $causes pins] with other pins,\
+  [dict get $causes cells] with a resized or moved cell)"
 if {$incremental} {
-  global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+  # Overflow left here goes to the detailed router: with the stage's 30
+  # iterations, the incremental route of 2,794 nets had not ended after 20
+  # minutes on the first routed top.
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $build_dir/reports/5_3_congestion.rpt
 } else {
   global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_3_congestion.rpt
 }

@@ -1,4 +1,7 @@
-# Supply bumps: 16 um pads on the M9 straps, each rail every 50 um, the two rails staggered by 25 um
+# Supply bumps: 16 um pads on the M9 straps, each rail every 50 um, the two rails staggered by 25 um.
+# The first VSS row is 12.5 um from the south edge and the first VDD row 37.5 um: with the
+# rows at 25 and 50 um, the strip along the south edge, where the FIFO macros and the
+# output registers lie, dropped 8.4% on VSS (run top-s1).
 
 import json
 import os
@@ -10,6 +13,7 @@ PAD = 16.0
 STRAP = 1.6
 ROW_PITCH = 50.0
 STAGGER = 25.0
+FIRST_ROW = 12.5
 
 tech = Tech()
 design = Design(tech)
@@ -46,7 +50,7 @@ def strap_columns(net):
 
 
 bumps = {}
-for name, first_row in (("VDD", STAGGER), ("VSS", 2 * STAGGER)):
+for name, first_row in (("VDD", FIRST_ROW + STAGGER), ("VSS", FIRST_ROW)):
     net = block.findNet(name)
     if net is None:
         raise SystemExit(f"bumps: no {name} net")

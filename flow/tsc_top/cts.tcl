@@ -105,9 +105,20 @@ foreach pin $sram_pins {
 }
 
 # Tile branch
-# A buffer beside each tile's clock pin, one for each leg in the middle of its four
-# tiles, and a root where the legs meet, fed from the clock port over a trunk with
-# a buffer every 75 um or less. Delay buffers go in ahead of the root below.
+# A chain of buffers from the clock port to each tile's clock pin, with a buffer
+# every 80 um or less along a path that keeps to the channels: up the column
+# beside the FIFO pairs, then for the northwest tiles west above the corner and
+# up the channel between the banks and the tiles, and for the southeast tiles
+# east through the gap between two banks and along the channel beside the tiles.
+# The chains start from one root at the port, and the earlier ones get delay
+# buffers at their heads below, until every tile's pin is within 10 ps of the
+# latest. The branch of the first routed top (run top-s1) had one root and a
+# buffer for each leg of four tiles, with up to 190 um of wire after each; its
+# estimate put every tile pin at 384 ps at SS, and the extracted wires put the
+# pins up to 115 ps apart and the tiles 113 ps after the top's registers. A
+# BUFx16f takes about 25 ps at SS on its own: with a buffer every 40 um the
+# longest chain reached 455 ps, and 75 to 80 um between buffers took 33 to 37 ps
+# a stage on the extracted wires of that run's trunk.
 proc add_buffer {name master x y input output} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -123,56 +134,166 @@ proc add_net {name} {
   return $net
 }
 
-set legs {}
-foreach pin $tile_pins {
-  set tile [$pin getInst]
-  regexp {(\d+)$} [$tile getName] -> number
-  dict lappend legs [expr {$number < 4 ? "north" : "south"}] $pin
-}
-set root_net [add_net clk_tiles]
-set leg_points {}
-dict for {leg pins} $legs {
-  set leg_net [add_net clk_tiles_$leg]
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    set tile [[$pin getInst] getName]
-    set tile_net [add_net clk_$tile]
-    lassign [pin_middle $pin] x y
-    add_buffer clkbuf_$tile BUFx12f_ASAP7_75t_L $x $y $leg_net $tile_net
-    $pin connect $tile_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set leg_x [expr {$sum_x / [llength $pins]}]
-  set leg_y [expr {$sum_y / [llength $pins]}]
-  add_buffer clkbuf_tiles_$leg BUFx16f_ASAP7_75t_L $leg_x $leg_y $root_net $leg_net
-  lappend leg_points [list $leg_x $leg_y]
-}
-lassign [lindex $leg_points 0] north_x north_y
-lassign [lindex $leg_points 1] south_x south_y
-set root_x [expr {($north_x + $south_x) / 2}]
-set root_y [expr {($north_y + $south_y) / 2}]
+set chain_step 80.0
+set tile_master BUFx12f_ASAP7_75t_L
+set chain_master BUFx16f_ASAP7_75t_L
 
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set trunk [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]
-set segments [expr {max(1, int(ceil($trunk / (75.0 * $microns))))}]
-set net $clock_net
-for {set segment 1} {$segment < $segments} {incr segment} {
-  set x [expr {$port_x + ($root_x - $port_x) * $segment / $segments}]
-  set y [expr {$port_y + ($root_y - $port_y) * $segment / $segments}]
-  set next [add_net clk_tiles_trunk_$segment]
-  add_buffer clkbuf_tiles_trunk_$segment BUFx16f_ASAP7_75t_L $x $y $net $next
-  set net $next
+
+# Channels from the floorplan: above the corner's north edge, between the banks
+# and the tiles of each leg, and the gaps between the southeast banks.
+proc inst_box {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return [$inst getBBox]
 }
-set chain_head [add_buffer clkbuf_tiles_root BUFx16f_ASAP7_75t_L $root_x $root_y $net $root_net]
-puts [format "tile branch: trunk of %.0f um in %d segments" [expr {$trunk / double($microns)}] $segments]
+set north_bank [inst_box u_bank0.u_ram]
+set north_tile [inst_box u_tile0]
+set corridor_x [expr {([$north_bank xMax] + [$north_tile xMin]) / 2}]
+set corner_top [expr {[$north_tile yMin] - 4 * $microns}]
+set south_tile [inst_box u_tile4]
+set south_bank [inst_box u_bank4.u_ram]
+set channel_x [expr {([$south_bank xMax] + [$south_tile xMin]) / 2}]
+set fifo_top [expr {[[inst_box u_output.u_fifo_ram.u_ram0] yMax] + 4 * $microns}]
+
+proc bank_gap {low high} {
+  set below [inst_box u_bank$low.u_ram]
+  set above [inst_box u_bank$high.u_ram]
+  return [expr {([$below yMax] + [$above yMin]) / 2}]
+}
+
+set tile_paths [dict create]
+foreach pin $tile_pins {
+  set tile [$pin getInst]
+  regexp {(\d+)$} [$tile getName] -> number
+  lassign [pin_middle $pin] x y
+  if {$number < 4} {
+    set path [list [list $port_x $port_y] [list $port_x $fifo_top] [list $port_x $corner_top] \
+      [list $corridor_x $corner_top] [list $corridor_x $y]]
+  } else {
+    set gap [expr {$number < 6 ? [bank_gap 4 5] : [bank_gap 6 7]}]
+    set path [list [list $port_x $port_y] [list $port_x $fifo_top] [list $port_x $gap] \
+      [list $channel_x $gap] [list $channel_x $y]]
+  }
+  dict set tile_paths $number [list $pin $path]
+}
+
+proc path_points {path step} {
+  # Points every step or less along a path of straight runs, after its first corner
+  set length 0.0
+  set runs {}
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set run [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend runs [list $x0 $y0 $x1 $y1 $run]
+    set length [expr {$length + $run}]
+  }
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  set points {}
+  for {set index 1} {$index < $count} {incr index} {
+    set target [expr {$length * $index / $count}]
+    set walked 0.0
+    foreach run $runs {
+      lassign $run x0 y0 x1 y1 run_length
+      if {$walked + $run_length >= $target && $run_length > 0} {
+        set part [expr {($target - $walked) / $run_length}]
+        lappend points [list [expr {$x0 + ($x1 - $x0) * $part}] [expr {$y0 + ($y1 - $y0) * $part}]]
+        break
+      }
+      set walked [expr {$walked + $run_length}]
+    }
+  }
+  return [list $length $points]
+}
+
+set root_net [add_net clk_tiles]
+set chain_head [add_buffer clkbuf_tiles_root $chain_master $port_x [expr {$port_y + 2 * $microns}] $clock_net $root_net]
+set tile_heads [dict create]
+dict for {number entry} $tile_paths {
+  lassign $entry pin path
+  lassign [path_points $path [expr {$chain_step * $microns}]] length points
+  set net $root_net
+  set first ""
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    incr index
+    set next [add_net clk_tile${number}_chain_$index]
+    set inst [add_buffer clkbuf_tile${number}_chain_$index $chain_master $x $y $net $next]
+    if {$first eq ""} {
+      set first $inst
+    }
+    set net $next
+  }
+  set tile_net [add_net clk_u_tile$number]
+  lassign [pin_middle $pin] x y
+  set inst [add_buffer clkbuf_u_tile$number $tile_master $x $y $net $tile_net]
+  if {$first eq ""} {
+    set first $inst
+  }
+  $pin connect $tile_net
+  dict set tile_heads $number $first
+  puts [format "tile %d chain: %.0f um, %d buffers" $number [expr {$length / double($microns)}] [expr {[llength $points] + 1}]]
+}
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 constrain_to_tree
+
+# Tile pins level
+# Delay buffers go in at the head of each chain whose tile pin is more than
+# 10 ps before the latest one at the start, at the slow corner. A delay buffer
+# takes about 19 ps, so the pins end within 10 ps before and 9 ps after that
+# target. A target that moved with the latest pin chased the pins upward.
+proc tile_pin_arrival {number} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins u_tile$number/clk] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk slow] * 1e12}]
+}
+proc delay_ahead_of {iterm name {legalize 1}} {
+  set input [$iterm getNet]
+  set link [add_net ${name}_net]
+  $iterm disconnect
+  $iterm connect $link
+  set box [$iterm getBBox]
+  add_buffer $name BUFx16f_ASAP7_75t_L [$box xMin] [$box yMin] $input $link
+  if {$legalize} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+# Each delay goes in between the chain's first buffer and what drove it before,
+# so a chain's delays stand in series ahead of it.
+set padding [dict create]
+set target ""
+for {set round 0} {1} {incr round} {
+  set arrivals [dict create]
+  dict for {number head} $tile_heads {
+    dict set arrivals $number [tile_pin_arrival $number]
+  }
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  }
+  puts "tile pins at [join [lmap {n a} $arrivals {format "%d:%.1f" $n $a}] { }] ps, target [format %.1f $target] ps"
+  set early [dict keys [dict filter $arrivals script {number arrival} {expr {$target - $arrival > 10.0}}]]
+  if {![llength $early] || $round >= 20} break
+  foreach number $early {
+    dict incr padding $number
+    delay_ahead_of [[dict get $tile_heads $number] findITerm A] \
+      clkbuf_tile${number}_delay_[dict get $padding $number] 0
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+if {[llength $early]} {
+  error "tiles [join $early {, }] still more than 10 ps before the target after $round rounds"
+}
+puts "tile chains' delay buffers: [join [lmap {n c} $padding {format "%d:%d" $n $c}] { }]"
 
 # Tile insertion delay
 # Midway between the shortest and the longest clock path to the tile's registers
@@ -203,20 +324,9 @@ proc tile_offset {tile_pins tile_insertion} {
   return [list $mean $arrival [expr {$arrival + $tile_insertion - $mean}]]
 }
 
-proc delay_ahead_of {iterm name} {
-  set input [$iterm getNet]
-  set link [add_net ${name}_net]
-  $iterm disconnect
-  $iterm connect $link
-  set box [$iterm getBBox]
-  add_buffer $name BUFx16f_ASAP7_75t_L [$box xMin] [$box yMin] $input $link
-  detailed_placement
-  estimate_parasitics -placement
-}
-
 set register_roots {}
 foreach iterm [$clock_net getITerms] {
-  if {[[$iterm getInst] getName] ne "clkbuf_tiles_trunk_1"} {
+  if {[[$iterm getInst] getName] ne "clkbuf_tiles_root"} {
     lappend register_roots $iterm
   }
 }

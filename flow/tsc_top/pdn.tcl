@@ -1,4 +1,5 @@
-# Top power grid: rails up to an M8/M9 mesh, M7 down to the tiles' M6 pins, M5 over the SRAMs' M4 pins
+# Top power grid: rails up to an M8/M9 mesh, M7 down to the tiles' M6 pins, M5 over the SRAMs' M4 pins,
+# and a denser M5 over the FIFO macros
 
 source [file dirname [info script]]/../common/asap7.tcl
 set_thread_count $::env(THREADS)
@@ -33,11 +34,20 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: their M4 pins meet the M5 straps
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_128x64} \
-  -halo {1.08 1.08 1.08 1.08}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256} -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# FIFO macros: 4 mW each on 8.4 um of width. At the banks' pitch two M5 straps of
+# each rail crossed a macro, and the drop reached 8.4% on VSS at the FIFO (run
+# top-s1), so M5 straps cross them every 1.08 um, up to the core's M6 straps.
+# M6 straps of the macro grid's own cut the core's M6 along the whole row of
+# FIFO macros, and left the macros with no way up to M7.
+define_pdn_grid -name fifo -voltage_domains CORE -macro -cells {fakeregfile_128x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid fifo -layers {M4 M5}
+add_pdn_connect -grid fifo -layers {M5 M6}
 
 # Tiles: their M6 pins meet the M7 straps
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells {tsc_tile} -halo {0.5 0.5 0.5 0.5}
