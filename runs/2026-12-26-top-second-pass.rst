@@ -31,9 +31,33 @@ SPEF, six threads each (runs top-e1 to top-e4, none kept):
   after 15 minutes in the same maze routing, when its design was no longer
   the one going forward.
 
-Threshold swaps keep a cell's layout in ASAP7, yet they made up most of the
-2,794 changed nets, since the ECO counted a net as changed when any of its
-cells changed master. The ECO now counts a change of layout only.
+- top-e5: with threshold swaps no longer counted as changes (ASAP7's L, R and
+  SL cells share one layout), 2,646 nets still changed: 1,286 new, 1,230 with
+  other pins, 130 with a resized or moved cell. A try that moved late port
+  registers' clock pins up the tree inside the ECO stopped at EST-0104
+  (inconsistent parasitics): the moved pins had no place in the extracted
+  networks.
+- top-e6: the whole design's global route after the repair, with the stage's
+  layer adjustments, ended in congestion again (GRT-0116) within minutes, with
+  every routed wire of the unchanged nets kept.
+- top-e7: the incremental global route with 5 congestion iterations and the
+  congestion allowed ended in 8 minutes. The detailed route that followed used
+  32 GB and took 23 minutes to reach 80% of its first pass (8,507 violations);
+  it was stopped to leave the memory to the main detailed route.
+
+- top-e8: the repair alone (no reroute), with a new step for hold at the
+  macros' inputs: the hold repair had inserted no buffer ahead of a tile's or
+  an SRAM's input pin (RSZ-0064), so each such pin with less than 10 ps of hold
+  slack gets an HB3xp67 delay cell ahead of it, a round at a time, while its
+  setup slack keeps 80 ps. Twelve cells in three rounds took the worst hold
+  from -95.9 ps to -11.2 ps FF (tower input registers, which the hold repair
+  left); three pins lacked the setup slack for one. Setup ended at -25.6 ps
+  (bank 4's write data) on the repair's estimate.
+
+So on this top, an ECO of some 2,600 nets costs about as much as routing the
+design again. The ECO stage keeps the incremental route (top-e7's settings)
+for small changes; the main flow has to come out of detailed routing nearly
+clean.
 
 Per-bank copy registers (reverted)
 -----------------------------------

@@ -20,12 +20,17 @@ top-c1   0cf62d4      top      CTS         -10.4     -25.9    -43.6  n/a       n
 top-g1   c44db45      top      global rt.  -111.9    -2,754   -71.7  0         n/a  77,895.9    11,297 hold cells of 66,558
 top-r1   affa229      top      routed      -176.2    -15,236  -102   0         0    77,895.9    no ECO (RSZ-0074), extracted
 top-s1   affa229      top      signoff     -176.2    -15,236  -102   0         0    77,895.9    fails slack, electrical, clocks, ir
+top-e8   dfc12a5 (5)  top      ECO repair  -25.6     n/a      -11.2  n/a       n/a  n/a         on top-r1, repair only, no reroute
+top-c2   dfc12a5      top      CTS         -8.4      -18.7    -42.8  n/a       n/a  77,791.1    tile chains; port regs +54.3 ps
+top-g2   dfc12a5      top      global rt.  -124.6    -5,647   -61.9  0         n/a  77,930.2    banks 4-7 write data again
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
 (2) The flow scripts of cb4e59b as they stood before the last fixes of run tile-r2.
 (3) From signoff's own extraction; the flow's report read +11.0 ps.
 (4) The placement report's route, a quarter of every layer held back; top-g1 has none.
+(5) The ECO script of that commit with the hold step at the macros' inputs added (next commit); slacks are
+    the repair's own estimate on top-r1's extracted wires, before rerouting; see ``2026-12-26-top-second-pass.rst``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
@@ -33,4 +38,5 @@ Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-route.rst`` (tile routed to GDS),
 ``2026-12-25-own-checks.rst`` (the project's checks on bad inputs),
 ``2026-12-26-top-back-end.rst`` (top clock tree and routing),
-``2026-12-26-top-signoff.rst`` (the top's first full sign-off run, flat timing and scan flush).
+``2026-12-26-top-signoff.rst`` (the top's first full sign-off run, flat timing and scan flush),
+``2026-12-26-top-second-pass.rst`` (ECO tries, tile clock chains, FIFO grid and bumps, a reverted RTL trial).

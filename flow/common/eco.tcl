@@ -56,6 +56,59 @@ repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 $enable
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold 10
+
+# Hold at the macros' inputs
+# The hold repair left the misses at the tiles' and the FIFO macros' input pins
+# alone (RSZ-0064, no buffer inserted: -95.9 ps FF at tile 0's settings on the
+# first routed top, -43.8 ps at a FIFO macro's read enable after the second
+# one's tree). Each such pin gets delay cells ahead of it, a round at a time,
+# while its setup slack at SS keeps twice the cell's delay there.
+proc macro_input_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+set macro_hold_cells 0
+proc repair_macro_hold {block margin rounds} {
+  unset_dont_use [get_lib_cells */HB3xp67_ASAP7_75t_R]
+  # The cell is in each corner's library; insert_buffer takes one of them.
+  set cell [lindex [get_lib_cells */HB3xp67_ASAP7_75t_R] 0]
+  set pins [macro_input_pins $block]
+  set total 0
+  global macro_hold_cells
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set inserted 0
+    set held 0
+    foreach pin $pins {
+      set hold [get_property $pin slack_min]
+      if {$hold eq "" || $hold >= $margin} continue
+      if {[get_property $pin slack_max] < 80.0} {
+        incr held
+        continue
+      }
+      incr total
+      incr macro_hold_cells
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -buffer_name eco_hold_$macro_hold_cells -net_name eco_hold_net_$macro_hold_cells
+      incr inserted
+    }
+    puts "macro input hold, round $round: $inserted delay cells, $held pins without setup slack for one"
+    if {!$inserted} break
+  }
+  set_dont_use $::dont_use_cells
+  return $total
+}
+puts "delay cells ahead of macro inputs, functional paths: [repair_macro_hold $block 10.0 12]"
+set_case_analysis 1 $enable
+puts "delay cells ahead of macro inputs, shift paths: [repair_macro_hold $block 10.0 12]"
+set_case_analysis 0 $enable
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -64,11 +117,9 @@ report_worst_slack -min -digits 1
 # again every net that is edited while it follows, so each net that the repair
 # changed is disconnected from one of its pins and connected again.
 # ECO_FULL_REROUTE routes the whole design globally again instead; with every
-# routed wire kept, that ended in congestion (GRT-0116).
-# The layers' adjustments are those of the global route stage. With the
-# platform's quarter held back on every layer, the whole design's global route
-# after the repair ended in congestion (GRT-0116), and the incremental one had
-# not ended after 20 minutes.
+# routed wire kept, that ended in congestion (GRT-0116) on the first routed top,
+# with the global route stage's layer adjustments and without them. The
+# adjustments are those of that stage.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.05
 set incremental [expr {![info exists ::env(ECO_FULL_REROUTE)]}]
@@ -117,11 +168,15 @@ set causes [dict create new 0 pins 0 cells 0]
 dict for {name pins} [net_pins $block] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
   if {![dict exists $before $name]} {
-    dict incr causes new
+    set cause new
   } elseif {[lmap pin [dict get $before $name] {lrange $pin 0 1}] ne [lmap pin $pins {lrange $pin 0 1}]} {
-    dict incr causes pins
+    set cause pins
   } else {
-    dict incr causes cells
+    set cause cells
+  }
+  dict incr causes $cause
+  if {[dict get $causes $cause] <= 5} {
+    puts "rerouted ($cause): $name"
   }
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
