@@ -75,3 +75,101 @@ and then read -1,116.8 ps on a net from tile 3 that it had detoured to
 104.7 fF; ``repair_design`` had not left its first iteration after 30
 minutes. The RTL change was reverted: the RTL stays as frozen at ``0cf62d4``,
 and the copy select's buffer tree is left to the repair.
+
+Second pass of the top's back end (runs top-c2, top-g2, top-r2)
+---------------------------------------------------------------
+
+From the RTL as frozen, with the FIFO macros' M5 straps every 1.08 um, the
+bump rows moved (VSS from 12.5 um, VDD from 37.5 um above the south edge) and
+the tiles' clock branch built as one chain of buffers to each tile (commit
+``dfc12a5``). Placement came out as before (+21.6 ps at SS on the placement
+estimate, same cell count).
+
+The chains have 3 to 7 buffers 80 um apart at most; with a buffer every 40 um
+the longest chain had 13 buffers and reached 455 ps at SS, since a BUFx16f
+takes about 25 ps on its own. Levelling against a fixed target (the latest
+bare chain, 369.5 ps) put 2 to 9 delay buffers at the heads of the shorter
+chains, and the tile pins ended between 363.1 and 375.5 ps. A target that
+followed the latest pin had chased the pins upward. The tiles' registers then
+lay 142 ps after the top's mean, so 7 delay buffers went ahead of the
+register tree again.
+
+Two tries at the port registers, both dropped: moving late port registers'
+clock pins onto the net that drives their leaf buffer (24, then 40 registers)
+loaded those nets with long wires, and the tree stage read 214 ps of slew at
+a clock pin and the port registers 85 ps after the mean; moving the leaf
+buffers one level up instead left 174 of 179 late registers late, since the
+upper nets' drivers stand far from the leaves.
+
+==============================  ===========  ===========  ===========
+Figure                          top-c2       top-g2       top-r2
+==============================  ===========  ===========  ===========
+Setup WNS / TNS at SS, ps       -8.4 / -19   -124.6 /     -232.6 /
+                                             -5,647       -25,566
+Hold WNS at FF, ps              -42.8        -61.9        -47.4
+Hold WNS at SS, ps              +12.9        +2.9         -42.7
+Mean register clock at SS, ps   580.7        599.4        543.5
+Port registers from the mean    +54.3 ps     +52.5 ps     +53.2 ps (FF)
+Worst register clock slew, SS   129.6 ps     115.2 ps     114.0 ps
+Router violations               n/a          0 overflow   0
+==============================  ===========  ===========  ===========
+
+The global route needed all 30 of its extra iterations (twice, the second
+after the hold repair) and ended with no overflow; detailed routing on 14
+threads took 60 minutes (25,925 violations after the first pass, 0 after the
+sixth). The setup misses are again the write data of banks 4 to 7, whose
+selects come from the one copy register. The slacks are the flow's own, on
+its extraction of the routed wires.
+
+Sign-off of the second routed top, without ECO (run top-s2)
+------------------------------------------------------------
+
+``signoff run signoff/tsc_top.toml -j 10`` on the final database taken
+straight from detailed routing (``make top-final TOP_FINAL_FROM=5_2_route``),
+about 46 minutes. Excerpt: ``excerpts/top-s2.signoff.txt``.
+
+==============  ======  ===================================================
+Check           Result  Figure (top-s1 before it)
+==============  ======  ===================================================
+slack           fail    setup -232.6 ps SS (-176.2), 546 endpoints; hold
+                        -45.7 ps FF (-101.6), -39.9 ps SS (-34.4), worst at
+                        tower 4's start input
+electrical      fail    452 slew pins at SS (416)
+clocks          fail    port registers +53.2 ps FF (+50.4), 87 to 122 of
+                        1,101 over 44.6 ps; clock pin slew 87.5 ps TT
+                        (88.7), 52 pins
+ir              fail    VDD 5.34% (5.49%), VSS 4.84% (8.40%), both at the
+                        FIFO macros
+drc             pass    no marker judged (52 M9.W.5 before); only the
+                        pending row, which nothing fails under, is flagged
+record          open    not recorded
+others          pass    lock, size, design, bench, equiv, structure,
+                        crossings, coverage, gatesim, rtl, mutants, lvs,
+                        placement, grid, parasitics, corners, power,
+                        exceptions, constrained, sdc, macros, routing,
+                        levels, goals
+==============  ======  ===================================================
+
+The denser M5 over the FIFO macros and the VSS bump row at 12.5 um halved the
+VSS drop; VDD, whose first row moved from 25 to 37.5 um, barely moved. Both
+still peak at the FIFO macros, so the path from their M4 pins up to M7 is the
+next thing to widen: the core's M7 straps, 21.6 um apart for each rail, miss
+some of the macros altogether.
+
+ECO on the second routed top
+----------------------------
+
+The ECO stage on top-r2's routed database (14 threads): the repair took setup
+from -232.6 to -4.4 ps and hold from -47.4 to -13.3 ps on its estimate
+(217 slew misses mended with 94 buffers, 102 cells resized, 87 of them
+threshold swaps, 10 hold and delay cells), and 2,450 nets lost their wires
+(1,155 new, 1,141 with other pins, 154 with a resized or moved cell). The
+incremental global route ended in minutes. Its detailed route stopped in the
+third pass on a pin of an untouched scan net beside the new cells with no
+access point (DRT-1231, ``u_output.u_leader_merge.position[2]_reg/SI``),
+after 40 minutes, and nothing was written. The stage now takes the wires off
+the nets of the cells that abut a new or resized cell in its row (3,677 more
+nets; within 3 um all round it had been 43,655), and on DRT-1231 takes the
+named pin's net's wires off too and routes again, twice at most. A run of it
+alongside the sign-off run was stopped when the two together left 1 GB of
+memory free; it was started again after the sign-off run.

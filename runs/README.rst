@@ -23,6 +23,8 @@ top-s1   affa229      top      signoff     -176.2    -15,236  -102   0         0
 top-e8   dfc12a5 (5)  top      ECO repair  -25.6     n/a      -11.2  n/a       n/a  n/a         on top-r1, repair only, no reroute
 top-c2   dfc12a5      top      CTS         -8.4      -18.7    -42.8  n/a       n/a  77,791.1    tile chains; port regs +54.3 ps
 top-g2   dfc12a5      top      global rt.  -124.6    -5,647   -61.9  0         n/a  77,930.2    banks 4-7 write data again
+top-r2   1209b62      top      routed      -232.6    -25,566  -47.4  0         0    77,930.2    before ECO, extracted
+top-s2   1209b62 (6)  top      signoff     -232.6    -25,540  -45.7  0         0    77,930.2    no ECO; fails slack, electrical, clocks, ir
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -31,6 +33,7 @@ top-g2   dfc12a5      top      global rt.  -124.6    -5,647   -61.9  0         n
 (4) The placement report's route, a quarter of every layer held back; top-g1 has none.
 (5) The ECO script of that commit with the hold step at the macros' inputs added (next commit); slacks are
     the repair's own estimate on top-r1's extracted wires, before rerouting; see ``2026-12-26-top-second-pass.rst``.
+(6) The flow of that commit; the ECO script changed after it does not take part (final from detailed routing).
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),

@@ -142,6 +142,51 @@ if {$incremental} {
   puts "nets touched for the router: [touch_changed $block $before]"
 }
 
+# Neighbours' nets
+# The detailed route of the second routed top's ECO stopped in its third pass
+# on a pin of an untouched net beside the new cells that had no access point
+# (DRT-1231). The nets of the cells that abut a new or resized cell in its row
+# (within the given reach on either side) lose their wires too, so that the
+# router plans access to their pins. Within 3 um all round, that took in
+# 43,655 nets, most of the design.
+proc neighbour_nets {block masters radius} {
+  set microns [$block getDbUnitsPerMicron]
+  set step [expr {int(5 * $microns)}]
+  set reach [expr {int($radius * $microns)}]
+  set bins [dict create]
+  set changed_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box xMin] / $step}],[expr {[$box yMin] / $step}] $inst
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [layout_name [$inst getMaster]]} {
+      lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] + 1}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] - 1}]]
+    }
+  }
+  set nets [dict create]
+  foreach area $changed_boxes {
+    lassign $area x0 y0 x1 y1
+    for {set bx [expr {$x0 / $step - 1}]} {$bx <= $x1 / $step} {incr bx} {
+      for {set by [expr {$y0 / $step - 1}]} {$by <= $y1 / $step} {incr by} {
+        if {![dict exists $bins $bx,$by]} continue
+        foreach inst [dict get $bins $bx,$by] {
+          set box [$inst getBBox]
+          if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 # Legal placement of the new and resized cells
 # The others are locked for it, so their routing stays valid.
 set locked {}
@@ -153,6 +198,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+set neighbours [neighbour_nets $block $masters 0.5]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -186,6 +232,23 @@ dict for {name pins} [net_pins $block] {
 }
 puts "nets to reroute: $changed ([dict get $causes new] new, [dict get $causes pins] with other pins,\
   [dict get $causes cells] with a resized or moved cell)"
+
+
+set extra 0
+foreach net $neighbours {
+  if {[$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  if {$incremental} {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  incr extra
+}
+puts "neighbouring nets rerouted as well: $extra"
+incr changed $extra
 if {$incremental} {
   # Overflow left here goes to the detailed router: with the stage's 30
   # iterations, the incremental route of 2,794 nets had not ended after 20
@@ -195,8 +258,27 @@ if {$incremental} {
 } else {
   global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_3_congestion.rpt
 }
+# A pin without an access point (DRT-1231) costs its net's wires, and the
+# detailed route runs again, twice at most.
 if {$changed} {
-  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    set drt_log ""
+    if {![catch {tee -variable drt_log {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1}} \
+           message]} break
+    if {$attempt > 2 || ![regexp {Pin (\S+) does not have access point} $drt_log -> pin_name]} {
+      error $message
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "$message (no instance for $pin_name)"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "detailed route, attempt $attempt: $pin_name had no access point; its net [$net getName] loses its wires"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set markers [detailed_route_num_drvs]
   if {$markers} {
     write_db [file rootname $::env(OUTPUT)]_failed.odb

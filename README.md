@@ -14,56 +14,66 @@ macros: eight calibration banks and four FIFO register files.
 
 ![Routed top](doc/images/tsc_top_routed.png)
 
-*The routed top (run top-r1), 344.7 x 507.1 um, cell outlines only: the eight tiles in two legs of four, each with its calibration bank to the west, the four FIFO macros by the south edge, and the top's own cells (with fill) in the corridor and the corner. The northeast quarter is left out.*
+*The routed top (run top-r2), 344.7 x 507.1 um, cell outlines only: the eight tiles in two legs of four, each with its calibration bank to the west, the four FIFO macros by the south edge, and the top's own cells (with fill) in the corridor and the corner. The northeast quarter is left out.*
 
 ## Status
 
 The tile is signed off: `signoff run signoff/tsc_tile.toml` gave SIGNOFF PASS
-in run tile-s1 (all 26 checks that apply). The top is routed to GDS with no
-router violation and has had its first full `signoff run` (run top-s1), which
-is not a sign-off: timing, electrical, clocks, IR drop and DRC fail and the
-top's figures are not recorded yet, and each has a row in `signoff/pending`. Function, logic (equivalence, RTL match,
-structure, crossings, gate-level runs), LVS, placement, macros, grid, power,
-SDC, constraint, routing and levels checks pass at the top. The figures below come from the
-runs named, recorded in `runs/` with their commits.
+in run tile-s1 (all 26 checks that apply). The top is not signed off. Its
+second pass (commits `dfc12a5` and `1209b62`: a chain of clock buffers to each
+tile, denser M5 over the FIFO macros, bump rows nearer the south edge) is
+routed to GDS with no router violation (run top-r2), and its full `signoff run`
+on the database straight from detailed routing (run top-s2) passes 24 checks,
+DRC among them now, and fails slack, electrical, clocks and IR drop; the top's
+figures are not recorded. Each miss has a row in `signoff/pending`. The ECO
+stage's repair on the routed top's extracted wires reached -4.4 ps setup and
+-13.3 ps hold on its own estimate, but its reroute has not yet finished on the
+top (see `runs/2026-12-26-top-second-pass.rst`). The figures below come from
+the runs named, recorded in `runs/` with their commits.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 891 ps at SS, setup and hold slack >= 0 | setup +11.3 ps SS, hold +10.3 ps FF (signoff) | tile-s1 |
-| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup -176.2 ps SS, hold -101.6 ps FF (signoff); no ECO yet | top-s1 |
-| Flat timing across levels | slack >= 0 | setup -176.2 ps SS, hold -101.8 ps FF (`make flat-timing`) | top-s1 |
+| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup -232.6 ps SS, hold -45.7 ps FF (signoff, routed without ECO) | top-s2 |
+| Flat timing across levels | slack >= 0 | setup -176.2 ps SS, hold -101.8 ps FF (`make flat-timing`, first routed top; not run on top-r2) | top-s1 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
 | Tile outline | 2:1 at 52% | 116.64 x 58.32 um, 52.0% at floorplan, 56.0% routed | tile-r1 |
-| Top outline | L, NE quarter left out, channels at most 12 um | 344.7 x 507.1 um L, channels 5.4 um, routed with no violation | top-r1 |
+| Top outline | L, NE quarter left out, channels at most 12 um | 344.7 x 507.1 um L, channels 5.4 um, routed with no violation | top-r2 |
 | Column registers | within 1 um of their slots | 1,148 registers, worst 0.000 um | tile-r2 |
-| SLVT share | at most 35% at each level | tile 14.3%, top 10.5% (placed) | tile-r2, top-p1 |
-| Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,917 synthesized (signoff's size check passes); top 66,558 routed, 11,297 of them hold cells | tile-p2, top-p2, top-r1 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top 5.49% VDD, 8.40% VSS at the FIFO macros (signoff, bumps as sources) | tile-s1, top-s1 |
-| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 88.7 ps and 50.4 ps | tile-s1, top-s1 |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff) | tile-s1, top-s1 |
-| Coverage | 90% lines and branches | 100% at both levels (signoff) | tile-s1, top-s1 |
-| Scan | every chain flushed | tile: 4 chains pass (`make scan-flush-tile`); top: see the top-s1 record | tile-r2, top-s1 |
+| SLVT share | at most 35% at each level | tile 14.3%; top 8.7% routed | tile-r2, top-r2 |
+| Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,992 synthesized (signoff's size check passes); top 66,730 routed, 11,397 of them hold cells | tile-p2, top-r2 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top 5.34% VDD, 4.84% VSS at the FIFO macros (signoff, bumps as sources) | tile-s1, top-s2 |
+| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 87.5 ps and 53.2 ps | tile-s1, top-s2 |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff) | tile-s1, top-s2 |
+| Coverage | 90% lines and branches | 100% at both levels (signoff) | tile-s1, top-s2 |
+| Scan | every chain flushed | tile: 4 chains pass (`make scan-flush-tile`); top: 36 chains pass on the first routed top, not run on top-r2 | tile-r2, top-s1 |
 
 RTL freeze was declared at commit `0cf62d4` (see the specification's RTL freeze
 section).
 
 Open, in `signoff/pending` and the runs records:
 
-- Top timing and slew. The ECO on the routed top stopped at its first move
-  (RSZ-0074 in the incremental route; outside it, a crash in the global
-  router's callbacks), so setup (bank write data) and hold (tile 0's settings
-  at FF) are unrepaired on the detailed routes.
-- Top clock tree. Its registers are clocked about 560 ps after the pin, the
-  tiles' clock entries lie 115 ps apart after routing, tower input registers
-  sit up to 50 ps after the mean, and 50 clock pins exceed 60 ps of slew at TT.
-  The OCV on so deep a tree also took 11,297 hold cells.
-- Top IR drop at the FIFO macros, which the grid reaches over M5 straps only.
-- Top DRC: the 16 um bump pins on M9 broke its 2 um maximum width (52
-  markers). The floorplan now draws them on the straps under the pads
-  (commit 9181a85); the top has not been rebuilt with that change.
+- Top timing and slew. Routed without ECO, setup misses by 232.6 ps at SS on
+  the write data of banks 4 to 7, whose multiplexer selects all come from one
+  copy register, hold by 45.7 ps at FF, and 452 pins break the slew limit. The
+  ECO's repair meets setup within 5 ps and hold within 14 ps on its estimate;
+  its detailed route of some 2,500 changed nets stopped once on a pin without
+  an access point (DRT-1231) and takes about as long as routing the top.
+  Giving each bank a copy register of its own doubled the multiplexer cells in
+  the northwest hop and made global routing detour (reverted; RTL stays as
+  frozen).
+- Top clock tree. The tiles' chains keep their pins within 13 ps on the
+  estimate, but the register tree is about 540 ps deep at SS with 7 delay
+  buffers ahead of it, the tower input registers sit up to 53.2 ps after the
+  mean (limit 44.6 ps), and 52 clock pins exceed 60 ps of slew at TT. Two
+  tries at moving late port registers up the tree made it worse.
+- Top IR drop at the FIFO macros: 5.34% VDD and 4.84% VSS against 2%; the
+  core's M7 straps miss some of the macros.
 - The top's sign-off figures are not recorded in `runs/signoff.csv` until these
-  close.
+  close; flat timing and the top's scan flush have not been run again on the
+  second routed top (their figures are run top-s1's).
+- `make signoff` from a clean checkout has not been run.
 - The top's own-logic cell count, almost three times its estimate (see the
   specification's Size section); signoff's size check, at 1.5 times the
   locked ceiling, passes.
