@@ -172,4 +172,13 @@ the nets of the cells that abut a new or resized cell in its row (3,677 more
 nets; within 3 um all round it had been 43,655), and on DRT-1231 takes the
 named pin's net's wires off too and routes again, twice at most. A run of it
 alongside the sign-off run was stopped when the two together left 1 GB of
-memory free; it was started again after the sign-off run.
+memory free; it was started again after the sign-off run (run top-e9, commit
+``b666b52``, 14 threads): 6,127 nets lost their wires, the first pass of the
+detailed route left 21,772 violations (against 25,925 for the whole design),
+the second 5,949, and 45 minutes in, the third pass stopped on DRT-1231 again,
+now on the scan enable pin of ``u_output.u_record_merge.data_in[791]_reg``
+(net ``net29241``, a branch of the scan enable's buffer tree, neither new nor
+beside a new cell). The retry took that net's wires off and started the
+detailed route again from its first pass, and the run was stopped at the end
+of the session's work with nothing written. At this size an ECO reroute costs
+about what routing the whole top does.

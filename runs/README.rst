@@ -25,6 +25,7 @@ top-c2   dfc12a5      top      CTS         -8.4      -18.7    -42.8  n/a       n
 top-g2   dfc12a5      top      global rt.  -124.6    -5,647   -61.9  0         n/a  77,930.2    banks 4-7 write data again
 top-r2   1209b62      top      routed      -232.6    -25,566  -47.4  0         0    77,930.2    before ECO, extracted
 top-s2   1209b62 (6)  top      signoff     -232.6    -25,540  -45.7  0         0    77,930.2    no ECO; fails slack, electrical, clocks, ir
+top-e9   b666b52      top      ECO         -4.4 (7)  n/a      -13.3  n/a       n/a  n/a         on top-r2; DRT-1231 twice, stopped
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -34,6 +35,7 @@ top-s2   1209b62 (6)  top      signoff     -232.6    -25,540  -45.7  0         0
 (5) The ECO script of that commit with the hold step at the macros' inputs added (next commit); slacks are
     the repair's own estimate on top-r1's extracted wires, before rerouting; see ``2026-12-26-top-second-pass.rst``.
 (6) The flow of that commit; the ECO script changed after it does not take part (final from detailed routing).
+(7) The repair's own estimate on top-r2's extracted wires, before rerouting; nothing was written.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),

@@ -27,8 +27,9 @@ on the database straight from detailed routing (run top-s2) passes 24 checks,
 DRC among them now, and fails slack, electrical, clocks and IR drop; the top's
 figures are not recorded. Each miss has a row in `signoff/pending`. The ECO
 stage's repair on the routed top's extracted wires reached -4.4 ps setup and
--13.3 ps hold on its own estimate, but its reroute has not yet finished on the
-top (see `runs/2026-12-26-top-second-pass.rst`). The figures below come from
+-13.3 ps hold on its own estimate, but its detailed route of the changed nets
+stopped twice on pins without access points (DRT-1231) and has not finished
+on the top (see `runs/2026-12-26-top-second-pass.rst`). The figures below come from
 the runs named, recorded in `runs/` with their commits.
 
 | Target | Required | Measured | Run |
@@ -58,8 +59,9 @@ Open, in `signoff/pending` and the runs records:
   the write data of banks 4 to 7, whose multiplexer selects all come from one
   copy register, hold by 45.7 ps at FF, and 452 pins break the slew limit. The
   ECO's repair meets setup within 5 ps and hold within 14 ps on its estimate;
-  its detailed route of some 2,500 changed nets stopped once on a pin without
-  an access point (DRT-1231) and takes about as long as routing the top.
+  its detailed route of some 2,500 to 6,100 changed nets stopped on pins
+  without access points (DRT-1231) in both runs and takes about as long as
+  routing the top.
   Giving each bank a copy register of its own doubled the multiplexer cells in
   the northwest hop and made global routing detour (reverted; RTL stays as
   frozen).
