@@ -84,16 +84,17 @@ The top routes on M1 to M7, and the vertical layers are M3 (0.036 um
 pitch), M5 (0.048 um) and M7 (0.064 um). M1 is left to the cells. The bank
 blocks M1 to M4, so over its 33.25 um only M5 and M7 pass. The table gives the
 free vertical tracks of a 54.432 um corridor, counted on the floorplan's track
-grid less the bank and the supply straps with their spacing.
+grid less the bank and the supply straps with their spacing (with M7 straps
+every 10.8 um, as from the third pass; every 21.6 um left 804 M7 tracks).
 
 =======================  ==========  ==========  ==========  =======
 Cut across the corridor  M3 tracks   M5 tracks   M7 tracks   Total
 =======================  ==========  ==========  ==========  =======
-Beside bank 0            589         1,064       804         2,457
-Foot, below bank 0       1,512       1,064       804         3,380
+Beside bank 0            589         1,064       757         2,410
+Foot, below bank 0       1,512       1,064       757         3,333
 =======================  ==========  ==========  ==========  =======
 
-The 1,336 wires use 54% of the 2,457 tracks beside bank 0, under the 60% that
+The 1,336 wires use 55% of the 2,410 tracks beside bank 0, under the 60% that
 we allow. At the corridor's foot, tile 0's own returns, scan and towers join
 (340 more wires), but no bank stands there, so the foot runs at 50%. Had all eight banks stayed in
 the corner, the three northwest coefficient buses alone would have added 768
@@ -155,15 +156,27 @@ every 1.08 um over the FIFO macros, which draw 4 mW each on 8.4 um of width.
 With the banks' pitch over them, the drop at the FIFO macros reached 8.4% on
 VSS (run top-s1).
 
+Sign-off reads M7, M8 and M9 at 0.4 ohm a square, so the upper mesh is no
+stronger than M7 and has to be dense. With M7 every 21.6 um, M8 every 10.8 um
+and bump columns every 50 um for each rail, the drop was 5.34% on VDD at the
+FIFO macros and 2.2% at the tiles (run top-s2), against the top's 2%. On a drop
+estimate of our own over that run's cells and sign-off's instance powers
+(run top-i1), M7 every 10.8 um, M8 every 5.4 um and bump columns every 25 um
+brought VDD to 1.93%, all of it at the FIFO macros, whose 14.5 mA each went
+sideways on the core's M6 to M7 straps up to 5.4 um away; M7 straps every
+2.16 um over the FIFO macros alone brought it to 1.05%. M8 and M9 carry no
+signals; the denser M7 takes about one M7 track in eight.
+
 =====  =========  ==========  ======================================================
 Layer  Width      Pair pitch  Use
 =====  =========  ==========  ======================================================
 M1,M2  0.018      0.54        rails under every row
 M5     0.12       5.4         straps to the rails, over the banks; 1.08 over FIFOs
 M6     0.288      5.4         straps across the corner and corridor
-M7     0.544      21.6        straps over everything, onto the tiles' M6 pins
-M8     1.6        10.8        mesh
-M9     1.6        50.0        mesh, one strap under each bump column
+M7     0.544      10.8        straps over everything, onto the tiles' M6 pins
+M7     0.544      2.16        over the FIFO macros only, onto the core's M6
+M8     1.6        5.4         mesh
+M9     1.6        25.0        mesh, one strap under each bump column
 =====  =========  ==========  ======================================================
 
 The cuts between M6 and M7 are spread to a 0.078 um pitch and those between M8
@@ -172,10 +185,12 @@ spacing rule and the GDS wire check.
 
 The bumps are 16 x 16 um pads above M9, each on a strap of its own rail, and
 each is drawn as a pin on the 16 um of strap under it, because M9 may be at
-most 2 um wide. VDD and VSS columns alternate every 25 um, and each rail's
-bumps lie on a 50 x 50 um grid, with the two rails staggered by 25 um in y:
-VSS rows from 12.5 um above the south edge and VDD rows from 37.5 um. The L
-takes 45 VDD and 55 VSS bumps, which are the top's supply pins, so that drop
+most 2 um wide. VDD and VSS columns alternate every 12.5 um, and each rail's
+bumps lie on a 25 x 50 um grid (25 um in x, 50 um in y), with the two rails
+staggered by 25 um in y: VSS rows from 12.5 um above the south edge and VDD
+rows from 37.5 um, so that the nearest pads of the two rails stand 28 um apart
+centre to centre. The L takes 95 VDD and 100 VSS bumps (each rail's pitch was
+50 um until run top-s2), which are the top's supply pins, so that drop
 analysis feeds the grid where a package would. With the first rows at 25 um
 (VDD) and 50 um (VSS), the strip along the south edge, where the FIFO macros
 and the output registers lie, was the worst of the die (run top-s1).

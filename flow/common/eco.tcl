@@ -46,6 +46,196 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [layout_name [$inst getMaster]]
 }
 
+# Clock buffers of late port registers
+# Sign-off holds every port register to at most 44.55 ps after the mean clock
+# arrival of all registers. The second routed top's tower input registers at the
+# west edge came 51 to 53 ps after it (87 to 122 of 1,101 over, run top-s2), at
+# the far ends of the register tree. Each clock buffer on the way to a port
+# register later than the mean plus ECO_PORT_SKEW_PS at the slow corner, and
+# under which such late registers are at least half of the port registers, takes
+# the fastest threshold flavour of its cell (same layout, no reroute of its own),
+# for up to three rounds. Port registers are those that an input port reaches
+# through logic, and those that reach an output port.
+proc fastest_flavour {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  return [expr {$faster eq "NULL" ? "" : $faster}]
+}
+proc port_registers {block} {
+  # Traced through the logic cells from each input port to the registers'
+  # inputs, and back from each output port to the registers that drive it.
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list $net]
+    set seen [dict create [$net getName] 1]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+          set next [$other getNet]
+          if {$next eq "NULL" || [$next getSigType] ne "SIGNAL" || [dict exists $seen [$next getName]]} continue
+          dict set seen [$next getName] 1
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+proc clock_buffers_above {iterm} {
+  # The buffers from a clock pin up to the root, nearest first
+  set path {}
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend path $driver
+    set iterm [$driver findITerm A]
+  }
+  return $path
+}
+proc speed_up_late_port_registers {block margin} {
+  set registers [port_registers $block]
+  set total 0
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [expr {[dict get $means slow] * 1e12}]
+    set arrival [dict create]
+    dict for {pin corners} $pins {
+      dict set arrival [sta::sta_to_db_pin $pin] [dict get $corners slow]
+    }
+    set under [dict create]
+    set late_under [dict create]
+    set late 0
+    set worst -1e9
+    foreach inst $registers {
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || ![dict exists $arrival $iterm]} continue
+      set offset [expr {[dict get $arrival $iterm] * 1e12 - $mean}]
+      set worst [expr {max($worst, $offset)}]
+      set is_late [expr {$offset > $margin}]
+      incr late $is_late
+      foreach buffer [clock_buffers_above $iterm] {
+        dict incr under [$buffer getName]
+        if {$is_late} {
+          dict incr late_under [$buffer getName]
+        }
+      }
+    }
+    puts [format "port registers' clock, round %d: %d registers, worst %.1f ps after the mean of %.1f ps, %d later than %.1f ps" \
+      $round [llength $registers] $worst $mean $late $margin]
+    set swapped 0
+    dict for {name count} $late_under {
+      if {2 * $count < [dict get $under $name]} continue
+      set buffer [$block findInst $name]
+      set faster [fastest_flavour [$buffer getMaster]]
+      if {$faster eq ""} continue
+      $buffer swapMaster $faster
+      incr swapped
+    }
+    puts "port registers' clock, round $round: $swapped clock buffers to the fastest flavour"
+    incr total $swapped
+    if {!$swapped} break
+  }
+  return $total
+}
+
+# Clock pins' slew
+# Sign-off limits the slew at every clock pin to 60 ps at the typical corner;
+# on the second routed top 52 pins went over, up to 87.5 ps, on leaf nets of 5
+# to 26 registers, and the slow corner's slew there was within 3 ps of the
+# typical one (the wires set it). Each leaf net with a register pin over
+# ECO_CLOCK_SLEW_PS at the slow corner is split in two across the longer side of
+# its registers' box: a copy of its driver, fed from the same net, takes the
+# registers beyond the median, so that both halves keep the tree's depth.
+proc split_slow_leaves {block limit} {
+  set leaves [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set above [clock_buffers_above [sta::sta_to_db_pin $pin]]
+    if {[llength $above]} {
+      dict set leaves [[lindex $above 0] getName] [lindex $above 0]
+    }
+  }
+  set split 0
+  global clock_split
+  dict for {name driver} $leaves {
+    set output [[$driver findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set far [lrange $sinks $half end]
+    set x 0
+    set y 0
+    foreach sink $far {
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    incr split
+    incr clock_split
+    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_split_$clock_split]
+    $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    set net [odb::dbNet_create $block eco_clock_split_net_$clock_split]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    # Both halves are estimated from placement; the others keep their extracted wires.
+    foreach half [list $output $net] {
+      est::estimate_parasitic_net [get_nets [$half getName]]
+    }
+  }
+  puts "clock leaf nets with a pin over [format %.1f $limit] ps at the slow corner: [dict size $leaves], $split split"
+  return $split
+}
+if {[info exists ::env(ECO_CLOCK_SLEW_PS)]} {
+  set ::clock_split 0
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![split_slow_leaves $block $::env(ECO_CLOCK_SLEW_PS)]} break
+  }
+}
+# The leaves are split first, since that moves their registers' arrivals.
+if {[info exists ::env(ECO_PORT_SKEW_PS)]} {
+  puts "clock buffers sped up for port registers: [speed_up_late_port_registers $block $::env(ECO_PORT_SKEW_PS)]"
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Repair
 # The repair runs before the global router is started: inside its incremental
 # mode, the repair's first move asked it for a net's route and stopped (GRT-0703).
@@ -198,7 +388,11 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-set neighbours [neighbour_nets $block $masters 0.5]
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
+  set neighbours {}
+} else {
+  set neighbours [neighbour_nets $block $masters 0.5]
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -257,6 +451,22 @@ if {$incremental} {
     -congestion_report_file $build_dir/reports/5_3_congestion.rpt
 } else {
   global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+}
+# ECO_REROUTE=all: every signal and clock net loses its wires after the global
+# route, and the detailed router routes the whole level again along the global
+# routes, the untouched nets' as they were. On the second routed top, a detailed
+# route of the changed nets alone (2,450 to 6,127 of them) took as long as a
+# whole one and stopped twice on pins of untouched nets without an access point
+# (DRT-1231; the ECO runs on top-r2, the second of them top-e9).
+if {$changed && [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "every net rerouted: $cleared nets lose their wires"
 }
 # A pin without an access point (DRT-1231) costs its net's wires, and the
 # detailed route runs again, twice at most.

@@ -1,4 +1,6 @@
-# Supply bumps: 16 um pads on the M9 straps, each rail every 50 um, the two rails staggered by 25 um.
+# Supply bumps: 16 um pads on the M9 straps, one on each strap every 50 um in y, so each
+# rail has a column every 25 um in x (the M9 strap pitch of pdn.tcl), the two rails
+# staggered by 25 um in y.
 # The first VSS row is 12.5 um from the south edge and the first VDD row 37.5 um: with the
 # rows at 25 and 50 um, the strip along the south edge, where the FIFO macros and the
 # output registers lie, dropped 8.4% on VSS (run top-s1).

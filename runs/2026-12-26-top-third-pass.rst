@@ -1,0 +1,69 @@
+Top, third pass: denser upper grid, clock steps in the ECO, whole reroute
+========================================================================
+
+What run top-s2 left open (slack, electrical, clocks, IR drop), and what was
+done against it. Times are wall clock on this machine; slacks at SS unless
+marked FF.
+
+Drop estimates for the grid (run top-i1)
+----------------------------------------
+
+Sign-off's IR check on top-s2 read 5.34% on VDD and 4.84% on VSS, against the
+top's 2%, worst at the FIFO macros; the tiles read 2.1 to 2.2%. Its current
+report put the largest currents in the M8 straps next to the bumps (7.6 mA
+over 8 um of a 1.6 um strap) and in the M7 straps at 21.6 um: sign-off reads
+M7, M8 and M9 at 0.4 ohm a square, so the upper mesh is as thin as M7.
+
+To choose a grid without a full run each time, a scratch script (not kept in
+the repository) took top-r2's final database, removed its routing and supply
+wiring, built the grid again from a variant of ``pdn.tcl``, drew the bumps as
+``bumps.py`` does, and ran OpenROAD's static drop analysis with sign-off's
+instance powers of run top-s2 and the extraction rules' sheet resistances.
+About 6 minutes and 4 GB a variant on four threads. Its base case read 5.29%
+and 4.80%, against sign-off's 5.34% and 4.84%.
+
+=======  ====================================================  =====  =====
+Variant  Grid (pitch of each rail's straps; bump columns)      VDD %  VSS %
+=======  ====================================================  =====  =====
+base     M7 21.6, M8 10.8, M9 and bumps 50 um (top-s2's)       5.29   4.80
+v1       M8 5.4, M9 and bumps 25                               3.44   3.24
+v2       M7 10.8, M8 5.4, M9 and bumps 25                      1.93   1.58
+v3       M7 10.8, M8 5.4, M9 and bumps 50                      2.95   2.25
+v4       v3 with M7 every 2.16 um over the FIFO macros         2.18   1.95
+v5       v2 with M7 every 2.16 um over the FIFO macros         1.05   1.22
+=======  ====================================================  =====  =====
+
+In v2 everything but the FIFO macros read under 1%; the four macros (14.5 mA
+each at sign-off's powers) fed from M6 straps that ran sideways up to 5.4 um
+to the nearest M7 strap. v5 is the grid of this pass (``pdn.tcl``): 95 VDD
+and 100 VSS bumps in place of 45 and 55. The denser M7 took 7% of M7's
+global-routing resource (1,750,214 to 1,628,761), and the first global route
+of this pass had no overflow.
+
+Clock steps for the ECO, tried on top-r2 (run top-k1)
+-----------------------------------------------------
+
+Two new steps at the head of the ECO stage, tried on a copy of top-r2's routed
+database with its extracted SPEF, one thread, with no repair after them and
+nothing written:
+
+- Port registers. Traced from the ports through the logic, 1,103 registers
+  (sign-off counts 1,101), the worst 51.4 ps after the mean clock arrival of
+  543.5 ps at SS, as sign-off's figure. Every clock buffer above a port
+  register later than mean + 32 ps, under which such late registers are at
+  least half of the port registers, took the SLVT flavour of its cell (same
+  layout): 17 buffers in one round brought the worst to 28.8 ps.
+- Clock pin slew. Sign-off's typical-corner slew at the worst pin (87.5 ps)
+  was within 3 ps of our slow-corner figure on the same extracted wires, since
+  the wires set it. Each leaf net with a pin over 55 ps at SS is split in two
+  across the longer side of its pins' box, with a copy of its driver fed from
+  the same net for the far half, so that no pin goes a level deeper. 147 pins
+  over 55 ps fell to 27, 11 and 7 after three rounds (16, 6 and 3 splits). Of
+  the 7 left, 5 were SRAM clock pins (bank 7's at 115 ps), which sign-off's
+  clock slew check appears not to count (its worst pin on top-s2 was a
+  register at 87.5 ps while this estimate put bank 7's pin at 114 ps), and 2
+  were registers on leaf nets of fewer than four pins, which the step skipped
+  then and splits now (two pins or more).
+
+Both steps moved hold: the worst hold on the estimate went from -47.4 ps to
+-65.8 ps FF, for the ECO's hold repair after them.
