@@ -26,6 +26,10 @@ top-g2   dfc12a5      top      global rt.  -124.6    -5,647   -61.9  0         n
 top-r2   1209b62      top      routed      -232.6    -25,566  -47.4  0         0    77,930.2    before ECO, extracted
 top-s2   1209b62 (6)  top      signoff     -232.6    -25,540  -45.7  0         0    77,930.2    no ECO; fails slack, electrical, clocks, ir
 top-e9   b666b52      top      ECO         -4.4 (7)  n/a      -13.3  n/a       n/a  n/a         on top-r2; DRT-1231 twice, stopped
+top-i1   6edf77f (8)  top      IR est.     n/a       n/a      n/a    n/a       n/a  n/a         grid variants on top-r2; 1.05/1.22%
+top-k1   6edf77f      top      ECO clock   -222.8    n/a      -65.8  n/a       n/a  n/a         on top-r2; port regs +28.8 ps, no repair
+top-c3   6edf77f      top      CTS         -8.4      -18.7    -42.8  n/a       n/a  77,791.1    placement and tree as top-c2
+top-g3   6edf77f      top      global rt.  -127.2    -9,604   -52.4  0         n/a  77,945.8    denser M7: 7% less M7 resource
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -36,6 +40,8 @@ top-e9   b666b52      top      ECO         -4.4 (7)  n/a      -13.3  n/a       n
     the repair's own estimate on top-r1's extracted wires, before rerouting; see ``2026-12-26-top-second-pass.rst``.
 (6) The flow of that commit; the ECO script changed after it does not take part (final from detailed routing).
 (7) The repair's own estimate on top-r2's extracted wires, before rerouting; nothing was written.
+(8) Drop estimates of our own, with sign-off's instance powers of run top-s2 (see ``2026-12-26-top-third-pass.rst``);
+    the figures are VDD and VSS of the grid chosen; no sign-off IR run.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
@@ -44,4 +50,5 @@ Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-own-checks.rst`` (the project's checks on bad inputs),
 ``2026-12-26-top-back-end.rst`` (top clock tree and routing),
 ``2026-12-26-top-signoff.rst`` (the top's first full sign-off run, flat timing and scan flush),
-``2026-12-26-top-second-pass.rst`` (ECO tries, tile clock chains, FIFO grid and bumps, a reverted RTL trial).
+``2026-12-26-top-second-pass.rst`` (ECO tries, tile clock chains, FIFO grid and bumps, a reverted RTL trial),
+``2026-12-26-top-third-pass.rst`` (denser upper grid, the ECO's clock steps and whole reroute).
