@@ -67,3 +67,44 @@ nothing written:
 
 Both steps moved hold: the worst hold on the estimate went from -47.4 ps to
 -65.8 ps FF, for the ECO's hold repair after them.
+
+Third pass: tree, global and detailed route (runs top-c3, top-g3, top-r3)
+-------------------------------------------------------------------------
+
+The flow of ``6edf77f`` from the power grid on (synthesis, scan and the macro
+and pin placement as before), 14 threads: grid and bumps 3 minutes, global
+placement 9, placement 4, tree 10, global route 22, detailed route 78 (0
+violations after 17 passes). The placement and the tree came out with the same
+figures as top-c2, since the grid changed only above M6. Global routing had no
+overflow. Routed and extracted (top-r3): setup -207.8 ps (TNS -41,630 ps),
+hold -52.1 ps SS and -56.8 ps FF, port registers up to 60.4 ps after the mean,
+and a worst register clock pin slew of 175.7 ps at SS.
+
+ECO on top-r3 (run top-e10)
+---------------------------
+
+Four starts of the ECO stage on top-r3 (14 threads):
+
+1. The splits (17 leaf nets in the first round) and the port registers' swaps
+   (29 clock buffers; worst port register from 60.7 to 23.4 ps after the mean)
+   ran, and then ``repair_design`` stopped on EST-0104 (inconsistent
+   parasitics): edits made in the database before the repair leave it with
+   parasitics that it does not accept, as with the moved clock pins of run
+   top-e5.
+2. With the parasitics set again after the splits (a copy of the extraction
+   without the split nets, read over a new placement estimate), the second
+   round found no pin over 55 ps; the swaps that followed stopped the repair on
+   EST-0104 again.
+3. With the parasitics set again after the swaps too, the repair ran: 286
+   slew misses (134 buffers, 61 resized), setup from -158.2 ps on the new
+   clocks to +5.7 ps (15 buffers removed, 101 resized, 94 of them threshold
+   swaps), hold from -56.2 ps to -23.6 ps FF with one hold buffer (RSZ-0064),
+   and 4 delay cells ahead of FIFO and bank inputs; +0.4 ps setup and -16.1 ps
+   hold on its estimate. 2,062 nets changed (959 new, 949 with other pins,
+   154 with a resized or moved cell). The incremental global route ended with
+   congestion left (GRT-0115, allowed), after dropping the non-default rule of
+   four clock nets (GRT-0273), and all 70,138 routed nets lost their wires.
+   The stage then stopped on STA-0341 (incomplete command at end of file): its
+   script had been edited (comments only) while it ran, and OpenROAD reads a
+   sourced script as it goes. Nothing was written.
+4. The same script again, unedited while it runs.

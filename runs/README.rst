@@ -28,8 +28,9 @@ top-s2   1209b62 (6)  top      signoff     -232.6    -25,540  -45.7  0         0
 top-e9   b666b52      top      ECO         -4.4 (7)  n/a      -13.3  n/a       n/a  n/a         on top-r2; DRT-1231 twice, stopped
 top-i1   6edf77f (8)  top      IR est.     n/a       n/a      n/a    n/a       n/a  n/a         grid variants on top-r2; 1.05/1.22%
 top-k1   6edf77f      top      ECO clock   -222.8    n/a      -65.8  n/a       n/a  n/a         on top-r2; port regs +28.8 ps, no repair
-top-c3   6edf77f      top      CTS         -8.4      -18.7    -42.8  n/a       n/a  77,791.1    placement and tree as top-c2
+top-c3   6edf77f      top      CTS         -8.4      -18.7    -42.8  n/a       n/a  77,791.1    same figures as top-c2
 top-g3   6edf77f      top      global rt.  -127.2    -9,604   -52.4  0         n/a  77,945.8    denser M7: 7% less M7 resource
+top-r3   6edf77f      top      routed      -207.8    -41,630  -56.8  0         0    77,945.8    before ECO; port regs +60.4 ps
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.

@@ -215,23 +215,71 @@ proc split_slow_leaves {block limit} {
       $iterm disconnect
       $iterm connect $net
     }
-    # Both halves are estimated from placement; the others keep their extracted wires.
-    foreach half [list $output $net] {
-      est::estimate_parasitic_net [get_nets [$half getName]]
-    }
+    dict set ::split_nets [$output getName] 1
   }
   puts "clock leaf nets with a pin over [format %.1f $limit] ps at the slow corner: [dict size $leaves], $split split"
   return $split
 }
+# Parasitics after edits in the database
+# After pins moved to another net or a cell was swapped in the database, the
+# repair stopped on EST-0104 (inconsistent parasitics): with clock pins moved up
+# the tree on top-r1 (run top-e5), and on top-r3 with the splits and swaps below
+# (run top-e10, twice, the second time with only the swaps after a reread). So
+# the parasitics are set again as at the stage's start, from a copy of the
+# extraction without the split nets, whose extracted networks name pins that
+# are no longer on them; those are estimated from placement like the new ones.
+proc reread_parasitics_without {nets} {
+  set source [file rootname $::env(INPUT)].spef
+  set kept $::build_dir/5_3_eco_kept.spef
+  set in [open $source]
+  set out [open $kept w]
+  set names [dict create]
+  set skipping 0
+  set left 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set token [lindex $line 1]
+      set name [expr {[dict exists $names $token] ? [dict get $names $token] : $token}]
+      set skipping [dict exists $nets $name]
+      incr left $skipping
+    } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> token name]} {
+      dict set names $token $name
+    }
+    if {!$skipping} {
+      puts $out $line
+    }
+    if {$skipping && [string match {\*END*} $line]} {
+      set skipping 0
+    }
+  }
+  close $in
+  close $out
+  set extracted [llength [lsearch -all -inline -not [dict keys $nets] eco_clock_split_net_*]]
+  if {$left != $extracted} {
+    error "$extracted split nets should be left out of the extraction, but $left of them were found there"
+  }
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $kept
+  }
+  constrain_to_tree
+}
+set ::split_nets [dict create]
 if {[info exists ::env(ECO_CLOCK_SLEW_PS)]} {
   set ::clock_split 0
   for {set round 1} {$round <= 3} {incr round} {
     if {![split_slow_leaves $block $::env(ECO_CLOCK_SLEW_PS)]} break
+    reread_parasitics_without $::split_nets
   }
 }
 # The leaves are split first, since that moves their registers' arrivals.
+# After the swaps the parasitics are set again, as after the splits.
 if {[info exists ::env(ECO_PORT_SKEW_PS)]} {
-  puts "clock buffers sped up for port registers: [speed_up_late_port_registers $block $::env(ECO_PORT_SKEW_PS)]"
+  set swapped [speed_up_late_port_registers $block $::env(ECO_PORT_SKEW_PS)]
+  puts "clock buffers sped up for port registers: $swapped"
+  if {$swapped} {
+    reread_parasitics_without $::split_nets
+  }
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
