@@ -520,9 +520,14 @@ if {$changed && [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"
 # detailed route runs again, twice at most.
 if {$changed} {
   for {set attempt 1} {1} {incr attempt} {
-    set drt_log ""
-    if {![catch {tee -variable drt_log {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1}} \
-           message]} break
+    # The log is caught here rather than through tee, which runs the command in
+    # its own scope: there $build_dir went to the router unread, and after 80
+    # minutes with no violation left it could not write its report (ODB-0269),
+    # and the stage stopped with nothing written (run top-e10).
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1} message]
+    set drt_log [utl::teeStringEnd]
+    if {!$failed} break
     if {$attempt > 2 || ![regexp {Pin (\S+) does not have access point} $drt_log -> pin_name]} {
       error $message
     }
