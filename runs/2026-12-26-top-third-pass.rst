@@ -1,5 +1,5 @@
 Top, third pass: denser upper grid, clock steps in the ECO, whole reroute
-========================================================================
+=========================================================================
 
 What run top-s2 left open (slack, electrical, clocks, IR drop), and what was
 done against it. Times are wall clock on this machine; slacks at SS unless
@@ -107,4 +107,30 @@ Four starts of the ECO stage on top-r3 (14 threads):
    The stage then stopped on STA-0341 (incomplete command at end of file): its
    script had been edited (comments only) while it ran, and OpenROAD reads a
    sourced script as it goes. Nothing was written.
-4. The same script again, unedited while it runs.
+4. The same script again, unedited while it ran: the same repair and
+   incremental global route (23 minutes, congestion left), then the detailed
+   route of the whole top along its global routes, 80 minutes on 14 threads,
+   ended with no violation left (21,917 after the first pass, 5,160 after the
+   third, where the main detailed route had 494; 0 after the seventh). It then
+   could not write its violation report (ODB-0269, ``Unable to open
+   $build_dir/reports/5_3_eco_drc.rpt``): the stage ran the router through
+   ``tee``, which evaluates the command in its own scope, so the path reached
+   the router unread. The error ended the stage before ``write_db``, and the
+   routed database was lost. This path was in the script from ``b666b52``, and
+   no earlier run had reached the end of its detailed route. The stage now
+   catches the router's log with ``utl::teeStringBegin`` and
+   ``utl::teeStringEnd`` in its own scope (``e2c3dd5``).
+5. ``e2c3dd5``: running when this record was written.
+
+Sign-off's IR check on the third pass (run top-s3i)
+---------------------------------------------------
+
+``signoff run signoff/tsc_top.toml --only ir`` on the final database made from
+top-r3's detailed route without the ECO (``TOP_FINAL_FROM=5_2_route``), two
+cores, 15 minutes with the checks it needs first: VDD 1.06% at FIFO macro 1,
+VSS 1.23% at FIFO macro 2, against 2%; both pass, as the estimate of the
+chosen grid said (1.05% and 1.22%). Sign-off then asked for the ``tsc_top:ir``
+row of ``signoff/pending`` to be removed, and it is. Excerpt:
+``excerpts/top-s3i.signoff.txt``. The ECO adds cells but no supply wiring, so
+the drop of an ECO'd top should stay close to this; that is to be confirmed by
+its own run.

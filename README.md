@@ -20,61 +20,64 @@ macros: eight calibration banks and four FIFO register files.
 
 The tile is signed off: `signoff run signoff/tsc_tile.toml` gave SIGNOFF PASS
 in run tile-s1 (all 26 checks that apply). The top is not signed off. Its
-second pass (commits `dfc12a5` and `1209b62`: a chain of clock buffers to each
-tile, denser M5 over the FIFO macros, bump rows nearer the south edge) is
-routed to GDS with no router violation (run top-r2), and its full `signoff run`
-on the database straight from detailed routing (run top-s2) passes 24 checks,
-DRC among them now, and fails slack, electrical, clocks and IR drop; the top's
-figures are not recorded. Each miss has a row in `signoff/pending`. The ECO
-stage's repair on the routed top's extracted wires reached -4.4 ps setup and
--13.3 ps hold on its own estimate, but its detailed route of the changed nets
-stopped twice on pins without access points (DRT-1231) and has not finished
-on the top (see `runs/2026-12-26-top-second-pass.rst`). The figures below come from
-the runs named, recorded in `runs/` with their commits.
+last full `signoff run` (run top-s2, second pass, routed without ECO) passed
+24 checks, DRC among them, and failed slack, electrical, clocks and IR drop.
+The third pass (commit `6edf77f`: M7 every 10.8 um, M8 every 5.4 um, M9 and
+bump columns every 25 um, M7 every 2.16 um over the FIFO macros) is routed
+with no router violation (run top-r3), and sign-off's IR check on it passes:
+1.06% on VDD and 1.23% on VSS against the top's 2% (run top-s3i, `--only ir`,
+on the database from detailed routing without the ECO; the `ir` row is gone
+from `signoff/pending`). The ECO stage on top-r3 now splits slow clock leaves,
+speeds up the clock buffers of late port registers and reroutes the whole top;
+its repair reached +0.4 ps setup and -16.1 ps hold on its estimate, but four
+starts stopped before writing anything (EST-0104 twice, an edit of its script
+while it ran, and a report path that its router could not open after 80
+minutes of routing to no violation), and a fifth was running when these
+figures were written (see `runs/2026-12-26-top-third-pass.rst`). The figures
+below come from the runs named, recorded in `runs/` with their commits.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 891 ps at SS, setup and hold slack >= 0 | setup +11.3 ps SS, hold +10.3 ps FF (signoff) | tile-s1 |
-| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup -232.6 ps SS, hold -45.7 ps FF (signoff, routed without ECO) | top-s2 |
-| Flat timing across levels | slack >= 0 | setup -176.2 ps SS, hold -101.8 ps FF (`make flat-timing`, first routed top; not run on top-r2) | top-s1 |
+| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup -232.6 ps SS, hold -45.7 ps FF (signoff, second pass without ECO); third pass without ECO -207.8 ps and -56.8 ps FF on the flow's extraction | top-s2, top-r3 |
+| Flat timing across levels | slack >= 0 | setup -176.2 ps SS, hold -101.8 ps FF (`make flat-timing`, first routed top; not run since) | top-s1 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
 | Tile outline | 2:1 at 52% | 116.64 x 58.32 um, 52.0% at floorplan, 56.0% routed | tile-r1 |
-| Top outline | L, NE quarter left out, channels at most 12 um | 344.7 x 507.1 um L, channels 5.4 um, routed with no violation | top-r2 |
+| Top outline | L, NE quarter left out, channels at most 12 um | 344.7 x 507.1 um L, channels 5.4 um, routed with no violation | top-r3 |
 | Column registers | within 1 um of their slots | 1,148 registers, worst 0.000 um | tile-r2 |
-| SLVT share | at most 35% at each level | tile 14.3%; top 8.7% routed | tile-r2, top-r2 |
-| Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,992 synthesized (signoff's size check passes); top 66,730 routed, 11,397 of them hold cells | tile-p2, top-r2 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top 5.34% VDD, 4.84% VSS at the FIFO macros (signoff, bumps as sources) | tile-s1, top-s2 |
-| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 87.5 ps and 53.2 ps | tile-s1, top-s2 |
+| SLVT share | at most 35% at each level | tile 14.3%; top 8.7% routed (second pass) | tile-r2, top-r2 |
+| Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,992 synthesized (signoff's size check passes); top 66,805 routed (third pass, before ECO) | tile-p2, top-r3 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top 1.06% VDD, 1.23% VSS (signoff `ir`, 95 VDD and 100 VSS bumps as sources) | tile-s1, top-s3i |
+| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 87.5 ps and 53.2 ps (second pass); the ECO's clock steps took the third pass's port registers from 60.7 to 23.4 ps on its estimate | tile-s1, top-s2, top-e10 |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff) | tile-s1, top-s2 |
 | Coverage | 90% lines and branches | 100% at both levels (signoff) | tile-s1, top-s2 |
-| Scan | every chain flushed | tile: 4 chains pass (`make scan-flush-tile`); top: 36 chains pass on the first routed top, not run on top-r2 | tile-r2, top-s1 |
+| Scan | every chain flushed | tile: 4 chains pass (`make scan-flush-tile`); top: 36 chains pass on the first routed top, not run since | tile-r2, top-s1 |
 
 RTL freeze was declared at commit `0cf62d4` (see the specification's RTL freeze
 section).
 
 Open, in `signoff/pending` and the runs records:
 
-- Top timing and slew. Routed without ECO, setup misses by 232.6 ps at SS on
-  the write data of banks 4 to 7, whose multiplexer selects all come from one
-  copy register, hold by 45.7 ps at FF, and 452 pins break the slew limit. The
-  ECO's repair meets setup within 5 ps and hold within 14 ps on its estimate;
-  its detailed route of some 2,500 to 6,100 changed nets stopped on pins
-  without access points (DRT-1231) in both runs and takes about as long as
-  routing the top.
-  Giving each bank a copy register of its own doubled the multiplexer cells in
-  the northwest hop and made global routing detour (reverted; RTL stays as
-  frozen).
-- Top clock tree. The tiles' chains keep their pins within 13 ps on the
-  estimate, but the register tree is about 540 ps deep at SS with 7 delay
-  buffers ahead of it, the tower input registers sit up to 53.2 ps after the
-  mean (limit 44.6 ps), and 52 clock pins exceed 60 ps of slew at TT. Two
-  tries at moving late port registers up the tree made it worse.
-- Top IR drop at the FIFO macros: 5.34% VDD and 4.84% VSS against 2%; the
-  core's M7 straps miss some of the macros.
+- Top timing and slew. Routed without ECO, the third pass misses setup by
+  207.8 ps at SS on the write data of banks 4 to 7, whose multiplexer selects
+  all come from one copy register, and hold by 56.8 ps at FF (flow's
+  extraction; sign-off's last figures are the second pass's, run top-s2).
+  The ECO's repair meets setup and leaves hold 16.1 ps short on its estimate,
+  with the hold repair unable to insert more (RSZ-0064); no ECO'd top has been
+  written yet. Giving each bank a copy register of its own doubled the
+  multiplexer cells in the northwest hop and made global routing detour
+  (reverted; RTL stays as frozen).
+- Top clock tree. The register tree is about 540 ps deep at SS with 7 delay
+  buffers ahead of it. Sign-off's clock check failed on the second pass (port
+  registers up to 53.2 ps after the mean against 44.6 ps, 52 clock pins over
+  60 ps at TT); the ECO's clock steps address both, but have not reached
+  sign-off.
+- DRC of the third pass's denser grid has not been run (the second pass's
+  passed, with the same via settings between M6 and M9).
 - The top's sign-off figures are not recorded in `runs/signoff.csv` until these
-  close; flat timing and the top's scan flush have not been run again on the
-  second routed top (their figures are run top-s1's).
+  close; flat timing and the top's scan flush have not been run since the
+  first routed top.
 - `make signoff` from a clean checkout has not been run.
 - The top's own-logic cell count, almost three times its estimate (see the
   specification's Size section); signoff's size check, at 1.5 times the
