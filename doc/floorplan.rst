@@ -229,3 +229,18 @@ tiles see about the skew of a register-to-register path.
 The SRAMs' clock pins are hung on the leaves of the ungated register tree, each
 on the leaf whose buffer is nearest, because an SRAM exchanges data with the
 top's registers like one of them.
+
+On the routed top the tree meets sign-off's clock limits only after the ECO
+stage's two clock steps, which work on the extracted wires before its repair.
+A leaf net with a register pin over 55 ps of slew at SS is split in two across
+the longer side of its pins' box, with a copy of its driver, fed from the same
+net, for the far half, so that no register goes a level deeper; sign-off's
+limit is 60 ps at TT, and the wires set nearly the same slew at both corners.
+Then each clock buffer above a port register that arrives more than 32 ps after
+the mean (sign-off allows 44.55 ps), and under which such late registers are at
+least half of the port registers, takes the SLVT flavour of its cell, which
+shares its layout. The second routed top's tower input registers at the west
+edge came up to 53.2 ps after the mean (run top-s2); on the third pass's routed
+wires the steps split 17 leaf nets and swapped 29 buffers, and took the worst
+port register from 60.7 to 23.4 ps after the mean on the stage's estimate (run
+top-e10).

@@ -295,8 +295,8 @@ the two levels add, so the budget is shared: 1% inside a tile, measured from
 its M6 power pins, and 2% in the top, from the bumps to the tiles' pins and the
 top's own cells. The tile's grid is M1 and M2 rails with M5 and M6 straps at a
 5.4 um pitch. The top's grid adds M7 straps onto the tiles' M6 pins and an M8
-and M9 mesh fed by 16 x 16 um bumps, each rail on a 50 um grid (see
-:doc:`floorplan`). For the analysis the banks count 3 mW and the FIFO macros
+and M9 mesh fed by 16 x 16 um bumps, each rail on a grid of 25 um in x and
+50 um in y (see :doc:`floorplan`; 50 x 50 um until the third pass). For the analysis the banks count 3 mW and the FIFO macros
 4 mW each; these are estimates, like every figure that rests on the SRAMs'
 typical-only views.
 
