@@ -188,8 +188,11 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/co
 	  REPORT=$(TOP_BUILD)/reports/5_3_eco.rpt $(TOP_OPENROAD) flow/common/eco.tcl)
 
 # Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout
-# TOP_FINAL_FROM=5_2_route takes the final database straight from detailed routing, without the ECO
-TOP_FINAL_FROM ?= 5_3_eco
+# The final database comes straight from detailed routing: the ECO stage's only
+# finished run on the top (top-e10) ended with nets of a few pins routed over
+# 400 to 800 um after its incremental global route had ended in congestion, and
+# setup at -1,861 ps. TOP_FINAL_FROM=5_3_eco takes the ECO'd database instead.
+TOP_FINAL_FROM ?= 5_2_route
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb flow/common/finish.tcl flow/common/extract.tcl $(TOP_CORNERS)
 	$(call top_stage,6_final,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
 	  REPORT=$(TOP_BUILD)/reports/6_final.rpt $(TOP_OPENROAD) flow/common/finish.tcl)

@@ -120,7 +120,27 @@ Four starts of the ECO stage on top-r3 (14 threads):
    no earlier run had reached the end of its detailed route. The stage now
    catches the router's log with ``utl::teeStringBegin`` and
    ``utl::teeStringEnd`` in its own scope (``e2c3dd5``).
-5. ``e2c3dd5``: running when this record was written.
+5. ``e2c3dd5``: the same repair (+0.4 ps setup, -16.1 ps hold on its
+   estimate), incremental global route with congestion left (GRT-0115), and
+   detailed route of the whole top, 0 violations after ten passes; the stage
+   took 101 minutes and wrote ``5_3_eco.odb``, and the final database and GDS
+   followed. On its extracted wires the top is broken: setup -1,861.2 ps,
+   hold -768.3 ps SS and -726.1 ps FF, a register clock arrival of 1,370.6 ps
+   against a mean of 553.8 ps, slews of 2 to 3.4 ns. The nets behind the worst
+   slews were routed far from their pins: 823.9 um of wire and 244 guide boxes
+   for a net of 5 pins in a 42 x 58 um box, 801.7 um for a clock leaf net of
+   14 pins (one of the split ones), 401.7 um for 3 pins in an 18 um span. The
+   incremental global route, left congested with ``-allow_congestion`` after 5
+   iterations, gave the changed nets long detours, which the detailed route
+   then followed. The main global route of the same pass, from scratch with 30
+   iterations, had no overflow. Excerpt: ``excerpts/top-e10.eco.txt``.
+
+   Since every wire is destroyed in this mode anyway, the next try is a whole
+   global route from scratch after the repair, with the global route stage's
+   settings, in place of the incremental one; it has not been run. Until the
+   stage gives a sound top, the final database comes from detailed routing
+   again (``TOP_FINAL_FROM`` defaults to ``5_2_route``), and the ECO'd
+   database was moved out of the build.
 
 Sign-off's IR check on the third pass (run top-s3i)
 ---------------------------------------------------

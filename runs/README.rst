@@ -32,7 +32,7 @@ top-c3   6edf77f      top      CTS         -8.4      -18.7    -42.8  n/a       n
 top-g3   6edf77f      top      global rt.  -127.2    -9,604   -52.4  0         n/a  77,945.8    denser M7: 7% less M7 resource
 top-r3   6edf77f      top      routed      -207.8    -41,630  -56.8  0         0    77,945.8    before ECO; port regs +60.4 ps
 top-s3i  6edf77f (9)  top      signoff ir  n/a       n/a      n/a    n/a       n/a  n/a         IR 1.06% VDD, 1.23% VSS: pass
-top-e10  e2c3dd5      top      ECO         +0.4 (7)  n/a      -16.1  n/a       n/a  n/a         on top-r3; four starts stopped
+top-e10  e2c3dd5      top      ECO+route   -1,861.2  -391569  -726   n/a       0    78,057.7    nets detoured; not kept
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -43,7 +43,7 @@ top-e10  e2c3dd5      top      ECO         +0.4 (7)  n/a      -16.1  n/a       n
     the repair's own estimate on top-r1's extracted wires, before rerouting; see ``2026-12-26-top-second-pass.rst``.
 (6) The flow of that commit; the ECO script changed after it does not take part (final from detailed routing).
 (7) The repair's own estimate on the routed run's extracted wires (top-r2, top-r3), before rerouting; nothing was
-    written. top-e10's figures are those of its third and fourth starts; its fifth (``e2c3dd5``) was running.
+    written.
 (8) Drop estimates of our own, with sign-off's instance powers of run top-s2 (see ``2026-12-26-top-third-pass.rst``);
     the figures are VDD and VSS of the grid chosen; no sign-off IR run.
 (9) ``signoff run --only ir`` on the final database made from top-r3's detailed route without the ECO.

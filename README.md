@@ -27,14 +27,16 @@ bump columns every 25 um, M7 every 2.16 um over the FIFO macros) is routed
 with no router violation (run top-r3), and sign-off's IR check on it passes:
 1.06% on VDD and 1.23% on VSS against the top's 2% (run top-s3i, `--only ir`,
 on the database from detailed routing without the ECO; the `ir` row is gone
-from `signoff/pending`). The ECO stage on top-r3 now splits slow clock leaves,
+from `signoff/pending`). The ECO stage on top-r3 splits slow clock leaves,
 speeds up the clock buffers of late port registers and reroutes the whole top;
-its repair reached +0.4 ps setup and -16.1 ps hold on its estimate, but four
-starts stopped before writing anything (EST-0104 twice, an edit of its script
-while it ran, and a report path that its router could not open after 80
-minutes of routing to no violation), and a fifth was running when these
-figures were written (see `runs/2026-12-26-top-third-pass.rst`). The figures
-below come from the runs named, recorded in `runs/` with their commits.
+its repair reached +0.4 ps setup and -16.1 ps hold on its estimate, but the
+one start that routed to the end (run top-e10, the fifth; four stopped before
+writing anything) came out broken: its incremental global route, left
+congested, sent changed nets of a few pins over 400 to 800 um, and setup read
+-1,861 ps on the extracted wires. That database was not kept, and the final
+database comes from detailed routing again (`TOP_FINAL_FROM` defaults to
+`5_2_route`; see `runs/2026-12-26-top-third-pass.rst`). The figures below come
+from the runs named, recorded in `runs/` with their commits.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -64,8 +66,11 @@ Open, in `signoff/pending` and the runs records:
   all come from one copy register, and hold by 56.8 ps at FF (flow's
   extraction; sign-off's last figures are the second pass's, run top-s2).
   The ECO's repair meets setup and leaves hold 16.1 ps short on its estimate,
-  with the hold repair unable to insert more (RSZ-0064); no ECO'd top has been
-  written yet. Giving each bank a copy register of its own doubled the
+  with the hold repair unable to insert more (RSZ-0064); its one routed result
+  (top-e10) was broken by detours from the congested incremental global route.
+  The next try, not run yet, routes the whole top globally from scratch after
+  the repair, as the global route stage does, since every wire is destroyed in
+  that mode anyway. Giving each bank a copy register of its own doubled the
   multiplexer cells in the northwest hop and made global routing detour
   (reverted; RTL stays as frozen).
 - Top clock tree. The register tree is about 540 ps deep at SS with 7 delay
