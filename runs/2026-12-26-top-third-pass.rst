@@ -154,3 +154,27 @@ row of ``signoff/pending`` to be removed, and it is. Excerpt:
 ``excerpts/top-s3i.signoff.txt``. The ECO adds cells but no supply wiring, so
 the drop of an ECO'd top should stay close to this; that is to be confirmed by
 its own run.
+
+Full sign-off and own checks on the third pass without ECO (run top-s3)
+-----------------------------------------------------------------------
+
+With ``TOP_FINAL_FROM`` back at ``5_2_route`` (``8ab2bf7``), the final database
+and GDS were made again from top-r3's detailed route, and ``signoff run`` went
+over them on 13 cores with ``make flat-timing`` and ``make scan-flush-top``
+beside it. When this record was written, after 55 minutes, every finished
+check passed but slack, electrical and clocks (OPEN, under their pending
+rows): DRC (the denser grid's first; 357 of the die's 1,785 windows, as the
+deck draws them), LVS, IR drop (1.06% and 1.23%, without the pending row now),
+grid, placement, power, macros, equivalence, gate simulation, coverage,
+mutants and the rest. Slack: setup -207.8 ps SS and -37.1 ps TT, hold -51.4 ps
+SS and -56.0 ps FF; slew up to 628 ps at SS against 320 ps. Its routing,
+levels, goals, faults and record checks were still running, so no verdict of
+the run is recorded. Excerpt: ``excerpts/top-s3.signoff.txt``.
+
+Flat timing (both levels' final netlists and SPEF, five ``sta`` sessions of
+about 5.5 minutes each) ended FLAT FAIL: setup -235.0 ps SS and -37.1 ps TT,
+hold -29.8 ps SS and -43.0 ps FF (-101.8 ps FF on the first routed top), every
+driver annotated. The top's register clock pins see up to 175.7 ps of slew at
+SS there, the tiles' 58.9 ps. Excerpt: ``excerpts/top-s3.flat_timing.txt``.
+The top's scan flush (Icarus, about 40 minutes on the first routed top) was
+still running.

@@ -19,15 +19,16 @@ macros: eight calibration banks and four FIFO register files.
 ## Status
 
 The tile is signed off: `signoff run signoff/tsc_tile.toml` gave SIGNOFF PASS
-in run tile-s1 (all 26 checks that apply). The top is not signed off. Its
-last full `signoff run` (run top-s2, second pass, routed without ECO) passed
-24 checks, DRC among them, and failed slack, electrical, clocks and IR drop.
-The third pass (commit `6edf77f`: M7 every 10.8 um, M8 every 5.4 um, M9 and
-bump columns every 25 um, M7 every 2.16 um over the FIFO macros) is routed
-with no router violation (run top-r3), and sign-off's IR check on it passes:
-1.06% on VDD and 1.23% on VSS against the top's 2% (run top-s3i, `--only ir`,
-on the database from detailed routing without the ECO; the `ir` row is gone
-from `signoff/pending`). The ECO stage on top-r3 splits slow clock leaves,
+in run tile-s1 (all 26 checks that apply). The top is not signed off. The
+third pass (commit `6edf77f`: M7 every 10.8 um, M8 every 5.4 um, M9 and bump
+columns every 25 um, M7 every 2.16 um over the FIFO macros) is routed with no
+router violation (run top-r3). Its full `signoff run` on the database from
+detailed routing without the ECO (run top-s3, flow of `8ab2bf7`) passed DRC,
+LVS, IR drop (1.06% VDD, 1.23% VSS against 2%; the `ir` row is gone from
+`signoff/pending`) and every other check that had finished when these records
+were written, and left slack, electrical and clocks open; its routing, levels,
+goals, faults and record checks were still running then, so the run's verdict
+is not recorded. The ECO stage on top-r3 splits slow clock leaves,
 speeds up the clock buffers of late port registers and reroutes the whole top;
 its repair reached +0.4 ps setup and -16.1 ps hold on its estimate, but the
 one start that routed to the end (run top-e10, the fifth; four stopped before
@@ -41,8 +42,8 @@ from the runs named, recorded in `runs/` with their commits.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 891 ps at SS, setup and hold slack >= 0 | setup +11.3 ps SS, hold +10.3 ps FF (signoff) | tile-s1 |
-| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup -232.6 ps SS, hold -45.7 ps FF (signoff, second pass without ECO); third pass without ECO -207.8 ps and -56.8 ps FF on the flow's extraction | top-s2, top-r3 |
-| Flat timing across levels | slack >= 0 | setup -176.2 ps SS, hold -101.8 ps FF (`make flat-timing`, first routed top; not run since) | top-s1 |
+| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup -207.8 ps SS, hold -56.0 ps FF (signoff, third pass without ECO) | top-s3 |
+| Flat timing across levels | slack >= 0 | setup -235.0 ps SS, hold -43.0 ps FF (`make flat-timing`, third pass without ECO) | top-s3 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
 | Tile outline | 2:1 at 52% | 116.64 x 58.32 um, 52.0% at floorplan, 56.0% routed | tile-r1 |
@@ -50,7 +51,7 @@ from the runs named, recorded in `runs/` with their commits.
 | Column registers | within 1 um of their slots | 1,148 registers, worst 0.000 um | tile-r2 |
 | SLVT share | at most 35% at each level | tile 14.3%; top 8.7% routed (second pass) | tile-r2, top-r2 |
 | Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,992 synthesized (signoff's size check passes); top 66,805 routed (third pass, before ECO) | tile-p2, top-r3 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top 1.06% VDD, 1.23% VSS (signoff `ir`, 95 VDD and 100 VSS bumps as sources) | tile-s1, top-s3i |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top 1.06% VDD, 1.23% VSS (signoff, 95 VDD and 100 VSS bumps as sources) | tile-s1, top-s3i, top-s3 |
 | Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 87.5 ps and 53.2 ps (second pass); the ECO's clock steps took the third pass's port registers from 60.7 to 23.4 ps on its estimate | tile-s1, top-s2, top-e10 |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff) | tile-s1, top-s2 |
 | Coverage | 90% lines and branches | 100% at both levels (signoff) | tile-s1, top-s2 |
@@ -74,15 +75,13 @@ Open, in `signoff/pending` and the runs records:
   multiplexer cells in the northwest hop and made global routing detour
   (reverted; RTL stays as frozen).
 - Top clock tree. The register tree is about 540 ps deep at SS with 7 delay
-  buffers ahead of it. Sign-off's clock check failed on the second pass (port
-  registers up to 53.2 ps after the mean against 44.6 ps, 52 clock pins over
-  60 ps at TT); the ECO's clock steps address both, but have not reached
-  sign-off.
-- DRC of the third pass's denser grid has not been run (the second pass's
-  passed, with the same via settings between M6 and M9).
+  buffers ahead of it. Sign-off's clock check fails without the ECO (port
+  registers up to 53.2 ps after the mean against 44.6 ps and 52 clock pins
+  over 60 ps at TT on the second pass; 60.4 ps on the third pass's extraction);
+  the ECO's clock steps address both, but no ECO'd top has been kept.
 - The top's sign-off figures are not recorded in `runs/signoff.csv` until these
-  close; flat timing and the top's scan flush have not been run since the
-  first routed top.
+  close. The top's scan flush on the third pass was still running when these
+  records were written (its last result is the first routed top's).
 - `make signoff` from a clean checkout has not been run.
 - The top's own-logic cell count, almost three times its estimate (see the
   specification's Size section); signoff's size check, at 1.5 times the
