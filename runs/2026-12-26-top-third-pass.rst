@@ -161,15 +161,16 @@ Full sign-off and own checks on the third pass without ECO (run top-s3)
 With ``TOP_FINAL_FROM`` back at ``5_2_route`` (``8ab2bf7``), the final database
 and GDS were made again from top-r3's detailed route, and ``signoff run`` went
 over them on 13 cores with ``make flat-timing`` and ``make scan-flush-top``
-beside it. When this record was written, after 55 minutes, every finished
-check passed but slack, electrical and clocks (OPEN, under their pending
-rows): DRC (the denser grid's first; 357 of the die's 1,785 windows, as the
+beside it. In 59 minutes it ended SIGNOFF OPEN: 26 checks pass, and slack,
+clocks, electrical and record are open under their pending rows. Among the
+passes: DRC (the denser grid's first; 357 of the die's 1,785 windows, as the
 deck draws them), LVS, IR drop (1.06% and 1.23%, without the pending row now),
 grid, placement, power, macros, equivalence, gate simulation, coverage,
 mutants and the rest. Slack: setup -207.8 ps SS and -37.1 ps TT, hold -51.4 ps
-SS and -56.0 ps FF; slew up to 628 ps at SS against 320 ps. Its routing,
-levels, goals, faults and record checks were still running, so no verdict of
-the run is recorded. Excerpt: ``excerpts/top-s3.signoff.txt``.
+SS and -56.0 ps FF (720 setup endpoints miss at SS); 539 pins over the slew
+limit at SS, up to 628 ps against 320 ps. Clocks: port registers up to 62.2 ps
+after the mean (97 to 244 of 1,101 over), 64 register clock pins over 60 ps at
+TT, up to 173.1 ps. Excerpt: ``excerpts/top-s3.signoff.txt``.
 
 Flat timing (both levels' final netlists and SPEF, five ``sta`` sessions of
 about 5.5 minutes each) ended FLAT FAIL: setup -235.0 ps SS and -37.1 ps TT,

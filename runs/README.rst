@@ -33,7 +33,7 @@ top-g3   6edf77f      top      global rt.  -127.2    -9,604   -52.4  0         n
 top-r3   6edf77f      top      routed      -207.8    -41,630  -56.8  0         0    77,945.8    before ECO; port regs +60.4 ps
 top-s3i  6edf77f (9)  top      signoff ir  n/a       n/a      n/a    n/a       n/a  n/a         IR 1.06% VDD, 1.23% VSS: pass
 top-e10  e2c3dd5      top      ECO+route   -1,861.2  -391569  -726   n/a       0    78,057.7    nets detoured; not kept
-top-s3   8ab2bf7 (9)  top      signoff     -207.8    n/a      -56.0  0         0    77,945.8    DRC, LVS, IR pass; 5 checks unfinished
+top-s3   8ab2bf7 (9)  top      signoff     -207.8    -41,620  -56.0  0         0    77,945.8    OPEN: slack, clocks, electrical, record
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -48,8 +48,7 @@ top-s3   8ab2bf7 (9)  top      signoff     -207.8    n/a      -56.0  0         0
 (8) Drop estimates of our own, with sign-off's instance powers of run top-s2 (see ``2026-12-26-top-third-pass.rst``);
     the figures are VDD and VSS of the grid chosen; no sign-off IR run.
 (9) On the final database made from top-r3's detailed route without the ECO: ``signoff run --only ir`` for top-s3i;
-    for top-s3 the full run, with slack, electrical and clocks open and its routing, levels, goals, faults and
-    record checks still running when the record was written.
+    for top-s3 the full run.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),

@@ -23,12 +23,10 @@ in run tile-s1 (all 26 checks that apply). The top is not signed off. The
 third pass (commit `6edf77f`: M7 every 10.8 um, M8 every 5.4 um, M9 and bump
 columns every 25 um, M7 every 2.16 um over the FIFO macros) is routed with no
 router violation (run top-r3). Its full `signoff run` on the database from
-detailed routing without the ECO (run top-s3, flow of `8ab2bf7`) passed DRC,
-LVS, IR drop (1.06% VDD, 1.23% VSS against 2%; the `ir` row is gone from
-`signoff/pending`) and every other check that had finished when these records
-were written, and left slack, electrical and clocks open; its routing, levels,
-goals, faults and record checks were still running then, so the run's verdict
-is not recorded. The ECO stage on top-r3 splits slow clock leaves,
+detailed routing without the ECO (run top-s3, flow of `8ab2bf7`) ended SIGNOFF
+OPEN: 26 checks pass, among them DRC, LVS and IR drop (1.06% VDD, 1.23% VSS against 2%; the `ir` row is gone from
+`signoff/pending`), and slack, clocks, electrical and record stay open under
+their pending rows. The ECO stage on top-r3 splits slow clock leaves,
 speeds up the clock buffers of late port registers and reroutes the whole top;
 its repair reached +0.4 ps setup and -16.1 ps hold on its estimate, but the
 one start that routed to the end (run top-e10, the fifth; four stopped before
@@ -52,7 +50,7 @@ from the runs named, recorded in `runs/` with their commits.
 | SLVT share | at most 35% at each level | tile 14.3%; top 8.7% routed (second pass) | tile-r2, top-r2 |
 | Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,992 synthesized (signoff's size check passes); top 66,805 routed (third pass, before ECO) | tile-p2, top-r3 |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top 1.06% VDD, 1.23% VSS (signoff, 95 VDD and 100 VSS bumps as sources) | tile-s1, top-s3i, top-s3 |
-| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 87.5 ps and 53.2 ps (second pass); the ECO's clock steps took the third pass's port registers from 60.7 to 23.4 ps on its estimate | tile-s1, top-s2, top-e10 |
+| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 173.1 ps and 62.2 ps (signoff, third pass without ECO); the ECO's clock steps took the port registers from 60.7 to 23.4 ps on its estimate | tile-s1, top-s3, top-e10 |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff) | tile-s1, top-s2 |
 | Coverage | 90% lines and branches | 100% at both levels (signoff) | tile-s1, top-s2 |
 | Scan | every chain flushed | tile: 4 chains pass (`make scan-flush-tile`); top: 36 chains pass on the first routed top, not run since | tile-r2, top-s1 |
@@ -77,7 +75,8 @@ Open, in `signoff/pending` and the runs records:
 - Top clock tree. The register tree is about 540 ps deep at SS with 7 delay
   buffers ahead of it. Sign-off's clock check fails without the ECO (port
   registers up to 53.2 ps after the mean against 44.6 ps and 52 clock pins
-  over 60 ps at TT on the second pass; 60.4 ps on the third pass's extraction);
+  over 60 ps at TT on the second pass; 62.2 ps and 64 pins up to 173.1 ps on
+  the third, run top-s3);
   the ECO's clock steps address both, but no ECO'd top has been kept.
 - The top's sign-off figures are not recorded in `runs/signoff.csv` until these
   close. The top's scan flush on the third pass was still running when these
