@@ -295,72 +295,96 @@ set_case_analysis 0 $enable
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold 10
 
-# Hold at the macros' inputs
+# Hold at the macros' and registers' inputs
 # The hold repair left the misses at the tiles' and the FIFO macros' input pins
 # alone (RSZ-0064, no buffer inserted: -95.9 ps FF at tile 0's settings on the
 # first routed top, -43.8 ps at a FIFO macro's read enable after the second
-# one's tree). Each such pin gets delay cells ahead of it, a round at a time,
-# while its setup slack at SS keeps twice the cell's delay there.
-proc macro_input_pins {block} {
+# one's tree), and on the third routed top it ended 16.1 ps short somewhere
+# (run top-e10). Each such pin, and each register data or scan input still
+# short, gets delay cells ahead of it, a round at a time, while its setup slack
+# at SS keeps twice the cell's delay there.
+proc endpoint_pins {block} {
   set pins {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
-      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    } elseif {[$master isSequential]} {
+      foreach name {D SI} {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend pins [get_pins [$inst getName]/$name]
+      }
     }
   }
   return $pins
 }
-set macro_hold_cells 0
-proc repair_macro_hold {block margin rounds} {
+set endpoint_hold_cells 0
+proc repair_endpoint_hold {block margin rounds} {
   unset_dont_use [get_lib_cells */HB3xp67_ASAP7_75t_R]
   # The cell is in each corner's library; insert_buffer takes one of them.
   set cell [lindex [get_lib_cells */HB3xp67_ASAP7_75t_R] 0]
-  set pins [macro_input_pins $block]
+  set pins [endpoint_pins $block]
   set total 0
-  global macro_hold_cells
+  global endpoint_hold_cells
   for {set round 1} {$round <= $rounds} {incr round} {
     set inserted 0
     set held 0
+    set short {}
     foreach pin $pins {
       set hold [get_property $pin slack_min]
-      if {$hold eq "" || $hold >= $margin} continue
+      if {$hold ne "" && $hold < $margin} {
+        lappend short $pin
+      }
+    }
+    foreach pin $short {
       if {[get_property $pin slack_max] < 80.0} {
         incr held
         continue
       }
       incr total
-      incr macro_hold_cells
+      incr endpoint_hold_cells
       insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-        -buffer_name eco_hold_$macro_hold_cells -net_name eco_hold_net_$macro_hold_cells
+        -buffer_name eco_hold_$endpoint_hold_cells -net_name eco_hold_net_$endpoint_hold_cells
       incr inserted
     }
-    puts "macro input hold, round $round: $inserted delay cells, $held pins without setup slack for one"
+    puts "endpoint hold, round $round: [llength $short] pins short, $inserted delay cells, $held pins without setup slack for one"
     if {!$inserted} break
   }
   set_dont_use $::dont_use_cells
   return $total
 }
-puts "delay cells ahead of macro inputs, functional paths: [repair_macro_hold $block 10.0 12]"
+puts "delay cells ahead of endpoints, functional paths: [repair_endpoint_hold $block 10.0 12]"
 set_case_analysis 1 $enable
-puts "delay cells ahead of macro inputs, shift paths: [repair_macro_hold $block 10.0 12]"
+puts "delay cells ahead of endpoints, shift paths: [repair_endpoint_hold $block 10.0 12]"
 set_case_analysis 0 $enable
+# The endpoints still short of hold, for the record
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Changed nets
-# The global router starts now and takes its routes from the database. It routes
-# again every net that is edited while it follows, so each net that the repair
-# changed is disconnected from one of its pins and connected again.
-# ECO_FULL_REROUTE routes the whole design globally again instead; with every
-# routed wire kept, that ended in congestion (GRT-0116) on the first routed top,
-# with the global route stage's layer adjustments and without them. The
-# adjustments are those of that stage.
+# ECO_REROUTE=changed (the default): the global router starts now and takes its
+# routes from the database. It routes again every net that is edited while it
+# follows, so each net that the repair changed is disconnected from one of its
+# pins and connected again.
+# ECO_REROUTE=all: the whole level is routed again, globally from scratch with
+# the global route stage's settings once every wire is gone, then in detail. On
+# the third routed top the incremental route of 2,062 changed nets ended in
+# congestion (GRT-0115, the non-default rule dropped on four clock nets), sent
+# nets of a few pins over 400 to 800 um and clock nets round the congestion, and
+# the routed result read -1,861 ps of setup and -726 ps of hold (run top-e10).
+# On the first routed top a whole global route with the routed wires left in
+# place had ended in congestion too (GRT-0116). The adjustments are those of the
+# global route stage.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.05
-set incremental [expr {![info exists ::env(ECO_FULL_REROUTE)]}]
+set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
+set incremental [expr {!$reroute_all}]
 proc touch_changed {block before} {
   set touched 0
   dict for {name pins} [net_pins $block] {
@@ -436,7 +460,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
+if {$reroute_all} {
   set neighbours {}
 } else {
   set neighbours [neighbour_nets $block $masters 0.5]
@@ -497,16 +521,7 @@ if {$incremental} {
   # minutes on the first routed top.
   global_route -end_incremental -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $build_dir/reports/5_3_congestion.rpt
-} else {
-  global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_3_congestion.rpt
-}
-# ECO_REROUTE=all: every signal and clock net loses its wires after the global
-# route, and the detailed router routes the whole level again along the global
-# routes, the untouched nets' as they were. On the second routed top, a detailed
-# route of the changed nets alone (2,450 to 6,127 of them) took as long as a
-# whole one and stopped twice on pins of untouched nets without an access point
-# (DRT-1231; the ECO runs on top-r2, the second of them top-e9).
-if {$changed && [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
+} elseif {$changed} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -515,6 +530,13 @@ if {$changed && [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"
     }
   }
   puts "every net rerouted: $cleared nets lose their wires"
+  # Overflow stops the stage here, before the detailed route.
+  global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_3_congestion.rpt -verbose
+  # Timing on the new global routes, for comparison with the extracted result
+  estimate_parasitics -global_routing
+  puts "on the new global routes:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
 # A pin without an access point (DRT-1231) costs its net's wires, and the
 # detailed route runs again, twice at most.
