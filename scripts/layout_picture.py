@@ -21,7 +21,9 @@ def main():
     lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
     lefs += sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs += [os.path.join(platform, name) for name in ("fakeram7_64x256.lef", "fakeregfile_128x64.lef")]
-    lefs += extra
+    # klayout looks for a relative LEF path from the DEF's folder, and draws a
+    # macro that it cannot find as an empty box, with only a warning
+    lefs += [os.path.abspath(lef) for lef in extra]
     for lef in lefs:
         if not os.path.exists(lef):
             raise SystemExit(f"missing LEF: {lef}")
