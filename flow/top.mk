@@ -180,11 +180,13 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/common/detail_route.tc
 	  REPORT=$(TOP_BUILD)/reports/5_2_route.rpt $(TOP_OPENROAD) flow/common/detail_route.tcl)
 
 # ECO on the routed top: every net routed again in detail after the repair; port
-# registers kept within 32 ps of the mean clock arrival at SS (sign-off allows 44.55),
+# registers kept within 4 ps of the mean clock arrival at SS (sign-off allows 44.55;
+# with 32 ps they ended up to 23.4 ps after it and the tower input registers' hold
+# 16.1 ps short at FF with too little setup slack for a delay cell, run top-e11),
 # and clock leaf nets split where a register pin sees more than 55 ps of slew at SS
 # (sign-off allows 60 at TT, where the wires set nearly the same slew).
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/extract.tcl $(TOP_CORNERS)
-	$(call top_stage,5_3_eco,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) ECO_REROUTE=all ECO_PORT_SKEW_PS=32 ECO_CLOCK_SLEW_PS=55 \
+	$(call top_stage,5_3_eco,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) ECO_REROUTE=all ECO_PORT_SKEW_PS=4 ECO_CLOCK_SLEW_PS=55 \
 	  REPORT=$(TOP_BUILD)/reports/5_3_eco.rpt $(TOP_OPENROAD) flow/common/eco.tcl)
 
 # Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout

@@ -295,15 +295,19 @@ set_case_analysis 0 $enable
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold 10
 
-# Hold at the macros' and registers' inputs
+# Hold at the macros' inputs
 # The hold repair left the misses at the tiles' and the FIFO macros' input pins
 # alone (RSZ-0064, no buffer inserted: -95.9 ps FF at tile 0's settings on the
 # first routed top, -43.8 ps at a FIFO macro's read enable after the second
-# one's tree), and on the third routed top it ended 16.1 ps short somewhere
-# (run top-e10). Each such pin, and each register data or scan input still
-# short, gets delay cells ahead of it, a round at a time, while its setup slack
-# at SS keeps twice the cell's delay there.
+# one's tree). Each such pin gets delay cells ahead of it, a round at a time,
+# while its setup slack at SS keeps twice the cell's delay there.
+# ECO_HOLD_AT_REGISTERS=1 takes the registers' data and scan inputs too. On the
+# third routed top that put 18 delay cells ahead of register inputs with at
+# least 80 ps of setup slack, and setup went from +0.4 to -40.3 ps on the
+# estimate (run top-e11, stopped before its detailed route), so the top leaves
+# it off.
 proc endpoint_pins {block} {
+  set registers [expr {[info exists ::env(ECO_HOLD_AT_REGISTERS)] && $::env(ECO_HOLD_AT_REGISTERS)}]
   set pins {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -313,7 +317,7 @@ proc endpoint_pins {block} {
         if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
         lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
-    } elseif {[$master isSequential]} {
+    } elseif {$registers && [$master isSequential]} {
       foreach name {D SI} {
         set iterm [$inst findITerm $name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -362,8 +366,9 @@ puts "delay cells ahead of endpoints, functional paths: [repair_endpoint_hold $b
 set_case_analysis 1 $enable
 puts "delay cells ahead of endpoints, shift paths: [repair_endpoint_hold $block 10.0 12]"
 set_case_analysis 0 $enable
-# The endpoints still short of hold, for the record
+# The endpoints still short, for the record
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
