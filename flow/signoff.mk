@@ -19,7 +19,7 @@ signoff-top: signoff-tile top-views
 # flat across the hierarchy, four-state reset, the tile at other sizes
 own-checks: tile-views top-views
 	$(MAKE) scan-flush-tile scan-flush-top flat-timing sim-x bench-tile
-	@cat $(TILE_BUILD)/reports/vt_share.5_3_eco.txt $(TOP_BUILD)/reports/vt_share.5_3_eco.txt
+	@cat $(TILE_BUILD)/reports/vt_share.5_3_eco.txt $(TOP_BUILD)/reports/vt_share.$(TOP_FINAL_FROM).txt
 	@cat $(TILE_BUILD)/reports/columns.6_final.txt | tail -n 5
 	@grep -E "^(cells|cell area|utilization)" $(TILE_BUILD)/reports/6_final.rpt
 

@@ -189,12 +189,19 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/co
 	$(call top_stage,5_3_eco,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) ECO_REROUTE=all ECO_PORT_SKEW_PS=4 ECO_CLOCK_SLEW_PS=55 \
 	  REPORT=$(TOP_BUILD)/reports/5_3_eco.rpt $(TOP_OPENROAD) flow/common/eco.tcl)
 
+# A second round of the same ECO on the first one's routed and extracted result.
+# After the first round (run top-e12) the worst paths were new ones, through
+# nets that its reroute had made long (a NOR2x1 driving 24.8 fF at 400 ps of
+# slew, -161.0 ps), and register scan inputs short of hold; this round repairs
+# them on the new wires, with delay cells at register inputs as well.
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/eco.tcl flow/common/extract.tcl $(TOP_CORNERS)
+	$(call top_stage,5_4_eco,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) ECO_REROUTE=all ECO_PORT_SKEW_PS=4 ECO_CLOCK_SLEW_PS=55 \
+	  ECO_HOLD_AT_REGISTERS=1 REPORT=$(TOP_BUILD)/reports/5_4_eco.rpt $(TOP_OPENROAD) flow/common/eco.tcl)
+
 # Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout
-# The final database comes straight from detailed routing: the ECO stage's only
-# finished run on the top (top-e10) ended with nets of a few pins routed over
-# 400 to 800 um after its incremental global route had ended in congestion, and
-# setup at -1,861 ps. TOP_FINAL_FROM=5_3_eco takes the ECO'd database instead.
-TOP_FINAL_FROM ?= 5_2_route
+# The final database comes from the second ECO round. TOP_FINAL_FROM=5_2_route
+# takes detailed routing's database without the ECO, and 5_3_eco the first round's.
+TOP_FINAL_FROM ?= 5_4_eco
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb flow/common/finish.tcl flow/common/extract.tcl $(TOP_CORNERS)
 	$(call top_stage,6_final,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
 	  REPORT=$(TOP_BUILD)/reports/6_final.rpt $(TOP_OPENROAD) flow/common/finish.tcl)

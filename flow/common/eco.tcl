@@ -4,6 +4,9 @@
 
 source [file dirname [info script]]/open_corners.tcl
 set block [ord::get_db_block]
+# Files of this round are named after its output (5_3_eco, 5_4_eco)
+set stage [file rootname [file tail $::env(OUTPUT)]]
+regsub {_eco$} $stage {} stage_prefix
 
 # Parasitics
 # The repair estimates the nets that it changes from their placement, and reads
@@ -230,7 +233,7 @@ proc split_slow_leaves {block limit} {
 # are no longer on them; those are estimated from placement like the new ones.
 proc reread_parasitics_without {nets} {
   set source [file rootname $::env(INPUT)].spef
-  set kept $::build_dir/5_3_eco_kept.spef
+  set kept $::build_dir/${::stage}_kept.spef
   set in [open $source]
   set out [open $kept w]
   set names [dict create]
@@ -300,12 +303,13 @@ repair_hold 10
 # alone (RSZ-0064, no buffer inserted: -95.9 ps FF at tile 0's settings on the
 # first routed top, -43.8 ps at a FIFO macro's read enable after the second
 # one's tree). Each such pin gets delay cells ahead of it, a round at a time,
-# while its setup slack at SS keeps twice the cell's delay there.
+# while its setup slack at SS stays at 5 ps or more.
 # ECO_HOLD_AT_REGISTERS=1 takes the registers' data and scan inputs too. On the
 # third routed top that put 18 delay cells ahead of register inputs with at
-# least 80 ps of setup slack, and setup went from +0.4 to -40.3 ps on the
-# estimate (run top-e11, stopped before its detailed route), so the top leaves
-# it off.
+# least 80 ps of setup slack, where insert_buffer put them, and setup went from
+# +0.4 to -40.3 ps on the estimate (run top-e11, stopped before its detailed
+# route). So each cell now goes beside its pin, and one that leaves the pin's
+# setup under 5 ps is taken out again at once.
 proc endpoint_pins {block} {
   set registers [expr {[info exists ::env(ECO_HOLD_AT_REGISTERS)] && $::env(ECO_HOLD_AT_REGISTERS)}]
   set pins {}
@@ -333,11 +337,13 @@ proc repair_endpoint_hold {block margin rounds} {
   # The cell is in each corner's library; insert_buffer takes one of them.
   set cell [lindex [get_lib_cells */HB3xp67_ASAP7_75t_R] 0]
   set pins [endpoint_pins $block]
+  set microns [$block getDbUnitsPerMicron]
   set total 0
   global endpoint_hold_cells
   for {set round 1} {$round <= $rounds} {incr round} {
     set inserted 0
     set held 0
+    set undone 0
     set short {}
     foreach pin $pins {
       set hold [get_property $pin slack_min]
@@ -346,17 +352,36 @@ proc repair_endpoint_hold {block margin rounds} {
       }
     }
     foreach pin $short {
-      if {[get_property $pin slack_max] < 80.0} {
+      if {[get_property $pin slack_max] < 20.0} {
+        incr held
+        continue
+      }
+      incr endpoint_hold_cells
+      set name eco_hold_$endpoint_hold_cells
+      # The cell goes beside the pin, so that its own wire adds little.
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
+        -buffer_name $name -net_name eco_hold_net_$endpoint_hold_cells
+      # A cell that leaves the pin less than 5 ps of setup at SS is taken out
+      # again. remove_buffers with no instance would strip every buffer, so
+      # the cell is looked up first.
+      if {[get_property $pin slack_max] < 5.0} {
+        set inst [get_cells -quiet $name]
+        if {[llength $inst] != 1} {
+          error "delay cell $name not found after its insertion"
+        }
+        remove_buffers $inst
+        incr undone
         incr held
         continue
       }
       incr total
-      incr endpoint_hold_cells
-      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-        -buffer_name eco_hold_$endpoint_hold_cells -net_name eco_hold_net_$endpoint_hold_cells
       incr inserted
     }
-    puts "endpoint hold, round $round: [llength $short] pins short, $inserted delay cells, $held pins without setup slack for one"
+    puts "endpoint hold, round $round: [llength $short] pins short, $inserted delay cells,\
+      $held pins without setup slack for one ($undone of them after a try)"
     if {!$inserted} break
   }
   set_dont_use $::dont_use_cells
@@ -525,7 +550,7 @@ if {$incremental} {
   # iterations, the incremental route of 2,794 nets had not ended after 20
   # minutes on the first routed top.
   global_route -end_incremental -congestion_iterations 5 -allow_congestion \
-    -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+    -congestion_report_file $build_dir/reports/${stage_prefix}_congestion.rpt
 } elseif {$changed} {
   set cleared 0
   foreach net [$block getNets] {
@@ -536,7 +561,7 @@ if {$incremental} {
   }
   puts "every net rerouted: $cleared nets lose their wires"
   # Overflow stops the stage here, before the detailed route.
-  global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_3_congestion.rpt -verbose
+  global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/${stage_prefix}_congestion.rpt -verbose
   # Timing on the new global routes, for comparison with the extracted result
   estimate_parasitics -global_routing
   puts "on the new global routes:"
@@ -552,7 +577,7 @@ if {$changed} {
     # minutes with no violation left it could not write its report (ODB-0269),
     # and the stage stopped with nothing written (run top-e10).
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1} message]
     set drt_log [utl::teeStringEnd]
     if {!$failed} break
     if {$attempt > 2 || ![regexp {Pin (\S+) does not have access point} $drt_log -> pin_name]} {
@@ -572,10 +597,10 @@ if {$changed} {
   set markers [detailed_route_num_drvs]
   if {$markers} {
     write_db [file rootname $::env(OUTPUT)]_failed.odb
-    error "$markers routing violations remain, listed in 5_3_eco_drc.rpt"
+    error "$markers routing violations remain, listed in ${stage}_drc.rpt"
   }
 }
-check_antennas -report_file $build_dir/reports/5_3_antennas.rpt
+check_antennas -report_file $build_dir/reports/${stage_prefix}_antennas.rpt
 write_db $::env(OUTPUT)
 
 # Timing on extracted wires
