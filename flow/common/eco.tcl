@@ -365,12 +365,22 @@ proc repair_endpoint_hold {block margin rounds} {
       insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
         -buffer_name $name -net_name eco_hold_net_$endpoint_hold_cells
       # A cell that leaves the pin less than 5 ps of setup at SS is taken out
-      # again. remove_buffers with no instance would strip every buffer, so
-      # the cell is looked up first.
+      # again. insert_buffer appends a number to the name given, so the cell
+      # is found as the driver of the pin's new net; remove_buffers with no
+      # instance would strip every buffer, so it is checked first.
       if {[get_property $pin slack_max] < 5.0} {
-        set inst [get_cells -quiet $name]
+        set added ""
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set added [[$iterm getInst] getName]
+          }
+        }
+        if {![string match $name* $added]} {
+          error "delay cell $name not found ahead of [get_full_name $pin] after its insertion"
+        }
+        set inst [get_cells $added]
         if {[llength $inst] != 1} {
-          error "delay cell $name not found after its insertion"
+          error "delay cell $added not found by its name"
         }
         remove_buffers $inst
         incr undone
