@@ -34,6 +34,8 @@ top-r3   6edf77f      top      routed      -207.8    -41,630  -56.8  0         0
 top-s3i  6edf77f (9)  top      signoff ir  n/a       n/a      n/a    n/a       n/a  n/a         IR 1.06% VDD, 1.23% VSS: pass
 top-e10  e2c3dd5      top      ECO+route   -1,861.2  -391569  -726   n/a       0    78,057.7    nets detoured; not kept
 top-s3   8ab2bf7 (9)  top      signoff     -207.8    -41,620  -56.0  0         0    77,945.8    OPEN: slack, clocks, electrical, record
+top-e11  4e4931a      top      ECO repair  -40.3     n/a      -16.1  0         n/a  n/a         on top-r3; stopped before DR (10)
+top-e12  1217701      top      ECO+route   -161.0    -2,571   -38.3  0         0    78,052.6    on top-r3; GR from scratch (10)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -49,6 +51,8 @@ top-s3   8ab2bf7 (9)  top      signoff     -207.8    -41,620  -56.0  0         0
     the figures are VDD and VSS of the grid chosen; no sign-off IR run.
 (9) On the final database made from top-r3's detailed route without the ECO: ``signoff run --only ir`` for top-s3i;
     for top-s3 the full run.
+(10) Repair estimate before rerouting for top-e11, extracted wires after the whole reroute for top-e12; overflow is
+     that of the ECO's global route from scratch. See ``2026-12-26-top-eco-rounds.rst``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
@@ -58,4 +62,5 @@ Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-26-top-back-end.rst`` (top clock tree and routing),
 ``2026-12-26-top-signoff.rst`` (the top's first full sign-off run, flat timing and scan flush),
 ``2026-12-26-top-second-pass.rst`` (ECO tries, tile clock chains, FIFO grid and bumps, a reverted RTL trial),
-``2026-12-26-top-third-pass.rst`` (denser upper grid, the ECO's clock steps and whole reroute).
+``2026-12-26-top-third-pass.rst`` (denser upper grid, the ECO's clock steps and whole reroute),
+``2026-12-26-top-eco-rounds.rst`` (ECO rounds with a global route from scratch).
