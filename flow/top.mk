@@ -199,9 +199,10 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/eco.tcl flow/comm
 	  ECO_HOLD_AT_REGISTERS=1 REPORT=$(TOP_BUILD)/reports/5_4_eco.rpt $(TOP_OPENROAD) flow/common/eco.tcl)
 
 # Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout
-# The final database comes from the second ECO round. TOP_FINAL_FROM=5_2_route
-# takes detailed routing's database without the ECO, and 5_3_eco the first round's.
-TOP_FINAL_FROM ?= 5_4_eco
+# The final database comes from the first ECO round (run top-e12). The second
+# round has not run to its end: TOP_FINAL_FROM=5_4_eco takes it, and 5_2_route
+# takes detailed routing's database without the ECO.
+TOP_FINAL_FROM ?= 5_3_eco
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb flow/common/finish.tcl flow/common/extract.tcl $(TOP_CORNERS)
 	$(call top_stage,6_final,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
 	  REPORT=$(TOP_BUILD)/reports/6_final.rpt $(TOP_OPENROAD) flow/common/finish.tcl)
