@@ -236,11 +236,14 @@ A leaf net with a register pin over 55 ps of slew at SS is split in two across
 the longer side of its pins' box, with a copy of its driver, fed from the same
 net, for the far half, so that no register goes a level deeper; sign-off's
 limit is 60 ps at TT, and the wires set nearly the same slew at both corners.
-Then each clock buffer above a port register that arrives more than 32 ps after
+Then each clock buffer above a port register that arrives more than 4 ps after
 the mean (sign-off allows 44.55 ps), and under which such late registers are at
 least half of the port registers, takes the SLVT flavour of its cell, which
 shares its layout. The second routed top's tower input registers at the west
-edge came up to 53.2 ps after the mean (run top-s2); on the third pass's routed
-wires the steps split 17 leaf nets and swapped 29 buffers, and took the worst
-port register from 60.7 to 23.4 ps after the mean on the stage's estimate (run
-top-e10).
+edge came up to 53.2 ps after the mean (run top-s2). On the third pass's routed
+wires, with a margin of 32 ps, the steps split 17 leaf nets and swapped 29
+buffers, and took the worst port register from 60.7 to 23.4 ps after the mean
+on the stage's estimate (run top-e10); with 4 ps, 57 buffers took it to
+18.5 ps, and the mean itself moved from 547.8 to 520.2 ps (run top-e12). The
+margin is below what sign-off allows because the tower input registers' hold
+at FF counts from a register near the mean.

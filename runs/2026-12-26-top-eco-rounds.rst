@@ -59,11 +59,80 @@ round's detailed route and stopped by hand after an hour: the router's 38 GB
 and the two simulators' 7 GB left 3 GB of the 47 free. Such a flush runs
 beside sign-off (16 GB) or alone.
 
-Second round (run top-e13)
---------------------------
+A second round that did not run (run top-e13)
+---------------------------------------------
 
-The same ECO on top-e12's routed database and SPEF (stage ``5_4_eco``, flow
-of cc8fc65), with delay cells at register inputs too: each cell now goes
-beside its pin (``insert_buffer -location``), and one that leaves the pin
-less than 5 ps of setup at SS is taken out again at once (it needs 20 ps to
-be tried).
+A second round of the same ECO on top-e12's routed database and SPEF was
+written as stage ``5_4_eco`` (flow of cc8fc65 and c188cd0), with delay cells
+at register inputs too: each cell goes beside its pin (``insert_buffer
+-location``), and one that leaves the pin less than 5 ps of setup at SS is
+taken out again at once (``remove_buffers`` on the cell found as the driver
+of the pin's new net, since ``insert_buffer`` appends a number to the name
+given). That step was tried alone in an own session on top-e12's database
+and SPEF, with the registers' inputs taken in: 374 delay cells in two rounds
+(96 taken out again after a try), hold from -38.3 to -2.9 ps FF on the
+estimate, worst setup unchanged (-161.0 ps).
+
+The second round never started: the ECO script had been edited after the
+first round's database was made, so make ran the first round again (from
+top-r3) with the new script, ahead of the second. That run, top-e13, is on
+record because it shows the step at the macros with the cells beside their
+pins: all 4 cells at the FIFO macros' read enables were taken out again (the
+read enables have too little setup for one), and the repair's estimate read
++0.1 ps setup and -18.8 ps hold FF, against top-e12's -5.2 and -14.9. Its
+global route from scratch read the same as top-e12's (-57.5 and -38.8 ps,
+8.5 minutes, no overflow). Its detailed route had two violations left from
+its 15th pass and one from its 22nd (the router's stubborn-tile passes), and
+was stopped 2 hours 13 minutes after the stage began, for lack of time in the
+session. The log went to
+``5_3_eco.log``, not to the stage that make was asked for, which is how the
+mistake was found. top-e12's database had not been overwritten (it is
+written at the end of the stage), and the final database comes from it.
+
+Not known: whether a second round in this mode converges. Each global route
+from scratch followed by a detailed route makes some nets long that the
+repair saw short (top-e12's worst path), so a round both mends and makes
+misses.
+
+Sign-off of the first round (run top-s4)
+----------------------------------------
+
+Final database and GDS from top-e12 (``TOP_FINAL_FROM=5_3_eco``, flow of
+26df83d; the final report read the same slacks as the ECO stage's), then
+``signoff run signoff/tsc_top.toml -j 13 --record`` on it, with the top's scan
+flush beside it on two cores, and the views and flat timing after the timing
+checks. Excerpt: ``runs/excerpts/top-s4.signoff.txt``.
+
+- slack: setup -161.0 ps at SS (121 of 30,156 endpoints, 2.36 ns in all;
+  720 and -207.8 ps on top-s3), and setup at TT now passes; hold -38.3 ps at
+  FF (109 endpoints, 0.98 ns in all; 622 and -56.0 ps on top-s3), -5.8 ps at
+  SS on one register scan input.
+- clocks: the port registers' skew passes at every corner (62.2 ps against
+  44.55 on top-s3); 26 clock pins over 60 ps of slew at TT, worst 106.4 ps
+  (64, worst 173.1, on top-s3).
+- electrical: 309 pins over the slew limit at SS, worst 460 ps (539 and
+  628 ps on top-s3).
+- DRC, LVS, IR (the grid unchanged) and the other checks pass.
+- record: the run wrote the top's 17 figures to ``runs/signoff.csv``; that
+  left nothing failing under the pending row ``tsc_top:record``, which signoff
+  fails ("remove the row"), so the verdict line read SIGNOFF FAIL. The row is
+  removed; no full run has read the verdict since. ``--only record`` alone
+  cannot judge (it has no figures: "the checks that ran gave no figure").
+- The run took 3,204 s at -j 13, with the scan flush, the views and, from
+  its 41st minute, flat timing and CI beside it.
+
+Scan flush (``make scan-flush-top``, cores 13 and 14, beside sign-off): all
+36 chains pass on the final netlist, 2,648 s in the simulator
+(``runs/excerpts/top-s4.scan_flush.txt``). The views (abstract and a timing
+model for each corner, each in a session of its own) were made on one core:
+17, 110, 116 and 119 s.
+
+Flat timing (``make flat-timing``, one core, after the timing checks):
+FLAT FAIL, setup -191.4 ps at SS (TNS -16.5 ns), hold -38.3 ps at FF, -13.1
+at TT and -5.8 at SS; the worst clock pin slew at TT 106.4 ps, as sign-off's.
+Flat, the port budgets count from a register inside tile 4, since the mean
+arrival takes the tiles' registers in (their mean 58.7 ps after the top's
+at SS). Excerpt: ``runs/excerpts/top-s4.flat_timing.txt``.
+
+CI (``.ci/run`` under ``env -i`` with an empty HOME, fresh clone of 26df83d,
+cores 9 to 12 beside sign-off): exit 0.

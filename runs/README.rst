@@ -36,6 +36,8 @@ top-e10  e2c3dd5      top      ECO+route   -1,861.2  -391569  -726   n/a       0
 top-s3   8ab2bf7 (9)  top      signoff     -207.8    -41,620  -56.0  0         0    77,945.8    OPEN: slack, clocks, electrical, record
 top-e11  4e4931a      top      ECO repair  -40.3     n/a      -16.1  0         n/a  n/a         on top-r3; stopped before DR (10)
 top-e12  1217701      top      ECO+route   -161.0    -2,571   -38.3  0         0    78,052.6    on top-r3; GR from scratch (10)
+top-e13  c188cd0      top      ECO repair  +0.1      n/a      -18.8  0         n/a  n/a         top-e12 redone by make; DR stopped (10)
+top-s4   26df83d      top      signoff     -161.0    -2,359   -38.3  0         0    78,052.6    FAIL: record row (11); open: slack, clocks, electrical
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -51,8 +53,11 @@ top-e12  1217701      top      ECO+route   -161.0    -2,571   -38.3  0         0
     the figures are VDD and VSS of the grid chosen; no sign-off IR run.
 (9) On the final database made from top-r3's detailed route without the ECO: ``signoff run --only ir`` for top-s3i;
     for top-s3 the full run.
-(10) Repair estimate before rerouting for top-e11, extracted wires after the whole reroute for top-e12; overflow is
-     that of the ECO's global route from scratch. See ``2026-12-26-top-eco-rounds.rst``.
+(10) Repair estimate before rerouting for top-e11 and top-e13, extracted wires after the whole reroute for top-e12;
+     overflow is that of the ECO's global route from scratch. See ``2026-12-26-top-eco-rounds.rst``.
+(11) The full run with ``--record`` on the final database from top-e12. It wrote the top's figures to ``signoff.csv``,
+     which left nothing failing under the pending row ``tsc_top:record``; signoff fails such a row, and it was then
+     removed. Hold is at FF.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),

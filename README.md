@@ -14,7 +14,7 @@ macros: eight calibration banks and four FIFO register files.
 
 ![Routed top](doc/images/tsc_top_routed.png)
 
-*The routed top (run top-r2), 344.7 x 507.1 um, cell outlines only: the eight tiles in two legs of four, each with its calibration bank to the west, the four FIFO macros by the south edge, and the top's own cells (with fill) in the corridor and the corner. The northeast quarter is left out.*
+*The routed top after the first ECO round (run top-e12), 344.7 x 507.1 um, cell outlines only: the eight tiles in two legs of four, each with its calibration bank to the west, the four FIFO macros by the south edge, and the top's own cells (with fill) in the corridor and the corner. The northeast quarter is left out.*
 
 ## Status
 
@@ -22,66 +22,76 @@ The tile is signed off: `signoff run signoff/tsc_tile.toml` gave SIGNOFF PASS
 in run tile-s1 (all 26 checks that apply). The top is not signed off. The
 third pass (commit `6edf77f`: M7 every 10.8 um, M8 every 5.4 um, M9 and bump
 columns every 25 um, M7 every 2.16 um over the FIFO macros) is routed with no
-router violation (run top-r3). Its full `signoff run` on the database from
-detailed routing without the ECO (run top-s3, flow of `8ab2bf7`) ended SIGNOFF
-OPEN: 26 checks pass, among them DRC, LVS and IR drop (1.06% VDD, 1.23% VSS against 2%; the `ir` row is gone from
-`signoff/pending`), and slack, clocks, electrical and record stay open under
-their pending rows. The ECO stage on top-r3 splits slow clock leaves,
-speeds up the clock buffers of late port registers and reroutes the whole top;
-its repair reached +0.4 ps setup and -16.1 ps hold on its estimate, but the
-one start that routed to the end (run top-e10, the fifth; four stopped before
-writing anything) came out broken: its incremental global route, left
-congested, sent changed nets of a few pins over 400 to 800 um, and setup read
--1,861 ps on the extracted wires. That database was not kept, and the final
-database comes from detailed routing again (`TOP_FINAL_FROM` defaults to
-`5_2_route`; see `runs/2026-12-26-top-third-pass.rst`). The figures below come
+router violation (run top-r3), and its final database now comes from the
+ECO stage's first round on it (run top-e12, flow of `1217701`): the clock
+steps (17 slow leaves split, 57 clock buffers to SLVT), the repair on the
+extracted wires, and a reroute of the whole top, globally from scratch (no
+overflow) and then in detail (no violation). Its full `signoff run` (run
+top-s4, flow of `26df83d`, with `--record`) passed 26 checks, DRC, LVS and
+IR among them, and the port registers' clock skew now passes; slack,
+clocks (clock pin slew) and electrical stay open under their pending rows, with setup -161.0 ps
+at SS (121 endpoints, against 720 and -207.8 ps without the ECO), hold
+-38.3 ps at FF (109 endpoints) and 309 pins over the slew limit at SS
+(against 539). Its verdict line read SIGNOFF FAIL, for one item of our own
+making: the run wrote the top's figures to `runs/signoff.csv`, which left
+nothing failing under the pending row `tsc_top:record`, and signoff asks for
+such a row to be removed. The row is gone now; no full run has read the
+verdict since. A second ECO round is written as a stage but has not run to
+its end (see `runs/2026-12-26-top-eco-rounds.rst`). The figures below come
 from the runs named, recorded in `runs/` with their commits.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 891 ps at SS, setup and hold slack >= 0 | setup +11.3 ps SS, hold +10.3 ps FF (signoff) | tile-s1 |
-| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup -207.8 ps SS, hold -56.0 ps FF (signoff, third pass without ECO) | top-s3 |
-| Flat timing across levels | slack >= 0 | setup -235.0 ps SS, hold -43.0 ps FF (`make flat-timing`, third pass without ECO) | top-s3 |
+| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup -161.0 ps SS (121 endpoints; TT passes), hold -38.3 ps FF (109 endpoints) (signoff, first ECO round); without ECO -207.8 and -56.0 | top-s4, top-s3 |
+| Flat timing across levels | slack >= 0 | setup -191.4 ps SS, hold -38.3 ps FF (`make flat-timing`, first ECO round); without ECO -235.0 and -43.0 | top-s4, top-s3 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
 | Tile outline | 2:1 at 52% | 116.64 x 58.32 um, 52.0% at floorplan, 56.0% routed | tile-r1 |
-| Top outline | L, NE quarter left out, channels at most 12 um | 344.7 x 507.1 um L, channels 5.4 um, routed with no violation | top-r3 |
+| Top outline | L, NE quarter left out, channels at most 12 um | 344.7 x 507.1 um L, channels 5.4 um, routed with no violation | top-r3, top-e12 |
 | Column registers | within 1 um of their slots | 1,148 registers, worst 0.000 um | tile-r2 |
-| SLVT share | at most 35% at each level | tile 14.3%; top 8.7% routed (second pass) | tile-r2, top-r2 |
-| Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,992 synthesized (signoff's size check passes); top 66,805 routed (third pass, before ECO) | tile-p2, top-r3 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top 1.06% VDD, 1.23% VSS (signoff, 95 VDD and 100 VSS bumps as sources) | tile-s1, top-s3i, top-s3 |
-| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 173.1 ps and 62.2 ps (signoff, third pass without ECO); the ECO's clock steps took the port registers from 60.7 to 23.4 ps on its estimate | tile-s1, top-s3, top-e10 |
+| SLVT share | at most 35% at each level | tile 14.3%; top 8.8% after the first ECO round | tile-r2, top-e12 |
+| Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,992 synthesized (signoff's size check passes); top 67,690 routed after the ECO (66,805 before) | tile-p2, top-e12 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top passes at 2% (signoff, 95 VDD and 100 VSS bumps as sources; 1.06% VDD and 1.23% VSS on top-s3) | tile-s1, top-s3, top-s4 |
+| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 106.4 ps (26 pins over) and port registers within the limit at every corner (signoff, first ECO round); without ECO 173.1 ps and 62.2 ps | tile-s1, top-s4, top-s3 |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff) | tile-s1, top-s2 |
 | Coverage | 90% lines and branches | 100% at both levels (signoff) | tile-s1, top-s2 |
-| Scan | every chain flushed | tile: 4 chains pass (`make scan-flush-tile`); top: 36 chains pass on the first routed top, not run since | tile-r2, top-s1 |
+| Scan | every chain flushed | tile: 4 chains pass (`make scan-flush-tile`); top: 36 chains pass on the final netlist from the first ECO round (`make scan-flush-top`) | tile-r2, top-s4 |
 
 RTL freeze was declared at commit `0cf62d4` (see the specification's RTL freeze
 section).
 
 Open, in `signoff/pending` and the runs records:
 
-- Top timing and slew. Routed without ECO, the third pass misses setup by
-  207.8 ps at SS on the write data of banks 4 to 7, whose multiplexer selects
-  all come from one copy register, and hold by 56.8 ps at FF (flow's
-  extraction; sign-off's last figures are the second pass's, run top-s2).
-  The ECO's repair meets setup and leaves hold 16.1 ps short on its estimate,
-  with the hold repair unable to insert more (RSZ-0064); its one routed result
-  (top-e10) was broken by detours from the congested incremental global route.
-  The next try, not run yet, routes the whole top globally from scratch after
-  the repair, as the global route stage does, since every wire is destroyed in
-  that mode anyway. Giving each bank a copy register of its own doubled the
-  multiplexer cells in the northwest hop and made global routing detour
+- Top timing and slew (run top-s4). The first ECO round's reroute made some
+  nets long that its repair had seen short: the worst setup path runs from
+  the copy register through a NOR2x1 that drives 24.8 fF at 400 ps of slew
+  into the write data of banks 4 to 6 (-161.0 ps at SS); hold misses by up to
+  38.3 ps at FF at bank 0's write data and register scan inputs; 309 pins are
+  over the slew limit at SS, worst 460 ps, many on the scan enable's branches
+  at the leader merge registers. The next step is a second round on this
+  result (stage `5_4_eco`, written, not run to its end), which also puts
+  delay cells beside register inputs; whether rounds of a whole reroute
+  converge is not known. Giving each bank a copy register of its own doubled
+  the multiplexer cells in the northwest hop and made global routing detour
   (reverted; RTL stays as frozen).
-- Top clock tree. The register tree is about 540 ps deep at SS with 7 delay
-  buffers ahead of it. Sign-off's clock check fails without the ECO (port
-  registers up to 53.2 ps after the mean against 44.6 ps and 52 clock pins
-  over 60 ps at TT on the second pass; 62.2 ps and 64 pins up to 173.1 ps on
-  the third, run top-s3);
-  the ECO's clock steps address both, but no ECO'd top has been kept.
-- The top's sign-off figures are not recorded in `runs/signoff.csv` until these
-  close. The top's scan flush on the third pass was still running when these
-  records were written (its last result is the first routed top's).
+- Top clock pins' slew (run top-s4): 26 register clock pins over 60 ps at
+  TT, worst 106.4 ps (64 pins up to 173.1 ps without the ECO). The split step
+  works on the wires before the reroute, so leaves that the reroute makes
+  slow are left as they come. The port registers now pass sign-off's skew
+  limit at every corner.
+- Flat timing on the ECO'd top (`make flat-timing`, run top-s4): FLAT FAIL,
+  setup -191.4 ps at SS and hold -38.3 ps at FF. Flat, the port budgets
+  count from a register inside a tile, since the mean arrival then takes the
+  tiles' registers in (their mean lies 58.7 ps after the top's at SS).
 - `make signoff` from a clean checkout has not been run.
+- Mutants that survive sign-off's mutant check, which passes at both levels:
+  seven at the top (26 of 30 and 17 of 20 caught, runs top-s3 and top-s4: the
+  packer's leader flag twice, the sum collector's slot, two tiles' leader
+  queue and count, one FIFO macro's write enable and a bit of the orbit
+  count) and four at the tile (CI's run of 26df83d: the compactor's record
+  count reset, a bit of a position value and its record valid, and the
+  leader output's count). They have no better test yet.
 - The top's own-logic cell count, almost three times its estimate (see the
   specification's Size section); signoff's size check, at 1.5 times the
   locked ceiling, passes.
