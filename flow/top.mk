@@ -200,7 +200,7 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/eco.tcl flow/comm
 
 # Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout
 # The final database comes from the first ECO round (run top-e12). The second
-# round has not run to its end: TOP_FINAL_FROM=5_4_eco takes it, and 5_2_route
+# round has not been run: TOP_FINAL_FROM=5_4_eco takes it, and 5_2_route
 # takes detailed routing's database without the ECO.
 TOP_FINAL_FROM ?= 5_3_eco
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb flow/common/finish.tcl flow/common/extract.tcl $(TOP_CORNERS)

@@ -136,3 +136,14 @@ at SS). Excerpt: ``runs/excerpts/top-s4.flat_timing.txt``.
 
 CI (``.ci/run`` under ``env -i`` with an empty HOME, fresh clone of 26df83d,
 cores 9 to 12 beside sign-off): exit 0.
+
+Reproduction. The final database of this record was made by the ECO script
+of 1217701; the script now committed differs in the delay-cell step (cells
+beside their pins, taken out again where setup would fall under 5 ps), so a
+rebuild from a clean checkout makes the first round as top-e13 began it, not
+top-e12's database bit for bit. In this build folder the tile's ECO and later
+stages are older than the ECO script; the tile's path through the script is
+unchanged (it has no macros and leaves the register step off), and they were
+not run again. One own slip in process handling: the make process of the
+first start of top-e13 was ended with ``pkill -P 1 -f`` on its command line
+rather than by its id; it matched only that process.

@@ -36,8 +36,8 @@ at SS (121 endpoints, against 720 and -207.8 ps without the ECO), hold
 making: the run wrote the top's figures to `runs/signoff.csv`, which left
 nothing failing under the pending row `tsc_top:record`, and signoff asks for
 such a row to be removed. The row is gone now; no full run has read the
-verdict since. A second ECO round is written as a stage but has not run to
-its end (see `runs/2026-12-26-top-eco-rounds.rst`). The figures below come
+verdict since. A second ECO round is written as a stage but has not been run
+(see `runs/2026-12-26-top-eco-rounds.rst`). The figures below come
 from the runs named, recorded in `runs/` with their commits.
 
 | Target | Required | Measured | Run |
@@ -70,7 +70,7 @@ Open, in `signoff/pending` and the runs records:
   38.3 ps at FF at bank 0's write data and register scan inputs; 309 pins are
   over the slew limit at SS, worst 460 ps, many on the scan enable's branches
   at the leader merge registers. The next step is a second round on this
-  result (stage `5_4_eco`, written, not run to its end), which also puts
+  result (stage `5_4_eco`, written, not yet run), which also puts
   delay cells beside register inputs; whether rounds of a whole reroute
   converge is not known. Giving each bank a copy register of its own doubled
   the multiplexer cells in the northwest hop and made global routing detour
