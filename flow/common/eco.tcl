@@ -210,6 +210,7 @@ proc split_slow_leaves {block limit} {
     $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
     $copy setPlacementStatus PLACED
     set net [odb::dbNet_create $block eco_clock_split_net_$clock_split]
+    dict set ::created_nets [$net getName] 1
     $net setSigType CLOCK
     [$copy findITerm A] connect [[$driver findITerm A] getNet]
     [$copy findITerm Y] connect $net
@@ -257,7 +258,12 @@ proc reread_parasitics_without {nets} {
   }
   close $in
   close $out
-  set extracted [llength [lsearch -all -inline -not [dict keys $nets] eco_clock_split_net_*]]
+  set extracted 0
+  foreach name [dict keys $nets] {
+    if {![dict exists $::created_nets $name]} {
+      incr extracted
+    }
+  }
   if {$left != $extracted} {
     error "$extracted split nets should be left out of the extraction, but $left of them were found there"
   }
@@ -268,8 +274,15 @@ proc reread_parasitics_without {nets} {
   constrain_to_tree
 }
 set ::split_nets [dict create]
+set ::created_nets [dict create]
 if {[info exists ::env(ECO_CLOCK_SLEW_PS)]} {
+  # A later round numbers its copies on from those of the rounds before
   set ::clock_split 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^eco_clock_split_([0-9]+)$} [$inst getName] -> index] && $index > $::clock_split} {
+      set ::clock_split $index
+    }
+  }
   for {set round 1} {$round <= 3} {incr round} {
     if {![split_slow_leaves $block $::env(ECO_CLOCK_SLEW_PS)]} break
     reread_parasitics_without $::split_nets
