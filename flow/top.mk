@@ -193,10 +193,14 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/co
 # After the first round (run top-e12) the worst paths were new ones, through
 # nets that its reroute had made long (a NOR2x1 driving 24.8 fF at 400 ps of
 # slew, -161.0 ps), and register scan inputs short of hold; this round repairs
-# them on the new wires, with delay cells at register inputs as well.
+# them on the new wires, with delay cells at register inputs as well. With the
+# first round's settings its global routes read -193.2 ps (run top-e14), so it
+# keeps its buffers and 20% of slew margin, and stops before the detailed route
+# if its global routes read worse than the first round's (-57.5 ps).
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/eco.tcl flow/common/extract.tcl $(TOP_CORNERS)
 	$(call top_stage,5_4_eco,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) ECO_REROUTE=all ECO_PORT_SKEW_PS=4 ECO_CLOCK_SLEW_PS=55 \
-	  ECO_HOLD_AT_REGISTERS=1 REPORT=$(TOP_BUILD)/reports/5_4_eco.rpt $(TOP_OPENROAD) flow/common/eco.tcl)
+	  ECO_HOLD_AT_REGISTERS=1 ECO_SLEW_MARGIN=20 ECO_KEEP_BUFFERS=1 ECO_GR_SETUP_FLOOR_PS=-60 \
+	  REPORT=$(TOP_BUILD)/reports/5_4_eco.rpt $(TOP_OPENROAD) flow/common/eco.tcl)
 
 # Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout
 # The final database comes from the first ECO round (run top-e12). The second

@@ -305,10 +305,20 @@ report_worst_slack -min -digits 1
 # mode, the repair's first move asked it for a net's route and stopped (GRT-0703).
 # The scan enable is released for the electrical repair only, as in global routing.
 set enable [get_ports scan_en]
+# A later round may keep more slew margin and every buffer (ECO_SLEW_MARGIN,
+# ECO_KEEP_BUFFERS=1). The second round on top-e12 removed 99 buffers, most of
+# them just put in for slew, and judged the merged nets from placement alone;
+# after the whole reroute its global routes read -193.2 ps against the repair's
+# +0.6 (run top-e14), and top-e12's worst path was a NOR2x1 at 400 ps of slew.
 unset_case_analysis $enable
-repair_design -slew_margin 5 -cap_margin 5
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 5}]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 $enable
-repair_timing -setup -setup_margin 5 -repair_tns 100
+if {[info exists ::env(ECO_KEEP_BUFFERS)] && $::env(ECO_KEEP_BUFFERS)} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+}
 repair_hold 10
 
 # Hold at the macros' inputs
@@ -590,6 +600,13 @@ if {$incremental} {
   puts "on the new global routes:"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
+  # A round whose global routes already read worse than ECO_GR_SETUP_FLOOR_PS at
+  # SS stops here, before the 60 to 90 minutes of detailed routing.
+  if {[info exists ::env(ECO_GR_SETUP_FLOOR_PS)] && [sta::worst_slack -max] < $::env(ECO_GR_SETUP_FLOOR_PS)} {
+    error "setup on the new global routes is below $::env(ECO_GR_SETUP_FLOOR_PS) ps: no detailed route"
+  }
 }
 # A pin without an access point (DRT-1231) costs its net's wires, and the
 # detailed route runs again, twice at most.
