@@ -62,7 +62,8 @@
    "+test=stalls",
    "+test=phases",
    "+test=resets",
-   "+test=cases"
+   "+test=cases",
+   "+test=orbits"
   ]
  },
  "spec": "doc/specification.rst",

@@ -309,7 +309,11 @@ cycle at the pins and writes the expected records of the generated cases in
 enough to drop crossings must name them. The testbench (``tb/``) was written
 from the interface specification; its scoreboard computes every expected word
 itself, and its ``cases`` run also compares the model's records. The runs and
-the review findings that they cover are listed in :doc:`design_review`.
+the review findings that they cover are listed in :doc:`design_review`. The
+``orbits`` run counts the orbit up by one a cycle and sends whole crossings at
+orbits 2^k - 1 and 2^k up to 2^14, so that every bit of the header's orbit
+field is set in turn. Besides the interface's 40-cycle bound, the bench holds
+each header to the RTL's 37 cycles of the Latency section.
 
 ``make bench-tile`` runs a bench of the tile alone at ``LEADERS_K`` 4, 15 and 16,
 and ``make sim-x`` a four-state simulation in Icarus with traffic before any
@@ -335,3 +339,13 @@ placement and clock tree called for, with line and branch coverage of 100% at
 both levels (sign-off's coverage check). From then on a change to ``rtl/``
 needs a reason from a report, a review finding or a failing test, written in
 its commit message.
+
+Changes after freeze:
+
+- ``b7fddeb``: the bank copy select is one register per bank, eight in all.
+  With one register, synthesis built each write-data bit's term of the copy
+  multiplexer once and sent it to all eight banks across the die. That path
+  missed setup at SS by 161.0 ps on the top's sign-off run top-s4 (from the
+  copy register to bank 4's ``wd_in[90]``) and read -186.3 ps on the second
+  ECO round's global routes (run top-e15). The registers carry a keep
+  attribute, since synthesis otherwise merges them back into one.

@@ -23,6 +23,8 @@ module tsc_top_assertions (
   localparam int LAST_PHYSICS = 3443;
   localparam int LAST_CROSSING = 3563;
   localparam int LATENCY_BOUND = 40;
+  // the worst case of the RTL's own schedule, three cycles inside the bound
+  localparam int RTL_LATENCY = 37;
   localparam int RESET_CYCLES = 8;
   localparam logic [31:0] MARKER = 32'h7C5A_E1B3;
 
@@ -221,6 +223,13 @@ module tsc_top_assertions (
     @(posedge clk) disable iff (!rst_n || !checking)
     header_seen && latency_clean |-> header_latency <= LATENCY_BOUND)
     else $error("header after %0d cycles", header_latency);
+
+  // A write slot lost in the packer's schedule shows here first, while the
+  // header is still inside the interface bound.
+  a_header_latency_rtl: assert property (
+    @(posedge clk) disable iff (!rst_n || !checking)
+    header_seen && latency_clean |-> header_latency <= RTL_LATENCY)
+    else $error("header after %0d cycles, more than the RTL's %0d", header_latency, RTL_LATENCY);
 
   a_header_deadline: assert property (
     @(posedge clk) disable iff (!rst_n || !checking)

@@ -951,6 +951,37 @@ module tsc_top_tb;
       check(scoreboard.cut_positions[w], $sformatf("no record was cut after %0d words", w));
   endtask
 
+  // Orbit numbers. An orbit marker in every cycle counts the orbit up by one
+  // a cycle, each marker discarding the one-cycle crossing 0 before it. Whole
+  // crossings at orbits 2^k - 1 and 2^k, up to 2^14, set each bit of the
+  // header's orbit field in turn.
+  task automatic run_orbits();
+    int orbit = 0;
+
+    reset_and_sync();
+    send_random(2, 20);
+
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= 14; k++)
+      for (int target = (1 << k) - 1; target <= (1 << k); target++) begin
+        /*verilator unroll_disable*/
+        while (orbit < target - 1) begin
+          upstream_crossing = LAST_CROSSING;
+          send_crossing(1);
+          orbit++;
+        end
+        upstream_crossing = LAST_CROSSING;
+        frame_random(20);
+        send_crossing();
+        orbit++;
+      end
+
+    send_random(2, 20);
+    drain();
+    check(scoreboard.records_complete == 2 * 14 + 4,
+          $sformatf("%0d records checked, %0d sent", scoreboard.records_complete, 2 * 14 + 4));
+  endtask
+
   // generated cases
 
   localparam int STIM_WORDS = 16384;
@@ -1098,6 +1129,7 @@ module tsc_top_tb;
       "phases":   run_phases();
       "resets":   run_resets();
       "cases":    run_cases();
+      "orbits":   run_orbits();
       default:    check(0, {"unknown test ", test});
     endcase
     idle(4);
