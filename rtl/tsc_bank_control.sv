@@ -23,7 +23,7 @@ module tsc_bank_control (
   output logic [5:0]  bank_address,
   output logic        bank_read,
   output logic [7:0]  bank_write,
-  output logic [7:0]  bank_copy,
+  output logic        bank_copy,
   output logic        active_set,
   output logic        calibrated,
   output logic        copy_busy,
@@ -89,13 +89,7 @@ module tsc_bank_control (
   always_ff @(posedge clk) begin
     bank_read <= ~reset & (in_physics | copy_active & ~copy_index[0]);
     bank_write <= reset ? 8'd0 : {8{copy_write}} | write_banks;
-  end
-
-  // One copy select per bank, kept apart on purpose. Merged into one register,
-  // the select met the shared write data in one gate per bit that then served
-  // all eight banks across the die, and that path missed setup at the top.
-  for (genvar bank = 0; bank < 8; bank++) begin : g_copy
-    (* keep *) always_ff @(posedge clk) bank_copy[bank] <= copy_write;
+    bank_copy <= copy_write;
   end
 
   always_ff @(posedge clk) begin

@@ -170,7 +170,7 @@ module tsc_top (
   logic [5:0]  bank_address;
   logic        bank_read;
   logic [7:0]  bank_write;
-  logic [7:0]  bank_copy;
+  logic        bank_copy;
   logic        active_set;
   logic [11:0] cfg_edge0;
   logic [11:0] cfg_edge1;
@@ -226,7 +226,7 @@ module tsc_top (
     .address    (bank_address),
     .read       (bank_read),
     .write      (bank_write[0]),
-    .copy       (bank_copy[0]),
+    .copy       (bank_copy),
     .write_data (bank_write_data),
     .read_data  (coef_data[0])
   );
@@ -264,7 +264,7 @@ module tsc_top (
     .address    (bank_address),
     .read       (bank_read),
     .write      (bank_write[1]),
-    .copy       (bank_copy[1]),
+    .copy       (bank_copy),
     .write_data (bank_write_data),
     .read_data  (coef_data[1])
   );
@@ -302,7 +302,7 @@ module tsc_top (
     .address    (bank_address),
     .read       (bank_read),
     .write      (bank_write[2]),
-    .copy       (bank_copy[2]),
+    .copy       (bank_copy),
     .write_data (bank_write_data),
     .read_data  (coef_data[2])
   );
@@ -340,7 +340,7 @@ module tsc_top (
     .address    (bank_address),
     .read       (bank_read),
     .write      (bank_write[3]),
-    .copy       (bank_copy[3]),
+    .copy       (bank_copy),
     .write_data (bank_write_data),
     .read_data  (coef_data[3])
   );
@@ -378,7 +378,7 @@ module tsc_top (
     .address    (bank_address),
     .read       (bank_read),
     .write      (bank_write[4]),
-    .copy       (bank_copy[4]),
+    .copy       (bank_copy),
     .write_data (bank_write_data),
     .read_data  (coef_data[4])
   );
@@ -416,7 +416,7 @@ module tsc_top (
     .address    (bank_address),
     .read       (bank_read),
     .write      (bank_write[5]),
-    .copy       (bank_copy[5]),
+    .copy       (bank_copy),
     .write_data (bank_write_data),
     .read_data  (coef_data[5])
   );
@@ -454,7 +454,7 @@ module tsc_top (
     .address    (bank_address),
     .read       (bank_read),
     .write      (bank_write[6]),
-    .copy       (bank_copy[6]),
+    .copy       (bank_copy),
     .write_data (bank_write_data),
     .read_data  (coef_data[6])
   );
@@ -492,7 +492,7 @@ module tsc_top (
     .address    (bank_address),
     .read       (bank_read),
     .write      (bank_write[7]),
-    .copy       (bank_copy[7]),
+    .copy       (bank_copy),
     .write_data (bank_write_data),
     .read_data  (coef_data[7])
   );
