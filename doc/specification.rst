@@ -340,12 +340,10 @@ both levels (sign-off's coverage check). From then on a change to ``rtl/``
 needs a reason from a report, a review finding or a failing test, written in
 its commit message.
 
-Changes after freeze:
-
-- ``b7fddeb``: the bank copy select is one register per bank, eight in all.
-  With one register, synthesis built each write-data bit's term of the copy
-  multiplexer once and sent it to all eight banks across the die. That path
-  missed setup at SS by 161.0 ps on the top's sign-off run top-s4 (from the
-  copy register to bank 4's ``wd_in[90]``) and read -186.3 ps on the second
-  ECO round's global routes (run top-e15). The registers carry a keep
-  attribute, since synthesis otherwise merges them back into one.
+One change was made after freeze and taken back. Commit ``b7fddeb`` gave
+each bank a copy select register of its own, because the top's sign-off run
+top-s4 missed setup at SS by 161.0 ps from the one copy register to bank 4's
+``wd_in[90]``. Each bank's multiplexers then took two cells a bit, the top's
+global route needed all its extra iterations and read -1,347.8 ps before
+repair (run top-g4), as an earlier trial of the same change had shown, and
+commit ``97be9c2`` reverted it. The RTL is again that of ``0cf62d4``.

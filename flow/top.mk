@@ -1,8 +1,8 @@
 # Top flow (tsc_top): synthesis, floorplan, placement, clock tree, routing and views
 
 TOP_BUILD := $(BUILD)/tsc_top
-TOP_CPUS ?= 0-5
-TOP_THREADS ?= 6
+TOP_CPUS ?= 0-13
+TOP_THREADS ?= 14
 TOP_PLACE_DENSITY ?= 0.55
 TOP_SDC_FUNC ?= constraints/tsc_top.func.sdc
 TOP_SDC_SHIFT ?= constraints/tsc_top.shift.sdc
@@ -196,7 +196,8 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/co
 # them on the new wires, with delay cells at register inputs as well. With the
 # first round's settings its global routes read -193.2 ps (run top-e14), so it
 # keeps its buffers and 20% of slew margin, and stops before the detailed route
-# if its global routes read worse than the first round's (-57.5 ps).
+# if its global routes read worse than the first round's (-57.5 ps). They read
+# -186.3 ps, and it stopped there (run top-e15).
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/eco.tcl flow/common/extract.tcl $(TOP_CORNERS)
 	$(call top_stage,5_4_eco,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) ECO_REROUTE=all ECO_PORT_SKEW_PS=4 ECO_CLOCK_SLEW_PS=55 \
 	  ECO_HOLD_AT_REGISTERS=1 ECO_SLEW_MARGIN=20 ECO_KEEP_BUFFERS=1 ECO_GR_SETUP_FLOOR_PS=-60 \
@@ -204,8 +205,9 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/eco.tcl flow/comm
 
 # Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout
 # The final database comes from the first ECO round (run top-e12). The second
-# round has not been run: TOP_FINAL_FROM=5_4_eco takes it, and 5_2_route
-# takes detailed routing's database without the ECO.
+# round stopped itself before its detailed route (run top-e15), so nothing takes
+# it by default: TOP_FINAL_FROM=5_4_eco would, and 5_2_route takes detailed
+# routing's database without the ECO.
 TOP_FINAL_FROM ?= 5_3_eco
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb flow/common/finish.tcl flow/common/extract.tcl $(TOP_CORNERS)
 	$(call top_stage,6_final,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \

@@ -38,6 +38,9 @@ top-e11  4e4931a      top      ECO repair  -40.3     n/a      -16.1  0         n
 top-e12  1217701      top      ECO+route   -161.0    -2,571   -38.3  0         0    78,052.6    on top-r3; GR from scratch (10)
 top-e13  c188cd0      top      ECO repair  +0.1      n/a      -18.8  0         n/a  n/a         top-e12 redone by make; DR stopped (10)
 top-s4   26df83d      top      signoff     -161.0    -2,359   -38.3  0         0    78,052.6    FAIL: record row (11); open: slack, clocks, electrical
+top-e14  72f0386      top      ECO GR      -193.2    n/a      -38.4  0         n/a  n/a         round 2 on top-e12; DR stopped (12)
+top-e15  6576e85      top      ECO GR      -186.3    n/a      -39.1  0         n/a  n/a         round 2, buffers kept; own stop (12)
+top-g4   b7fddeb      top      global rt.  -1,347.8  n/a      -111   0         n/a  78,053.5    bank copy selects; reverted (13)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -58,6 +61,9 @@ top-s4   26df83d      top      signoff     -161.0    -2,359   -38.3  0         0
 (11) The full run with ``--record`` on the final database from top-e12. It wrote the top's figures to ``signoff.csv``,
      which left nothing failing under the pending row ``tsc_top:record``; signoff fails such a row, and it was then
      removed. Hold is at FF.
+(12) Timing on the ECO's new global routes from scratch, before the detailed route (hold at FF); see
+     ``2026-12-27-top-second-round.rst``.
+(13) Before the repair after global routing, which was stopped; cell area after the clock tree.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
@@ -68,4 +74,5 @@ Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-26-top-signoff.rst`` (the top's first full sign-off run, flat timing and scan flush),
 ``2026-12-26-top-second-pass.rst`` (ECO tries, tile clock chains, FIFO grid and bumps, a reverted RTL trial),
 ``2026-12-26-top-third-pass.rst`` (denser upper grid, the ECO's clock steps and whole reroute),
-``2026-12-26-top-eco-rounds.rst`` (ECO rounds with a global route from scratch).
+``2026-12-26-top-eco-rounds.rst`` (ECO rounds with a global route from scratch),
+``2026-12-27-top-second-round.rst`` (the second ECO round and a copy select for each bank).

@@ -36,9 +36,11 @@ at SS (121 endpoints, against 720 and -207.8 ps without the ECO), hold
 making: the run wrote the top's figures to `runs/signoff.csv`, which left
 nothing failing under the pending row `tsc_top:record`, and signoff asks for
 such a row to be removed. The row is gone now; no full run has read the
-verdict since. A second ECO round is written as a stage but has not been run
-(see `runs/2026-12-26-top-eco-rounds.rst`). The figures below come
-from the runs named, recorded in `runs/` with their commits.
+verdict since. A second ECO round on top-e12, tried twice, read -193.2 and
+-186.3 ps on its new global routes and stopped before detailed routing (runs
+top-e14 and top-e15, `runs/2026-12-27-top-second-round.rst`), so top-e12
+stays the top's final database. The figures below come from the runs named,
+recorded in `runs/` with their commits.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -54,7 +56,7 @@ from the runs named, recorded in `runs/` with their commits.
 | Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,992 synthesized (signoff's size check passes); top 67,690 routed after the ECO (66,805 before) | tile-p2, top-e12 |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top passes at 2% (signoff, 95 VDD and 100 VSS bumps as sources; 1.06% VDD and 1.23% VSS on top-s3) | tile-s1, top-s3, top-s4 |
 | Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 106.4 ps (26 pins over) and port registers within the limit at every corner (signoff, first ECO round); without ECO 173.1 ps and 62.2 ps | tile-s1, top-s4, top-s3 |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff) | tile-s1, top-s2 |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff); with the `orbits` run and the 37-cycle latency check, top 26 of 30 and 19 of 20, tile 28 of 30 and 18 of 20 | tile-s1, top-s2, CI of this landing |
 | Coverage | 90% lines and branches | 100% at both levels (signoff) | tile-s1, top-s2 |
 | Scan | every chain flushed | tile: 4 chains pass (`make scan-flush-tile`); top: 36 chains pass on the final netlist from the first ECO round (`make scan-flush-top`) | tile-r2, top-s4 |
 
@@ -69,12 +71,17 @@ Open, in `signoff/pending` and the runs records:
   into the write data of banks 4 to 6 (-161.0 ps at SS); hold misses by up to
   38.3 ps at FF at bank 0's write data and register scan inputs; 309 pins are
   over the slew limit at SS, worst 460 ps, many on the scan enable's branches
-  at the leader merge registers. The next step is a second round on this
-  result (stage `5_4_eco`, written, not yet run), which also puts
-  delay cells beside register inputs; whether rounds of a whole reroute
-  converge is not known. Giving each bank a copy register of its own doubled
-  the multiplexer cells in the northwest hop and made global routing detour
-  (reverted; RTL stays as frozen).
+  at the leader merge registers. A second ECO round (stage `5_4_eco`)
+  repaired to +0.6 ps on the old wires, and its global route from scratch
+  then read -193.2 ps, and -186.3 ps with every buffer kept and 20% slew
+  margin, all on the write data of banks 4 and 5 (runs top-e14, top-e15):
+  whole-reroute rounds do not converge on these paths. A copy select
+  register for each bank was tried a second time (run top-g4, commit
+  `b7fddeb`), with the same result as the first trial: two cells a bit at
+  the banks, 30 extra global route iterations and -1,347.8 ps before repair.
+  It was reverted, and the RTL is as frozen. Hold misses at the FIFO macros'
+  read enables and the banks' write data share their pins with setup paths,
+  so no delay cell fits there.
 - Top clock pins' slew (run top-s4): 26 register clock pins over 60 ps at
   TT, worst 106.4 ps (64 pins up to 173.1 ps without the ECO). The split step
   works on the wires before the reroute, so leaves that the reroute makes
@@ -84,14 +91,30 @@ Open, in `signoff/pending` and the runs records:
   setup -191.4 ps at SS and hold -38.3 ps at FF. Flat, the port budgets
   count from a register inside a tile, since the mean arrival then takes the
   tiles' registers in (their mean lies 58.7 ps after the top's at SS).
-- `make signoff` from a clean checkout has not been run.
-- Mutants that survive sign-off's mutant check, which passes at both levels:
-  seven at the top (26 of 30 and 17 of 20 caught, runs top-s3 and top-s4: the
-  packer's leader flag twice, the sum collector's slot, two tiles' leader
-  queue and count, one FIFO macro's write enable and a bit of the orbit
-  count) and four at the tile (CI's run of 26df83d: the compactor's record
-  count reset, a bit of a position value and its record valid, and the
-  leader output's count). They have no better test yet.
+- `make signoff` from a clean checkout has not been run to its end. A run on
+  a fresh clone of `97be9c2` was started in the build cache (tile first); it
+  had not finished when this landed, and it takes longer than a working
+  session (about 1 hour for the tile, 4.5 hours for the top to its ECO, and
+  sign-off and own checks after).
+- Mutants that survive sign-off's mutant check, which passes at both levels.
+  The `orbits` run (orbit numbers up to 2^14) and the bench's check of the
+  RTL's 37-cycle header latency now catch the orbit count's bit 14 and the
+  packer's inverted leader flag. Five survive at the top: the packer's
+  leader flag reset (the flag is always set again before a leader word is
+  read), the sum collector's slot (the wrong slot reaches only a discard
+  compare whose slot is rewritten before it is read), tile 4's leader queue
+  bit (the tile number's bit 0, tied to 0 for tile 4), a FIFO macro's write
+  enable stuck at 1 (it rewrites the last word or a free slot) and tile 7's
+  leader count (read only by an RTL assertion). Four survive at the tile:
+  the compactor's record count reset, a position bit and its record valid,
+  and the leader output's count. None of them changes the top's pins: for
+  all but tile 4's queue bit, simulations with the mutant applied by hand
+  gave the same outputs in every cycle over all nine runs and 60,000 cycles
+  of cut and restarted crossings. The tile's mutants are judged through the
+  top's bench, since the tile's own bench overrides `LEADERS_K`, which
+  sign-off does not allow for a bench; a bench at the tile's own pins, at its
+  own size, would see three of the four. It has not been written. The RTL's own assertions catch some of these
+  mutants, but sign-off's mutant netlist leaves assertions out.
 - The top's own-logic cell count, almost three times its estimate (see the
   specification's Size section); signoff's size check, at 1.5 times the
   locked ceiling, passes.
@@ -142,4 +165,6 @@ level into `build/signoff/NAME`, then the project's own checks (scan flush
 of both levels, flat timing, four-state reset, the tile at three sizes) and
 collects the hand-off views in `build/handoff`: GDS, LEF, Liberty at the slow,
 typical and fast corners, netlist, SPEF and SDC of each level. It takes
-several hours on 15 cores.
+several hours on 15 cores. The top's stages run on 14 threads, pinned to
+cores 0 to 13 (`TOP_THREADS`, `TOP_CPUS`), as every stage of the current top build did; the
+tile's on 8.
