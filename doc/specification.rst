@@ -315,7 +315,10 @@ orbits 2^k - 1 and 2^k up to 2^14, so that every bit of the header's orbit
 field is set in turn. Besides the interface's 40-cycle bound, the bench holds
 each header to the RTL's 37 cycles of the Latency section.
 
-``make bench-tile`` runs a bench of the tile alone at ``LEADERS_K`` 4, 15 and 16,
+``make bench-tile`` runs the tile's own bench, all four of its tests in turn, at
+``LEADERS_K`` 4, 15 and 16. Sign-off runs it as an extra bench of the tile at the
+tile's own size, one test a run, so that the tile's outputs that the top does
+not use are checked too,
 and ``make sim-x`` a four-state simulation in Icarus with traffic before any
 packet, which fails if ``out_valid`` or ``out_last`` is ever unknown after reset.
 

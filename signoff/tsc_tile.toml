@@ -45,3 +45,10 @@ model = ["macros/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+
+# the tile at its own pins and default size, where the top would hide a
+# record's tile bits and extra leader pulses
+[[extra_bench]]
+top = "tsc_tile_tb"
+files = ["tb/tsc_tile_tb.sv"]
+plusargs = ["+test=crossings +tile=2", "+test=abandon +tile=5", "+test=settings +tile=7", "+test=reset +tile=3"]

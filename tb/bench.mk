@@ -48,10 +48,10 @@ bench-tile:
 	@mkdir -p $(BENCH_DIR)
 	@failed=""; \
 	for size in $(TILE_SIZES); do \
-	  $(VERILATOR_BENCH) --top-module tsc_tile_tb -GLEADERS_K=$$size -Mdir $(BENCH_DIR)/tile_$$size -o tsc_tile_tb \
+	  $(VERILATOR_BENCH) --top-module tsc_tile_tb -DTILE_LEADERS_K=$$size -Mdir $(BENCH_DIR)/tile_$$size -o tsc_tile_tb \
 	    $(BENCH_MODELS) $(BENCH_RTL) tb/tsc_tile_tb.sv > $(BENCH_DIR)/tile_$$size.build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/tile_$$size.build.log; exit 1; }; \
-	  timeout $(BENCH_TIMEOUT_S) $(BENCH_DIR)/tile_$$size/tsc_tile_tb +period_ns=$(BENCH_PERIOD_NS) $(BENCH_RANDOM) \
+	  timeout $(BENCH_TIMEOUT_S) $(BENCH_DIR)/tile_$$size/tsc_tile_tb +test=all +period_ns=$(BENCH_PERIOD_NS) $(BENCH_RANDOM) \
 	    > $(BENCH_DIR)/tile_$$size.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$($(BENCH_BODY) $(BENCH_DIR)/tile_$$size.log | tail -n 1)" = "BENCH PASS" ] \

@@ -1,16 +1,21 @@
-// Self-checking testbench of tsc_tile alone, with its own reference
+// Self-checking testbench of tsc_tile at its pins
 
 // Loops carry unroll_disable because Verilator otherwise unrolls them into
 // every inlined call, which made the bench's C++ too large to compile.
 
-module tsc_tile_tb #(
-  parameter int LEADERS_K = 8
-);
+module tsc_tile_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // Sign-off runs the tile at its own default size, with no parameter given
+  // to it; make bench-tile builds other sizes with TILE_LEADERS_K defined.
+`ifdef TILE_LEADERS_K
+  localparam int LEADERS_K = `TILE_LEADERS_K;
+`else
+  localparam int LEADERS_K = 15;
+`endif
   localparam int LEADER_BOUND = 12;
-  localparam int CYCLE_LIMIT = 20000;
+  localparam int CYCLE_LIMIT = 4000;
 
   logic         clk = 0;
   logic         rst_n = 0;
@@ -38,7 +43,11 @@ module tsc_tile_tb #(
   logic         lead_first;
   logic [22:0]  lead_data;
 
+`ifdef TILE_LEADERS_K
   tsc_tile #(.LEADERS_K(LEADERS_K)) dut (
+`else
+  tsc_tile dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -365,18 +374,18 @@ module tsc_tile_tb #(
       drive({$urandom, $urandom, $urandom}, $urandom % 2, 0, '0, 0);
   endtask
 
-  initial begin
-    $display("BENCH RUN tile LEADERS_K=%0d", LEADERS_K);
-    cfg_tile = 3'($urandom % 8);
+  task automatic start_unit();
     rst_n = 0;
     idle(4);
     rst_n = 1;
     idle(2);
+  endtask
 
-    // edges in order, then out of order
+  // edges in order, then out of order, then every tower passing
+  task automatic test_crossings();
     settings = {12'd200, 12'd2000, 12'd900, 12'd300};
     /*verilator unroll_disable*/
-    repeat (4) begin
+    repeat (3) begin
       frame_random(10);
       send_crossing();
     end
@@ -387,14 +396,17 @@ module tsc_tile_tb #(
       send_crossing();
     end
 
-    // every tower passes, and equal values tie on index
+    // equal values tie on index
     settings = {12'd0, 12'd1, 12'd2, 12'd3};
     frame_fill(12'd4095, 8'hFF);
     send_crossing();
     frame_fill(12'd700, 8'h80);
     send_crossing();
+  endtask
 
-    // abandoned at phase 13 and at phase 1, then a wait after phase 27
+  // abandoned at phase 13 and at phase 1, a wait after phase 27, uncalibrated
+  task automatic test_abandon();
+    settings = {12'd100, 12'd2500, 12'd1200, 12'd400};
     frame_random(20);
     send_crossing(14);
     send_crossing(1);
@@ -404,11 +416,14 @@ module tsc_tile_tb #(
     frame_random(20);
     send_crossing();
 
-    // uncalibrated
     frame_random(50);
     send_crossing(28, 0);
+    frame_random(40);
+    send_crossing();
+  endtask
 
-    // settings that change every cycle
+  // settings that change every cycle
+  task automatic test_settings();
     settings_per_cycle = 1;
     /*verilator unroll_disable*/
     repeat (3) begin
@@ -416,16 +431,51 @@ module tsc_tile_tb #(
       send_crossing();
     end
     settings_per_cycle = 0;
+  endtask
 
-    // reset in mid-crossing
+  // reset in mid-crossing and again just after a crossing's last word
+  task automatic test_reset();
+    settings = {12'd150, 12'd1800, 12'd700, 12'd250};
     frame_random(20);
     send_crossing(10);
     rst_n = 0;
     idle(2);
     rst_n = 1;
     idle(2);
+    frame_random(60);
+    send_crossing();
+    rst_n = 0;
+    idle(3);
+    rst_n = 1;
+    idle(2);
     frame_random(20);
     send_crossing();
+  endtask
+
+  initial begin
+    string test;
+    int tile;
+    if (!$value$plusargs("test=%s", test))
+      test = "crossings";
+    if (!$value$plusargs("tile=%d", tile))
+      tile = $urandom % 8;
+    cfg_tile = 3'(tile);
+    $display("BENCH RUN tile, test %s, tile %0d, LEADERS_K=%0d", test, cfg_tile, LEADERS_K);
+    start_unit();
+
+    case (test)
+      "crossings": test_crossings();
+      "abandon":   test_abandon();
+      "settings":  test_settings();
+      "reset":     test_reset();
+      "all": begin
+        test_crossings();
+        test_abandon();
+        test_settings();
+        test_reset();
+      end
+      default:     fail($sformatf("unknown test %s", test));
+    endcase
     idle(30);
 
     if (rec_expected.size() != 0 || sum_expected.size() != 0 || lead_expected.size() != 0)

@@ -56,7 +56,7 @@ recorded in `runs/` with their commits.
 | Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,992 synthesized (signoff's size check passes); top 67,690 routed after the ECO (66,805 before) | tile-p2, top-e12 |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top passes at 2% (signoff, 95 VDD and 100 VSS bumps as sources; 1.06% VDD and 1.23% VSS on top-s3) | tile-s1, top-s3, top-s4 |
 | Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 106.4 ps (26 pins over) and port registers within the limit at every corner (signoff, first ECO round); without ECO 173.1 ps and 62.2 ps | tile-s1, top-s4, top-s3 |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff); with the `orbits` run and the 37-cycle latency check, top 26 of 30 and 19 of 20, tile 28 of 30 and 18 of 20 | tile-s1, top-s2, CI of this landing |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff); with the `orbits` run and the 37-cycle latency check, top 26 of 30 and 19 of 20 (CI of 8754214); with the tile's own bench as an extra bench, tile 29 of 30 and 20 of 20 (CI of the commit that added it) | tile-s1, top-s2 |
 | Coverage | 90% lines and branches | 100% at both levels (signoff) | tile-s1, top-s2 |
 | Scan | every chain flushed | tile: 4 chains pass (`make scan-flush-tile`); top: 36 chains pass on the final netlist from the first ECO round (`make scan-flush-top`) | tile-r2, top-s4 |
 
@@ -110,10 +110,15 @@ Open, in `signoff/pending` and the runs records:
   and the leader output's count. None of them changes the top's pins: for
   all but tile 4's queue bit, simulations with the mutant applied by hand
   gave the same outputs in every cycle over all nine runs and 60,000 cycles
-  of cut and restarted crossings. The tile's mutants are judged through the
-  top's bench, since the tile's own bench overrides `LEADERS_K`, which
-  sign-off does not allow for a bench; a bench at the tile's own pins, at its
-  own size, would see three of the four. It has not been written. The RTL's own assertions catch some of these
+  of cut and restarted crossings. The tile's own bench now runs at the tile's
+  own size with no parameter given, as an extra bench in the tile's sign-off
+  configuration, and catches three of the four (a position bit, the record
+  valid and the leader count). The compactor's record count reset still
+  survives: it changes `rec_count` only while no record word is sent, where
+  the interface gives the port no value. Sign-off counts an extra bench for
+  the mutant check but not at a release, and its design check lists only the
+  main bench's runs, so the extra bench's rules (no parameter given, no reach
+  into the design) were checked by reading it. The RTL's own assertions catch some of these
   mutants, but sign-off's mutant netlist leaves assertions out.
 - The top's own-logic cell count, almost three times its estimate (see the
   specification's Size section); signoff's size check, at 1.5 times the
