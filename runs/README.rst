@@ -41,6 +41,7 @@ top-s4   26df83d      top      signoff     -161.0    -2,359   -38.3  0         0
 top-e14  72f0386      top      ECO GR      -193.2    n/a      -38.4  0         n/a  n/a         round 2 on top-e12; DR stopped (12)
 top-e15  6576e85      top      ECO GR      -186.3    n/a      -39.1  0         n/a  n/a         round 2, buffers kept; own stop (12)
 top-g4   b7fddeb      top      global rt.  -1,347.8  n/a      -111   0         n/a  78,053.5    bank copy selects; reverted (13)
+top-s5   8754214      top      signoff     -161.0    -2,359   -38.3  0         0    78,052.6    OPEN: slack, clocks, electrical (14)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -64,6 +65,8 @@ top-g4   b7fddeb      top      global rt.  -1,347.8  n/a      -111   0         n
 (12) Timing on the ECO's new global routes from scratch, before the detailed route (hold at FF); see
      ``2026-12-27-top-second-round.rst``.
 (13) Before the repair after global routing, which was stopped; cell area after the clock tree.
+(14) The full run again on top-e12's final database, without ``--record``, after the record row was removed; 27 checks
+     pass and the record check finds the figures as recorded. Excerpt: ``excerpts/top-s5.signoff.txt``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),

@@ -35,8 +35,10 @@ at SS (121 endpoints, against 720 and -207.8 ps without the ECO), hold
 (against 539). Its verdict line read SIGNOFF FAIL, for one item of our own
 making: the run wrote the top's figures to `runs/signoff.csv`, which left
 nothing failing under the pending row `tsc_top:record`, and signoff asks for
-such a row to be removed. The row is gone now; no full run has read the
-verdict since. A second ECO round on top-e12, tried twice, read -193.2 and
+such a row to be removed. With that row gone, a full run on the same
+database (run top-s5, commit `8754214`) read `SIGNOFF OPEN tsc_top (not
+signed off): 27 passed; open: slack, clocks, electrical`, with the same
+figures (`runs/excerpts/top-s5.signoff.txt`). A second ECO round on top-e12, tried twice, read -193.2 and
 -186.3 ps on its new global routes and stopped before detailed routing (runs
 top-e14 and top-e15, `runs/2026-12-27-top-second-round.rst`), so top-e12
 stays the top's final database. The figures below come from the runs named,
@@ -45,7 +47,7 @@ recorded in `runs/` with their commits.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 891 ps at SS, setup and hold slack >= 0 | setup +11.3 ps SS, hold +10.3 ps FF (signoff) | tile-s1 |
-| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup -161.0 ps SS (121 endpoints; TT passes), hold -38.3 ps FF (109 endpoints) (signoff, first ECO round); without ECO -207.8 and -56.0 | top-s4, top-s3 |
+| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup -161.0 ps SS (121 endpoints; TT passes), hold -38.3 ps FF (109 endpoints) (signoff, first ECO round); without ECO -207.8 and -56.0 | top-s4, top-s5, top-s3 |
 | Flat timing across levels | slack >= 0 | setup -191.4 ps SS, hold -38.3 ps FF (`make flat-timing`, first ECO round); without ECO -235.0 and -43.0 | top-s4, top-s3 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
@@ -55,8 +57,8 @@ recorded in `runs/` with their commits.
 | SLVT share | at most 35% at each level | tile 14.3%; top 8.8% after the first ECO round | tile-r2, top-e12 |
 | Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,992 synthesized (signoff's size check passes); top 67,690 routed after the ECO (66,805 before) | tile-p2, top-e12 |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top passes at 2% (signoff, 95 VDD and 100 VSS bumps as sources; 1.06% VDD and 1.23% VSS on top-s3) | tile-s1, top-s3, top-s4 |
-| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 106.4 ps (26 pins over) and port registers within the limit at every corner (signoff, first ECO round); without ECO 173.1 ps and 62.2 ps | tile-s1, top-s4, top-s3 |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff); with the `orbits` run and the 37-cycle latency check, top 26 of 30 and 19 of 20 (CI of 8754214); with the tile's own bench as an extra bench, tile 29 of 30 and 20 of 20 (CI of the commit that added it) | tile-s1, top-s2 |
+| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 106.4 ps (26 pins over) and port registers within the limit at every corner (signoff, first ECO round); without ECO 173.1 ps and 62.2 ps | tile-s1, top-s4, top-s5, top-s3 |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff); with the `orbits` run and the 37-cycle latency check, top 26 of 30 and 19 of 20 (CI of 8754214); with the tile's own bench as an extra bench, tile 29 of 30 and 20 of 20 (CI of 9953c89) | tile-s1, top-s2 |
 | Coverage | 90% lines and branches | 100% at both levels (signoff) | tile-s1, top-s2 |
 | Scan | every chain flushed | tile: 4 chains pass (`make scan-flush-tile`); top: 36 chains pass on the final netlist from the first ECO round (`make scan-flush-top`) | tile-r2, top-s4 |
 
