@@ -200,7 +200,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/co
 # -186.3 ps, and it stopped there (run top-e15).
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/eco.tcl flow/common/extract.tcl $(TOP_CORNERS)
 	$(call top_stage,5_4_eco,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) ECO_REROUTE=all ECO_PORT_SKEW_PS=4 ECO_CLOCK_SLEW_PS=55 \
-	  ECO_HOLD_AT_REGISTERS=1 ECO_SLEW_MARGIN=20 ECO_KEEP_BUFFERS=1 ECO_GR_SETUP_FLOOR_PS=-60 \
+	  ECO_HOLD_AT_REGISTERS=1 ECO_DELAY_CELLS_BESIDE=1 ECO_SLEW_MARGIN=20 ECO_KEEP_BUFFERS=1 ECO_GR_SETUP_FLOOR_PS=-60 \
 	  REPORT=$(TOP_BUILD)/reports/5_4_eco.rpt $(TOP_OPENROAD) flow/common/eco.tcl)
 
 # Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout

@@ -331,8 +331,14 @@ repair_hold 10
 # third routed top that put 18 delay cells ahead of register inputs with at
 # least 80 ps of setup slack, where insert_buffer put them, and setup went from
 # +0.4 to -40.3 ps on the estimate (run top-e11, stopped before its detailed
-# route). So each cell now goes beside its pin, and one that leaves the pin's
-# setup under 5 ps is taken out again at once.
+# route). ECO_DELAY_CELLS_BESIDE=1 puts each cell beside its pin and takes one
+# that leaves the pin's setup under 5 ps out again at once, for pins with 20 ps
+# of setup or more (the second round, runs top-e14 and top-e15). Without it the
+# cells go where insert_buffer puts them, for pins with 80 ps of setup or more,
+# as in the first round that made top-e12 (flow of 1217701). The option keeps
+# that round reproducible from this script: a clean rebuild with the second
+# round's placement of the cells made run top-e13, whose detailed route had not
+# ended after 2 hours 13 minutes.
 proc endpoint_pins {block} {
   set registers [expr {[info exists ::env(ECO_HOLD_AT_REGISTERS)] && $::env(ECO_HOLD_AT_REGISTERS)}]
   set pins {}
@@ -361,6 +367,8 @@ proc repair_endpoint_hold {block margin rounds} {
   set cell [lindex [get_lib_cells */HB3xp67_ASAP7_75t_R] 0]
   set pins [endpoint_pins $block]
   set microns [$block getDbUnitsPerMicron]
+  set beside [expr {[info exists ::env(ECO_DELAY_CELLS_BESIDE)] && $::env(ECO_DELAY_CELLS_BESIDE)}]
+  set setup_floor [expr {$beside ? 20.0 : 80.0}]
   set total 0
   global endpoint_hold_cells
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -375,12 +383,19 @@ proc repair_endpoint_hold {block margin rounds} {
       }
     }
     foreach pin $short {
-      if {[get_property $pin slack_max] < 20.0} {
+      if {[get_property $pin slack_max] < $setup_floor} {
         incr held
         continue
       }
       incr endpoint_hold_cells
       set name eco_hold_$endpoint_hold_cells
+      if {!$beside} {
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+          -buffer_name $name -net_name eco_hold_net_$endpoint_hold_cells
+        incr total
+        incr inserted
+        continue
+      }
       # The cell goes beside the pin, so that its own wire adds little.
       set box [[sta::sta_to_db_pin $pin] getBBox]
       set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] \
