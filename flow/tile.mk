@@ -116,15 +116,16 @@ $(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/5_1_grt.odb flow/common/detail_route.
 	  $(TILE_OPENROAD) flow/common/detail_route.tcl)
 
 # Last repair on the extracted wires, and a reroute of the nets that it changed
-# The repair keeps every buffer: with the extraction read over a placement
-# estimate, its buffer removal asked the global router for a net into a port
-# register and the stage stopped on signal 11 (GlobalRouter::getPinGridPositions)
-# in the clean rebuild of 94a3042. The tile-s1 database, made by an older ECO
-# script that read no placement estimate, had removed no buffer either.
+# The incremental global route starts before the repair, and the repair keeps
+# every buffer: in the clean rebuild of 94a3042, with the router not started,
+# the repair's buffer removal and then its first threshold swap stopped on
+# signal 11 in the global router (getPinGridPositions, addDirtyNet). Started
+# first, the repair made the one threshold swap and 24 hold buffers that made
+# tile-s1's database; that repair had removed no buffer either.
 $(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/extract.tcl $(TILE_CORNERS) \
                            $(TILE_SDC_func)
 	$(call tile_stage,5_3_eco,INPUT=$< OUTPUT=$@ SDC=$(TILE_SDC_func) REPORT=$(TILE_BUILD)/reports/5_3_eco.rpt \
-	  ECO_KEEP_BUFFERS=1 $(TILE_OPENROAD) flow/common/eco.tcl)
+	  ECO_GRT_BEFORE_REPAIR=1 ECO_KEEP_BUFFERS=1 $(TILE_OPENROAD) flow/common/eco.tcl)
 
 # Final database, fill and stream
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_3_eco.odb flow/common/finish.tcl flow/common/extract.tcl $(TILE_CORNERS) \

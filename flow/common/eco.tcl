@@ -304,6 +304,17 @@ report_worst_slack -min -digits 1
 # The repair runs before the global router is started: inside its incremental
 # mode, the repair's first move asked it for a net's route and stopped (GRT-0703).
 # The scan enable is released for the electrical repair only, as in global routing.
+# ECO_GRT_BEFORE_REPAIR=1 starts the incremental global route before the repair
+# all the same. The tile needs it: with the router not started, the repair's
+# first threshold swap stopped on signal 11 in the router's callback
+# (GlobalRouter::addDirtyNet, clean rebuild of 94a3042), where the same repair
+# inside the incremental route made top-e10's and tile-s1's one swap.
+set grt_started 0
+if {[info exists ::env(ECO_GRT_BEFORE_REPAIR)] && $::env(ECO_GRT_BEFORE_REPAIR)
+    && !([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all")} {
+  global_route -start_incremental
+  set grt_started 1
+}
 set enable [get_ports scan_en]
 # A later round may keep more slew margin and every buffer (ECO_SLEW_MARGIN,
 # ECO_KEEP_BUFFERS=1). The second round on top-e12 removed 99 buffers, most of
@@ -478,7 +489,9 @@ proc touch_changed {block before} {
   return $touched
 }
 if {$incremental} {
-  global_route -start_incremental
+  if {!$grt_started} {
+    global_route -start_incremental
+  }
   puts "nets touched for the router: [touch_changed $block $before]"
 }
 
