@@ -6,6 +6,10 @@ TOP_THREADS ?= 14
 TOP_PLACE_DENSITY ?= 0.55
 TOP_SDC_FUNC ?= constraints/tsc_top.func.sdc
 TOP_SDC_SHIFT ?= constraints/tsc_top.shift.sdc
+# The database that the final one is made from (see the final stage below). Set
+# here, ahead of the targets that name it: set after them, it was empty there,
+# and top-route asked for build/tsc_top/.odb unless it was given on the command line.
+TOP_FINAL_FROM ?= 5_4_vt
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TILE_DIR := $(BUILD)/tsc_tile
 
@@ -203,12 +207,25 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/eco.tcl flow/comm
 	  ECO_HOLD_AT_REGISTERS=1 ECO_DELAY_CELLS_BESIDE=1 ECO_SLEW_MARGIN=20 ECO_KEEP_BUFFERS=1 ECO_GR_SETUP_FLOOR_PS=-60 \
 	  REPORT=$(TOP_BUILD)/reports/5_4_eco.rpt $(TOP_OPENROAD) flow/common/eco.tcl)
 
+# Threshold swaps on the first round's routed and extracted result: cells on the
+# failing paths one flavour faster (setup) or slower (hold), clock buffers ahead
+# of macros with hold misses, drivers of nets over the slew limit. No cell moves
+# and no wire changes, so the slacks read here on the extracted wires are the
+# final layout's.
+$(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/vt_eco.tcl flow/common/vt_swap.tcl \
+    flow/common/routed_report.tcl $(TOP_CORNERS)
+	$(call top_stage,5_4_vt,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/5_4_vt.rpt $(TOP_OPENROAD) flow/common/vt_eco.tcl)
+	$(call top_stage,5_4_vt_report,$(TOP_CORNER_ENV) OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/5_4_vt.rpt $(TOP_OPENROAD) flow/common/routed_report.tcl)
+
 # Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout
-# The final database comes from the first ECO round (run top-e12). The second
-# round stopped itself before its detailed route (run top-e15), so nothing takes
-# it by default: TOP_FINAL_FROM=5_4_eco would, and 5_2_route takes detailed
-# routing's database without the ECO.
-TOP_FINAL_FROM ?= 5_3_eco
+# The final database comes from the threshold swaps on the first ECO round
+# (5_4_vt on top-e12). The second ECO round stopped itself before its detailed
+# route (run top-e15), so nothing takes it by default: TOP_FINAL_FROM=5_4_eco
+# would, 5_3_eco takes the first round without the swaps, and 5_2_route
+# detailed routing's database without any ECO. TOP_FINAL_FROM is set at the head
+# of this file, since top-route and top-final name it.
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb flow/common/finish.tcl flow/common/extract.tcl $(TOP_CORNERS)
 	$(call top_stage,6_final,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
 	  REPORT=$(TOP_BUILD)/reports/6_final.rpt $(TOP_OPENROAD) flow/common/finish.tcl)

@@ -1,0 +1,352 @@
+# Threshold-swap ECO on a routed level: no cell moves, no wire changes.
+# Environment: as open_corners.tcl, plus OUTPUT (.odb) and REPORT. INPUT is a routed
+# database with its extracted parasitics beside it (.spef).
+#
+# Why: the ECO rounds that reroute the top from scratch do not converge (runs
+# top-e12 to top-e15): each reroute puts the copy select's nets somewhere new.
+# A swap between a cell's threshold flavours keeps its layout and pins, so every
+# wire and the extraction stay as they are, and the timing read here on the
+# extracted wires is the timing of the final layout. Each swap is judged by the
+# slack through its cell (flow/common/vt_swap.tcl); the clock steps, which move
+# arrivals at many registers at once, are judged on the whole level.
+# VT_SETUP_MARGIN_PS and VT_HOLD_MARGIN_PS (default 5 each) are the slacks that
+# the swaps aim for.
+
+source [file dirname [info script]]/open_corners.tcl
+source [file dirname [info script]]/vt_swap.tcl
+set block [ord::get_db_block]
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(INPUT)].spef
+}
+constrain_to_tree
+
+set setup_margin [expr {[info exists ::env(VT_SETUP_MARGIN_PS)] ? $::env(VT_SETUP_MARGIN_PS) : 5.0}]
+set hold_margin [expr {[info exists ::env(VT_HOLD_MARGIN_PS)] ? $::env(VT_HOLD_MARGIN_PS) : 5.0}]
+
+# Worst slacks and total negative slacks, in ps, with the required times found
+# again in full: after a swap the incremental worst slack can be stale (it read
+# -1,284 ps where every path's own report read -10.7).
+proc vt_summary {label} {
+  sta::find_requireds
+  set line [format "%s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  puts $line
+  return $line
+}
+proc vt_worst {kind} {
+  sta::find_requireds
+  return [list [sta::worst_slack -$kind] [sta::total_negative_slack -$kind]]
+}
+proc vt_slew_violations {} {
+  return [sta::max_slew_violation_count]
+}
+# The pins over their slew limit, read from STA's own report
+proc vt_slew_violation_pins {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  if {[llength $pins] != [vt_slew_violations]} {
+    error "[llength $pins] pins read from the slew report, [vt_slew_violations] counted"
+  }
+  return $pins
+}
+
+# The layout of every cell, to prove at the end that nothing but flavours changed
+proc layout_census {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} layout
+    dict set cells [$inst getName] [list $layout [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+set layout_before [layout_census $block]
+set flavours_before [vt_census $block]
+
+# Shift paths: the scan enable held at 1, as the shift mode holds it, over the
+# functional constraints (the shift mode's own clock is slower, so its setup is
+# not judged here).
+proc vt_shift_summary {label} {
+  set enable [get_ports scan_en]
+  set_case_analysis 1 $enable
+  set line [vt_summary "$label, scan enable at 1"]
+  set_case_analysis 0 $enable
+  return $line
+}
+set shift_before [vt_shift_summary "before"]
+set start [vt_summary "before"]
+puts "slew violations before: [vt_slew_violations]"
+puts "flavours before: $flavours_before"
+
+# Setup: cells on failing paths one flavour faster, then hold: cells on failing
+# paths one flavour slower, each round until none is kept.
+proc vt_rounds {kind margin other_margin} {
+  set total 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set kept [vt_swap_round [ord::get_db_block] $kind $margin $other_margin 400]
+    incr total $kept
+    vt_summary "after $kind round $round"
+    if {!$kept} break
+  }
+  return $total
+}
+vt_rounds max $setup_margin $hold_margin
+vt_rounds min $hold_margin $setup_margin
+
+# Clock buffers
+# A clock buffer's swap moves the clock of every register and macro under it,
+# so each one is judged on the whole level: kept only if the total negative
+# slack that it aims at (hold for a faster buffer, setup for a slower one)
+# improves, both worst slacks and the other total stay, and no port register
+# comes later than 43 ps after the mean clock arrival at either corner, or later
+# than before the swap where one already did (sign-off allows 44.55; top-e12's
+# latest was 41.7 ps at FF, and any faster buffer moves the mean earlier). Candidates are the buffers on the way to the clock pin of each
+# endpoint that misses, nearest first: faster ahead of a capture that misses
+# hold, slower ahead of one that misses setup; then slower ahead of the
+# launching register of a path that misses hold. Bank 0's clock reached it 135 ps
+# after the launching registers' at FF on top-e12, and its write data missed
+# hold by 38.3 ps there.
+proc clock_buffers_above {iterm} {
+  set path {}
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend path $driver
+    set iterm [$driver findITerm A]
+  }
+  return $path
+}
+# Registers that an input port reaches through logic, or that reach an output
+# port, found as the stage report finds them
+proc port_register_names {block} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
+    set inward [expr {[$bterm getIoType] eq "INPUT"}]
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {$next ne "NULL" && [$next getSigType] eq "SIGNAL"
+              && ($inward ? [$other isOutputSignal] : [$other isInputSignal])} {
+            lappend pending $next
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+set ::port_registers [port_register_names $block]
+# The latest port register's clock arrival after the mean, in ps, worst corner
+proc port_register_lateness {} {
+  set arrivals [dict get [::clock_arrival::latencies] clk]
+  set worst -1e9
+  foreach corner {slow fast} {
+    set sum 0.0
+    set latest -1e9
+    dict for {pin corners} $arrivals {
+      set time [expr {[dict get $corners $corner] * 1e12}]
+      set sum [expr {$sum + $time}]
+      if {[dict exists $::port_registers [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+        set latest [expr {max($latest, $time)}]
+      }
+    }
+    set worst [expr {max($worst, $latest - $sum / [dict size $arrivals])}]
+  }
+  return $worst
+}
+proc clock_pin_of {pin_name} {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK" && [$other isInputSignal]} {
+      return $other
+    }
+  }
+  return ""
+}
+# The launching register's clock pin on a path, or ""
+# (the last sequential cell's output along the path: a clock gate on the way
+# to the register is sequential too)
+proc launch_clock_pin {block path_end} {
+  set found ""
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+      set found [get_full_name $pin]
+    }
+  }
+  return $found
+}
+# side: capture (the endpoint's clock) or launch (the startpoint's clock)
+proc vt_clock_step {block kind side levels} {
+  set direction [expr {($kind eq "min") == ($side eq "capture") ? 1 : -1}]
+  set ends [find_timing_paths -path_delay $kind -group_path_count 400 -endpoint_path_count 1 -slack_max 0]
+  if {$side eq "capture"} {
+    set names [lmap path_end $ends {get_full_name [$path_end pin]}]
+  } else {
+    set names [lmap path_end $ends {launch_clock_pin $block $path_end}]
+  }
+  unset ends
+  set buffers {}
+  foreach name $names {
+    if {$name eq ""} continue
+    set clock_pin [clock_pin_of $name]
+    if {$clock_pin eq ""} continue
+    foreach buffer [lrange [clock_buffers_above $clock_pin] 0 [expr {$levels - 1}]] {
+      if {[lsearch -exact $buffers [$buffer getName]] < 0} {
+        lappend buffers [$buffer getName]
+      }
+    }
+  }
+  set lateness [port_register_lateness]
+  set limit [expr {max($lateness, 43.0)}]
+  set kept 0
+  set tried 0
+  foreach name $buffers {
+    set buffer [$block findInst $name]
+    set master [$buffer getMaster]
+    set next [vt_neighbour $master $direction]
+    if {$next eq ""} continue
+    incr tried
+    lassign [vt_worst min] hold hold_tns
+    lassign [vt_worst max] setup setup_tns
+    $buffer swapMaster $next
+    lassign [vt_worst min] new_hold new_hold_tns
+    lassign [vt_worst max] new_setup new_setup_tns
+    set keep [expr {$new_hold >= $hold - 0.05 && $new_setup >= $setup - 0.05}]
+    if {$kind eq "min"} {
+      set keep [expr {$keep && $new_hold_tns > $hold_tns + 0.1 && $new_setup_tns >= $setup_tns - 0.1}]
+    } else {
+      set keep [expr {$keep && $new_setup_tns > $setup_tns + 0.1 && $new_hold_tns >= $hold_tns - 0.1}]
+    }
+    if {$keep} {
+      set new_lateness [port_register_lateness]
+      set keep [expr {$new_lateness <= $limit}]
+    }
+    if {$keep} {
+      incr kept
+      puts [format "clock buffer %s to %s: setup %.1f (TNS %.1f), hold %.1f (TNS %.1f)" $name [$next getName] \
+        $new_setup $new_setup_tns $new_hold $new_hold_tns]
+    } else {
+      $buffer swapMaster $master
+    }
+  }
+  puts [format "clock buffers ahead of the %s of %s misses: %d tried, %d kept; port registers up to %.1f ps after the mean" \
+    $side [expr {$kind eq "min" ? "hold" : "setup"}] $tried $kept [port_register_lateness]]
+  return $kept
+}
+foreach {kind side} {min capture min launch max capture} {
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![vt_clock_step $block $kind $side 6]} break
+  }
+}
+vt_summary "after the clock steps"
+
+# Slew: the driver of each net with a pin over its limit, one flavour faster,
+# kept if the net's worst slew falls and the slacks through the cell hold as in
+# the swap rounds.
+proc vt_slew_step {block setup_margin hold_margin} {
+  set drivers [dict create]
+  foreach name [vt_slew_violation_pins] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$net getName]
+      }
+    }
+  }
+  set kept 0
+  dict for {name net_name} $drivers {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set next [vt_neighbour $master 1]
+    if {$next eq ""} continue
+    set pin [vt_output_pin $inst]
+    if {$pin eq ""} continue
+    set slew [vt_net_slew $net_name]
+    set setup [vt_pin_slack $pin max]
+    set hold [vt_pin_slack $pin min]
+    $inst swapMaster $next
+    if {[vt_net_slew $net_name] < $slew - 0.1 && [vt_pin_slack $pin max] >= min($setup, $setup_margin) \
+        && [vt_pin_slack $pin min] >= min($hold, $hold_margin)} {
+      incr kept
+    } else {
+      $inst swapMaster $master
+    }
+  }
+  puts "slew: [dict size $drivers] drivers of nets over the limit, $kept one flavour faster"
+  return $kept
+}
+proc vt_net_slew {net_name} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+for {set round 1} {$round <= 3} {incr round} {
+  if {![vt_slew_step $block $setup_margin $hold_margin]} break
+}
+puts "slew violations after: [vt_slew_violations]"
+
+# A last pass of both, since the later steps move slacks
+vt_rounds max $setup_margin $hold_margin
+vt_rounds min $hold_margin $setup_margin
+set end [vt_summary "after"]
+set shift_after [vt_shift_summary "after"]
+
+# Nothing but flavours may have changed
+set layout_after [layout_census $block]
+if {[dict size $layout_after] != [dict size $layout_before]} {
+  error "the cell count changed: [dict size $layout_before] to [dict size $layout_after]"
+}
+dict for {name layout} $layout_before {
+  if {![dict exists $layout_after $name] || [dict get $layout_after $name] ne $layout} {
+    error "cell $name changed its layout, place or orientation"
+  }
+}
+puts "flavours after: [vt_census $block]"
+puts "$start"
+puts "$end"
+puts "$shift_before"
+puts "$shift_after"
+
+write_db $::env(OUTPUT)
+# No wire moved, so the extraction read at the start stands for the new database.
+# Its report is made in a session of its own (flow/common/routed_report.tcl): in
+# this one, extracted again after the swaps, the report read bank 0's clock as it
+# was before its buffers' swaps (-38.3 ps of hold at FF), where a new session on
+# the written database read -31.0 ps with either extraction.
+file copy -force [file rootname $::env(INPUT)].spef [file rootname $::env(OUTPUT)].spef

@@ -1,0 +1,152 @@
+# Threshold swaps on a routed level: procedures, sourced by the Vt ECO stage.
+# A cell's threshold flavours (R, L and SL on ASAP7) share one layout and the same
+# pins, so a swap between them leaves every wire where it is, and the extracted
+# parasitics stay valid: the timing after the swaps is the timing of the final
+# layout, with no estimate of new wires in it. Each swap is kept only when it
+# helps the slack through the cell and leaves the other check's slack through the
+# cell no worse than it was, or above its margin.
+
+set ::vt_order {R L SL}
+
+# The master of the next flavour in a direction (+1 faster, -1 slower), or ""
+proc vt_neighbour {master direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch $::vt_order $flavour] + $direction}]
+  if {$index < 0 || $index >= [llength $::vt_order]} {
+    return ""
+  }
+  set other [[ord::get_db] findMaster $stem[lindex $::vt_order $index]]
+  return [expr {$other eq "NULL" ? "" : $other}]
+}
+
+# The name of a standard cell's output pin, or "" for none or several. Pins are
+# looked up by name at each use, since a swap may replace the pin objects.
+proc vt_output_pin {inst} {
+  set found ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      if {$found ne ""} {
+        return ""
+      }
+      set found [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $found
+}
+
+# The clock network's cells: every cell that drives a net of type CLOCK. Their
+# swaps would move clock arrivals, which the port registers' budgets and the
+# clock pins' slew count from, so they are left alone here.
+proc vt_clock_cells {block} {
+  set cells [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set cells [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  return $cells
+}
+
+# The names of the standard cells of a path's data part, from its startpoint on,
+# the launching register included, the capturing cell, ports and any macro or
+# block left out. Read through STA's own objects only: a path end does not
+# outlive a change of the netlist, so the names are taken before any swap.
+proc vt_data_cells {block path_end clock_cells} {
+  set pins [lreverse [[$path_end path] pins]]
+  set start 0
+  for {set i 0} {$i < [llength $pins]} {incr i} {
+    set pin [lindex $pins $i]
+    if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+      set start $i
+    }
+  }
+  set cells {}
+  foreach pin [lrange $pins $start end-1] {
+    if {[$pin is_top_level_port]} continue
+    set name [get_full_name [$pin instance]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $clock_cells $name]} continue
+    if {[lsearch -exact $cells $name] < 0} {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+
+# Slack through a cell, in ps: its output pin's worst max (setup) or min (hold)
+# slack over both corners. A pin with no path through it counts as far met.
+proc vt_pin_slack {pin_name kind} {
+  set slack [get_property [get_pins $pin_name] slack_$kind]
+  if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+    return 1e6
+  }
+  return $slack
+}
+
+# One round: every cell on the data part of each path that misses the check by
+# more than its margin is tried one flavour step away (faster for setup, slower
+# for hold), worst path first. Returns the number of swaps kept.
+proc vt_swap_round {block kind margin other_margin max_paths} {
+  set clock_cells [vt_clock_cells $block]
+  if {$kind eq "max"} {
+    set direction 1
+    set other min
+  } else {
+    set direction -1
+    set other max
+  }
+  set path_ends [find_timing_paths -path_delay $kind -group_path_count $max_paths \
+    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  set names {}
+  foreach path_end $path_ends {
+    lappend names {*}[vt_data_cells $block $path_end $clock_cells]
+  }
+  set paths [llength $path_ends]
+  unset path_ends
+  set tried [dict create]
+  set kept 0
+  set rejected 0
+  foreach name $names {
+    if {[dict exists $tried $name]} continue
+    dict set tried $name 1
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set next [vt_neighbour $master $direction]
+    if {$next eq ""} continue
+    set pin [vt_output_pin $inst]
+    if {$pin eq ""} continue
+    set before [vt_pin_slack $pin $kind]
+    set before_other [vt_pin_slack $pin $other]
+    $inst swapMaster $next
+    set after [vt_pin_slack $pin $kind]
+    set after_other [vt_pin_slack $pin $other]
+    if {$after > $before + 0.1 && $after_other >= min($before_other, $other_margin)} {
+      incr kept
+    } else {
+      $inst swapMaster $master
+      incr rejected
+    }
+  }
+  puts [format "vt swaps (%s), %d paths under %.1f ps: %d cells tried, %d swaps kept, %d undone" \
+    [expr {$kind eq "max" ? "setup, faster" : "hold, slower"}] $paths $margin \
+    [dict size $tried] $kept $rejected]
+  return $kept
+}
+
+# Share of the level's standard cells by flavour, as counted by cell
+proc vt_census {block} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  return $counts
+}
