@@ -247,3 +247,15 @@ on the stage's estimate (run top-e10); with 4 ps, 57 buffers took it to
 18.5 ps, and the mean itself moved from 547.8 to 520.2 ps (run top-e12). The
 margin is below what sign-off allows because the tower input registers' hold
 at FF counts from a register near the mean.
+
+After the ECO round, the threshold-swap stage moves clock buffers between the
+flavours of their cell too, with no wire changed: faster ahead of a capture
+that misses hold, slower ahead of a launch that misses hold and of a capture
+that misses setup, each kept only if the whole top gains and no port register
+comes later than 43 ps after the mean. On top-e12 it took bank 0's leaf and its
+parent to SLVT (bank 0's write data from -38.3 to -31.2 ps of hold at FF),
+nine other buffers (of gated subtrees, and copies that the ECO round's split
+step made) to SLVT, bank 4's leaf to RVT (the last
+10.7 ps of setup), and the root-level buffer ``wire17597`` from SLVT to RVT in two rounds,
+which moved the register tree's mean 15 ps later at SS; the port registers
+stayed at +34.1 ps (SS) and +41.7 ps (FF) of the mean (run top-v5).

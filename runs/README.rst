@@ -42,6 +42,9 @@ top-e14  72f0386      top      ECO GR      -193.2    n/a      -38.4  0         n
 top-e15  6576e85      top      ECO GR      -186.3    n/a      -39.1  0         n/a  n/a         round 2, buffers kept; own stop (12)
 top-g4   b7fddeb      top      global rt.  -1,347.8  n/a      -111   0         n/a  78,053.5    bank copy selects; reverted (13)
 top-s5   8754214      top      signoff     -161.0    -2,359   -38.3  0         0    78,052.6    OPEN: slack, clocks, electrical (14)
+tile-s2  f4388b6      tile     signoff     +11.3     0        +10.3  0         0    3,671.9     SIGNOFF PASS, clean checkout (15)
+top-v5   f4388b6      top      Vt swaps    +1.3      0        -31.0  n/a       n/a  78,052.6    on top-e12; no wire moved (16)
+top-s6   f4388b6      top      signoff     +1.3      0        -31.0  0         0    78,052.6    OPEN: slack (hold), clocks, electrical
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -67,6 +70,12 @@ top-s5   8754214      top      signoff     -161.0    -2,359   -38.3  0         0
 (13) Before the repair after global routing, which was stopped; cell area after the clock tree.
 (14) The full run again on top-e12's final database, without ``--record``, after the record row was removed; 27 checks
      pass and the record check finds the figures as recorded. Excerpt: ``excerpts/top-s5.signoff.txt``.
+(15) ``make signoff`` in a fresh clone (run clean-1): the tile's stages at 6325e60, this sign-off run at f4388b6,
+     whose changes touch only the top; see ``2026-12-27-top-threshold-swaps.rst``. Excerpt:
+     ``excerpts/tile-s2.signoff.txt``.
+(16) Threshold swaps only (stage ``5_4_vt``), on top-e12's database and extraction, no cell moved and no wire
+     changed; slacks from the stage's report in a session of its own, hold at FF (-0.9 ps at SS). Excerpt:
+     ``excerpts/top-v5.report.txt``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
@@ -78,4 +87,5 @@ Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-26-top-second-pass.rst`` (ECO tries, tile clock chains, FIFO grid and bumps, a reverted RTL trial),
 ``2026-12-26-top-third-pass.rst`` (denser upper grid, the ECO's clock steps and whole reroute),
 ``2026-12-26-top-eco-rounds.rst`` (ECO rounds with a global route from scratch),
-``2026-12-27-top-second-round.rst`` (the second ECO round and a copy select for each bank).
+``2026-12-27-top-second-round.rst`` (the second ECO round and a copy select for each bank),
+``2026-12-27-top-threshold-swaps.rst`` (threshold swaps on the routed top, its sign-off, and the clean rebuild).

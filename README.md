@@ -14,50 +14,49 @@ macros: eight calibration banks and four FIFO register files.
 
 ![Routed top](doc/images/tsc_top_routed.png)
 
-*The routed top after the first ECO round (run top-e12), 344.7 x 507.1 um, cell outlines only: the eight tiles in two legs of four, each with its calibration bank to the west, the four FIFO macros by the south edge, and the top's own cells (with fill) in the corridor and the corner. The northeast quarter is left out.*
+*The routed top after the first ECO round (run top-e12; the threshold swaps of run top-v5 move no cell and change no outline), 344.7 x 507.1 um, cell outlines only: the eight tiles in two legs of four, each with its calibration bank to the west, the four FIFO macros by the south edge, and the top's own cells (with fill) in the corridor and the corner. The northeast quarter is left out.*
 
 ## Status
 
 The tile is signed off: `signoff run signoff/tsc_tile.toml` gave SIGNOFF PASS
-in run tile-s1 (all 26 checks that apply). The top is not signed off. The
-third pass (commit `6edf77f`: M7 every 10.8 um, M8 every 5.4 um, M9 and bump
-columns every 25 um, M7 every 2.16 um over the FIFO macros) is routed with no
-router violation (run top-r3), and its final database now comes from the
-ECO stage's first round on it (run top-e12, flow of `1217701`): the clock
-steps (17 slow leaves split, 57 clock buffers to SLVT), the repair on the
-extracted wires, and a reroute of the whole top, globally from scratch (no
-overflow) and then in detail (no violation). Its full `signoff run` (run
-top-s4, flow of `26df83d`, with `--record`) passed 26 checks, DRC, LVS and
-IR among them, and the port registers' clock skew now passes; slack,
-clocks (clock pin slew) and electrical stay open under their pending rows, with setup -161.0 ps
-at SS (121 endpoints, against 720 and -207.8 ps without the ECO), hold
--38.3 ps at FF (109 endpoints) and 309 pins over the slew limit at SS
-(against 539). Its verdict line read SIGNOFF FAIL, for one item of our own
-making: the run wrote the top's figures to `runs/signoff.csv`, which left
-nothing failing under the pending row `tsc_top:record`, and signoff asks for
-such a row to be removed. With that row gone, a full run on the same
-database (run top-s5, commit `8754214`) read `SIGNOFF OPEN tsc_top (not
-signed off): 27 passed; open: slack, clocks, electrical`, with the same
-figures (`runs/excerpts/top-s5.signoff.txt`). A second ECO round on top-e12, tried twice, read -193.2 and
--186.3 ps on its new global routes and stopped before detailed routing (runs
-top-e14 and top-e15, `runs/2026-12-27-top-second-round.rst`), so top-e12
-stays the top's final database. The figures below come from the runs named,
-recorded in `runs/` with their commits.
+in run tile-s1 (all 26 checks that apply), and again in run tile-s2 on a
+tile rebuilt by `make signoff` in a fresh clone (27 checks, the same slacks,
+the record check within 2% of the recorded figures;
+`runs/excerpts/tile-s2.signoff.txt`). The top is not signed off. Its routed
+database comes from the ECO stage's first round (run top-e12, flow of
+`1217701`: clock steps, repair on the extracted wires, a reroute of the whole
+top with no router violation), and its final database from the threshold
+swaps on it (stage `5_4_vt`, run top-v5, flow of `f4388b6`): cells, clock
+buffers and slew drivers moved between the R, L and SL flavours of the same
+layout, with no cell moved and no wire changed, so the slacks that the stage
+read on top-e12's extraction are those of the final layout. Its full
+`signoff run` with `--record` (run top-s6, `runs/excerpts/top-s6.signoff.txt`)
+reads SIGNOFF OPEN: setup now passes at every corner (+1.3 ps at SS, against
+-161.0 ps on top-e12); hold misses by 31.0 ps at FF at bank 0's write data (53
+endpoints, against 109 and -38.3 ps), by 9.2 ps at TT and 0.9 ps at SS at
+register scan inputs; 122 pins are over the slew limit at SS (against 309) and
+26 register clock pins over 60 ps at TT (worst 105.4 ps). Those three stay
+open under their pending rows: each needs a routing change (delay cells at
+bank 0's pins, buffers, clock leaf splits), and a detailed route on this flow
+reroutes every net however small the change
+(`runs/2026-12-27-top-threshold-swaps.rst`).
+DRC, LVS, IR and the other checks pass. The figures below come from the runs
+named, recorded in `runs/` with their commits.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 891 ps at SS, setup and hold slack >= 0 | setup +11.3 ps SS, hold +10.3 ps FF (signoff) | tile-s1 |
-| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup -161.0 ps SS (121 endpoints; TT passes), hold -38.3 ps FF (109 endpoints) (signoff, first ECO round); without ECO -207.8 and -56.0 | top-s4, top-s5, top-s3 |
-| Flat timing across levels | slack >= 0 | setup -191.4 ps SS, hold -38.3 ps FF (`make flat-timing`, first ECO round); without ECO -235.0 and -43.0 | top-s4, top-s3 |
+| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup +1.3 ps SS (passes at every corner), hold -31.0 ps FF (53 endpoints), -9.2 ps TT, -0.9 ps SS (signoff, threshold swaps on the first ECO round); first ECO round alone -161.0 and -38.3; without ECO -207.8 and -56.0 | top-s6, top-s4, top-s3 |
+| Flat timing across levels | slack >= 0 | setup -199.5 ps SS inside tiles 4 and 5 (from the top's settings registers), hold -31.0 ps FF (`make flat-timing`, threshold swaps); first ECO round -191.4 and -38.3 | top-s6, top-s4 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
 | Tile outline | 2:1 at 52% | 116.64 x 58.32 um, 52.0% at floorplan, 56.0% routed | tile-r1 |
 | Top outline | L, NE quarter left out, channels at most 12 um | 344.7 x 507.1 um L, channels 5.4 um, routed with no violation | top-r3, top-e12 |
 | Column registers | within 1 um of their slots | 1,148 registers, worst 0.000 um | tile-r2 |
-| SLVT share | at most 35% at each level | tile 14.3%; top 8.8% after the first ECO round | tile-r2, top-e12 |
+| SLVT share | at most 35% at each level | tile 14.3%; top 9.4% after the threshold swaps (8.8% after the first ECO round) | tile-r2, top-v5 |
 | Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,992 synthesized (signoff's size check passes); top 67,690 routed after the ECO (66,805 before) | tile-p2, top-e12 |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top passes at 2% (signoff, 95 VDD and 100 VSS bumps as sources; 1.06% VDD and 1.23% VSS on top-s3) | tile-s1, top-s3, top-s4 |
-| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 106.4 ps (26 pins over) and port registers within the limit at every corner (signoff, first ECO round); without ECO 173.1 ps and 62.2 ps | tile-s1, top-s4, top-s5, top-s3 |
+| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 105.4 ps (26 pins over) and port registers within the limit at every corner (signoff, threshold swaps); first ECO round 106.4 ps; without ECO 173.1 ps and 62.2 ps | tile-s1, top-s6, top-s4, top-s3 |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff); with the `orbits` run and the 37-cycle latency check, top 26 of 30 and 19 of 20 (CI of 8754214); with the tile's own bench as an extra bench, tile 29 of 30 and 20 of 20 (CI of 9953c89) | tile-s1, top-s2 |
 | Coverage | 90% lines and branches | 100% at both levels (signoff) | tile-s1, top-s2 |
 | Scan | every chain flushed | tile: 4 chains pass (`make scan-flush-tile`); top: 36 chains pass on the final netlist from the first ECO round (`make scan-flush-top`) | tile-r2, top-s4 |
@@ -67,37 +66,45 @@ section).
 
 Open, in `signoff/pending` and the runs records:
 
-- Top timing and slew (run top-s4). The first ECO round's reroute made some
-  nets long that its repair had seen short: the worst setup path runs from
-  the copy register through a NOR2x1 that drives 24.8 fF at 400 ps of slew
-  into the write data of banks 4 to 6 (-161.0 ps at SS); hold misses by up to
-  38.3 ps at FF at bank 0's write data and register scan inputs; 309 pins are
-  over the slew limit at SS, worst 460 ps, many on the scan enable's branches
-  at the leader merge registers. A second ECO round (stage `5_4_eco`)
-  repaired to +0.6 ps on the old wires, and its global route from scratch
-  then read -193.2 ps, and -186.3 ps with every buffer kept and 20% slew
-  margin, all on the write data of banks 4 and 5 (runs top-e14, top-e15):
-  whole-reroute rounds do not converge on these paths. A copy select
-  register for each bank was tried a second time (run top-g4, commit
-  `b7fddeb`), with the same result as the first trial: two cells a bit at
-  the banks, 30 extra global route iterations and -1,347.8 ps before repair.
-  It was reverted, and the RTL is as frozen. Hold misses at the FIFO macros'
-  read enables and the banks' write data share their pins with setup paths,
-  so no delay cell fits there.
-- Top clock pins' slew (run top-s4): 26 register clock pins over 60 ps at
-  TT, worst 106.4 ps (64 pins up to 173.1 ps without the ECO). The split step
-  works on the wires before the reroute, so leaves that the reroute makes
-  slow are left as they come. The port registers now pass sign-off's skew
-  limit at every corner.
-- Flat timing on the ECO'd top (`make flat-timing`, run top-s4): FLAT FAIL,
-  setup -191.4 ps at SS and hold -38.3 ps at FF. Flat, the port budgets
-  count from a register inside a tile, since the mean arrival then takes the
-  tiles' registers in (their mean lies 58.7 ps after the top's at SS).
-- `make signoff` from a clean checkout has not been run to its end. A run on
-  a fresh clone of `97be9c2` was started in the build cache (tile first); it
-  had not finished when this landed, and it takes longer than a working
-  session (about 1 hour for the tile, 4.5 hours for the top to its ECO, and
-  sign-off and own checks after).
+- Top hold, slew and clock pin slew (run top-s6). Hold misses by 31.0 ps at
+  FF at bank 0's write data: bank 0's clock leaf reaches it about 130 ps after
+  the launching registers, its AO21 and NOR2 cells are already at the slowest
+  flavour, and the buffer ahead of them also carries banks 4 to 6's setup
+  paths (+1.3 ps), so only delay cells at bank 0's pins can close it. 122 pins
+  are over the slew limit at SS, worst 448 ps, many on the scan enable's
+  branches at the leader merge registers, and 26 clock pins over 60 ps at TT,
+  on leaves that the first ECO's reroute made slow. All three need routing
+  changes. On this flow a detailed route reroutes every net even for five
+  new buffers (a scratch test on the tile: every net of a sample of 572 came
+  out with a new length), and the rounds that rerouted the top did not
+  converge on the copy select's paths (runs top-e12 to top-e15). A copy
+  select register for each bank was tried twice and reverted (runs top-g4
+  and an earlier one); the RTL is as frozen.
+- Flat timing (`make flat-timing`, run top-s6): FLAT FAIL, setup -199.5 ps at
+  SS inside tiles 4 and 5, on paths from the top's `active_settings`
+  registers through long top nets into the hold cells at the tiles' inputs,
+  and the same hold misses as sign-off. Sign-off's top-level check, on the
+  tile's timing views, passes these paths. The tile's views carry a single
+  setup and hold value for each input pin, with no dependence on the slew at
+  the pin, which is a likely cause of the difference; it has not been shown.
+  The flat port budgets count from a register inside a tile (their mean lies
+  43.5 ps after the top's at SS).
+- The threshold-swap stage's clock step may reach the root of the register
+  tree: it took `wire17597` from SL to R for 1.4 ps of hold, and the register
+  tree's mean arrival moved 15 ps later at SS. The port registers stay within
+  sign-off's limit; a bound on how high the step reaches was not added.
+- `make signoff` from a clean checkout has not yet run to its end. The clean
+  rebuild in the build cache (a fresh clone, now at `f4388b6` and later) found
+  and had fixed a crash in the tile's ECO, a make variable that the top's
+  targets read before it was set, and a first ECO round that would not have
+  rebuilt top-e12; its tile passed sign-off (run tile-s2). The top was in
+  placement when this landed, and it takes longer than a working session
+  (about 4.5 hours to the top's ECO, then the swaps, sign-off and own checks).
+- `duplicates` lists two pairs that the threshold-swap stage adds: its
+  port-register search and its clock-path walk repeat code of
+  `flow/common/stage_report.tcl` and `flow/common/eco.tcl`. Sharing them would
+  change those two files, which every routed stage of both levels depends on,
+  and would make the clean rebuild start again from the tile's clock tree.
 - Mutants that survive sign-off's mutant check, which passes at both levels.
   The `orbits` run (orbit numbers up to 2^14) and the bench's check of the
   RTL's 37-cycle header latency now catch the orbit count's bit 14 and the
@@ -167,11 +174,13 @@ checks and the floorplan check, and `signoff run --early` on both levels.
 ## Full build
 
 `make signoff` rebuilds both levels from the sources to GDS, ECO included
-(tile first, then the top on the tile's views), runs `signoff run` on each
+(tile first, then the top on the tile's views; the top's final database comes
+from its ECO round and the threshold swaps after it), runs `signoff run` on each
 level into `build/signoff/NAME`, then the project's own checks (scan flush
 of both levels, flat timing, four-state reset, the tile at three sizes) and
 collects the hand-off views in `build/handoff`: GDS, LEF, Liberty at the slow,
 typical and fast corners, netlist, SPEF and SDC of each level. It takes
 several hours on 15 cores. The top's stages run on 14 threads, pinned to
-cores 0 to 13 (`TOP_THREADS`, `TOP_CPUS`), as every stage of the current top build did; the
-tile's on 8.
+cores 0 to 13 (`TOP_THREADS`, `TOP_CPUS`), as every stage of the current top
+build up to its ECO round did (the threshold swaps, the final stage and the
+views of run top-v5 ran on 5 threads, on cores 10 to 14); the tile's on 8.
