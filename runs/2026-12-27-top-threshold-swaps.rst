@@ -172,15 +172,45 @@ top-e12's netlist, run top-s4). The swaps change no connection and no cell
 function, only flavours, and sign-off's gate-level simulation passed on the
 new netlist.
 
+A targeted round with the other nets' global routes kept (run top-x1)
+---------------------------------------------------------------------
+
+A scratch script (not part of the flow) on the final database of top-v5 and
+its extraction, 4 threads, judged at global route, with no detailed route:
+the incremental global route started first, then delay cells (HB3xp67, placed
+at the pin) ahead of every macro input short of 5 ps of hold with more than
+60 ps of setup, ``repair_design`` with no margin, and the ECO's leaf split at
+52 ps of slew at SS; new cells legalised with every other cell locked, the
+changed nets' wires destroyed, and the incremental global route ended with 30
+iterations and congestion allowed.
+
+- 56 delay cells: hold -31.0 to -21.9 ps at FF (TNS -342.2 to -129.9), setup
+  unchanged (+1.3 ps). ``repair_design``: 35 buffers on 60 nets, slew misses
+  (both corners) 236 to 67. 18 leaves split: hold -65.3 ps, setup -0.8 ps,
+  with no repair after them.
+- 226 changed nets. The incremental global route ended with congestion
+  (GRT-0115) after dropping the non-default rule of four gated clock roots
+  (GRT-0273), in 315 s; 35 changed nets got guides more than three times
+  their pins' box plus 20 um (a net of 13.9 um to 446.9 um, a clock root of
+  66.0 um to 917.1 um). On the global routes of every net: setup -2,450.8 ps,
+  hold -1,549.4 ps.
+
+So the router's incremental mode, started on a routed top, finds it
+congested where its own route from scratch found no overflow (runs top-e12 to
+top-e15), with 226 changed nets as with 2,062 (run top-e10). A round that
+keeps the other nets' wires has to route the changed nets with the others held
+as fixed wiring, and not through the incremental global route; that was not
+tried.
+
 Left open
 ---------
 
 - Hold at bank 0's write data (-31.0 ps FF), slew (122 pins at SS) and clock
   pin slew (26 pins): each needs a routing change, and a detailed route here
-  reroutes every net. A round that adds only delay cells at bank 0's pins,
-  buffers on the scan enable's branches and leaf splits, with the global
-  routes of every other net kept, has not been tried; top-e10's incremental
-  global route on 2,062 changed nets ended congested and detoured them.
+  reroutes every net. Delay cells at the macros' pins, ``repair_design`` and
+  leaf splits mend much of it before routing (run top-x1), but the
+  incremental global route detours the changed nets; routing them with every
+  other net held as fixed wiring is the next thing to try.
 - The flat setup miss into the tiles' settings inputs, and the tiles' views
   with constant input constraints.
 - The clean rebuild's top, which was in its clock tree stage when this was

@@ -45,6 +45,7 @@ top-s5   8754214      top      signoff     -161.0    -2,359   -38.3  0         0
 tile-s2  f4388b6      tile     signoff     +11.3     0        +10.3  0         0    3,671.9     SIGNOFF PASS, clean checkout (15)
 top-v5   f4388b6      top      Vt swaps    +1.3      0        -31.0  n/a       n/a  78,052.6    on top-e12; no wire moved (16)
 top-s6   f4388b6      top      signoff     +1.3      0        -31.0  0         0    78,052.6    OPEN: slack (hold), clocks, electrical
+top-x1   f4388b6      top      ECO GR      -2,450.8  n/a      -1549  yes       n/a  n/a         targeted round, GR kept; detours (17)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -76,6 +77,9 @@ top-s6   f4388b6      top      signoff     +1.3      0        -31.0  0         0
 (16) Threshold swaps only (stage ``5_4_vt``), on top-e12's database and extraction, no cell moved and no wire
      changed; slacks from the stage's report in a session of its own, hold at FF (-0.9 ps at SS). Excerpt:
      ``excerpts/top-v5.report.txt``.
+(17) A trial script on top-v5's database (``trials/top-x1.tcl``, committed after the run), judged on the global
+     routes of every net after an incremental global route that ended congested; hold at FF. Before routing the
+     trial read -21.9 ps of hold; see ``2026-12-27-top-threshold-swaps.rst``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),

@@ -77,7 +77,13 @@ Open, in `signoff/pending` and the runs records:
   changes. On this flow a detailed route reroutes every net even for five
   new buffers (a scratch test on the tile: every net of a sample of 572 came
   out with a new length), and the rounds that rerouted the top did not
-  converge on the copy select's paths (runs top-e12 to top-e15). A copy
+  converge on the copy select's paths (runs top-e12 to top-e15). A targeted
+  round on the swapped top (56 delay cells at macro pins, 35 slew buffers, 18
+  leaf splits; run top-x1, judged at global route) took hold at FF to -21.9
+  ps before routing, but the router's incremental mode found the routed top
+  congested and detoured 35 of its 226 changed nets by up to 30 times their
+  length. Routing the changed nets with the others held as fixed wiring has
+  not been tried. A copy
   select register for each bank was tried twice and reverted (runs top-g4
   and an earlier one); the RTL is as frozen.
 - Flat timing (`make flat-timing`, run top-s6): FLAT FAIL, setup -199.5 ps at
