@@ -164,8 +164,13 @@ hold cell at the tile's input, 514 ps from the buffer's output to the hold
 cell's. The tile's timing views hold one setup and one hold value for each
 input pin (``cfg_threshold[11]``: setup -27.2 and -1.5 ps, rise and fall), with
 no table over the slew at the pin, so sign-off's top-level check, which reads
-those views, cannot see a slow edge there. That this is the cause was not
-shown. Excerpt: ``excerpts/top-s6.flat_timing.txt``.
+those views, cannot see a slow edge there. An own STA session on the final
+top (its netlist and extraction, the tiles' slow views) read the slew at the
+four tile pins on that net: 358, 624, 746 and 755 ps at SS, tile 4's
+``cfg_threshold[2]`` last, where the top-level check reads +16.7 ps of setup.
+The tiles' views set no slew limit on their pins, so neither the top's repair
+nor sign-off's slew check (320 ps, worst 448 ps at a standard cell's pin)
+counts these pins. Excerpt: ``excerpts/top-s6.flat_timing.txt``.
 
 Not run again on the new final database: the top's scan flush (last on
 top-e12's netlist, run top-s4). The swaps change no connection and no cell
@@ -211,7 +216,10 @@ Left open
   leaf splits mend much of it before routing (run top-x1), but the
   incremental global route detours the changed nets; routing them with every
   other net held as fixed wiring is the next thing to try.
-- The flat setup miss into the tiles' settings inputs, and the tiles' views
-  with constant input constraints.
+- The flat setup miss into the tiles' settings inputs, driven with slews up
+  to 755 ps at SS, and the tiles' views, which carry constant input
+  constraints and no slew limit on their pins. A slew limit on the views'
+  input pins would let the top's repair and sign-off see these nets; it needs
+  the top to run again from its clock tree.
 - The clean rebuild's top, which was in its clock tree stage when this was
   written.

@@ -90,9 +90,11 @@ Open, in `signoff/pending` and the runs records:
   SS inside tiles 4 and 5, on paths from the top's `active_settings`
   registers through long top nets into the hold cells at the tiles' inputs,
   and the same hold misses as sign-off. Sign-off's top-level check, on the
-  tile's timing views, passes these paths. The tile's views carry a single
-  setup and hold value for each input pin, with no dependence on the slew at
-  the pin, which is a likely cause of the difference; it has not been shown.
+  tile's timing views, passes these paths (+16.7 ps at tile 4's
+  `cfg_threshold[2]`). The top drives those settings inputs with slews up to
+  755 ps at SS, and the tile's views carry a single setup and hold value for
+  each input pin and no slew limit, so neither the top's repair nor
+  sign-off's slew check counts those pins.
   The flat port budgets count from a register inside a tile (their mean lies
   43.5 ps after the top's at SS).
 - The threshold-swap stage's clock step may reach the root of the register
