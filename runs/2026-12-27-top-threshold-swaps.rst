@@ -130,6 +130,15 @@ to 13 for the top, 8 for the tile:
 - Top: synthesis, floorplan, global placement and placement ran; the run was
   stopped (SIGSTOP) during the placement report for the top's sign-off below,
   about 45 minutes, and started again after it.
+- Against the build folder: the tile's synthesis, placement, clock tree,
+  global and detailed route are the same bytes; its ECO'd and final
+  databases differ, and its timing views differ by hundredths of a
+  picosecond (the build folder's tile ECO was made by the ECO script of
+  ``cb4e59b``). The top's synthesis netlist is the same; its databases differ
+  from the first one on, which bytes alone do not explain (the top reads the
+  tile's files from the checkout's own folder), and its placement report read
+  +13.7 ps of setup against +21.6 ps. The clean top will have figures of its
+  own.
 
 Sign-off of the threshold-swapped top (run top-s6)
 --------------------------------------------------

@@ -105,9 +105,14 @@ Open, in `signoff/pending` and the runs records:
   rebuild in the build cache (a fresh clone, now at `f4388b6` and later) found
   and had fixed a crash in the tile's ECO, a make variable that the top's
   targets read before it was set, and a first ECO round that would not have
-  rebuilt top-e12; its tile passed sign-off (run tile-s2). The top was in
-  placement when this landed, and it takes longer than a working session
-  (about 4.5 hours to the top's ECO, then the swaps, sign-off and own checks).
+  rebuilt top-e12; its tile passed sign-off (run tile-s2). Its tile is the
+  build folder's through detailed routing, byte for byte; its ECO'd tile
+  differs (the build folder's was made by an older ECO script), its timing
+  views by hundredths of a picosecond, and the top's placement differs from
+  the build folder's (+13.7 against +21.6 ps in its report), so the clean top
+  will have figures of its own, not top-e12's. The top was in global routing when this landed,
+  and it takes longer than a working session (about 3.5 hours more to the
+  top's ECO, then the swaps, sign-off and own checks).
 - `duplicates` lists two pairs that the threshold-swap stage adds: its
   port-register search and its clock-path walk repeat code of
   `flow/common/stage_report.tcl` and `flow/common/eco.tcl`. Sharing them would
