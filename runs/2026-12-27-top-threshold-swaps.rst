@@ -177,9 +177,9 @@ those views, cannot see a slow edge there. An own STA session on the final
 top (its netlist and extraction, the tiles' slow views) read the slew at the
 four tile pins on that net: 358, 624, 746 and 755 ps at SS, tile 4's
 ``cfg_threshold[2]`` last, where the top-level check reads +16.7 ps of setup.
-The tiles' views set no slew limit on their pins, so neither the top's repair
-nor sign-off's slew check (320 ps, worst 448 ps at a standard cell's pin)
-counts these pins. Excerpt: ``excerpts/top-s6.flat_timing.txt``.
+The tiles' views set no slew limit on their pins. The top's repair left these
+nets alone, and sign-off's slew check (320 ps; worst 448 ps, at a standard
+cell's pin) does not list these pins; why it does not was not looked into. Excerpt: ``excerpts/top-s6.flat_timing.txt``.
 
 Not run again on the new final database: the top's scan flush (last on
 top-e12's netlist, run top-s4). The swaps change no connection and no cell

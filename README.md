@@ -93,8 +93,9 @@ Open, in `signoff/pending` and the runs records:
   tile's timing views, passes these paths (+16.7 ps at tile 4's
   `cfg_threshold[2]`). The top drives those settings inputs with slews up to
   755 ps at SS, and the tile's views carry a single setup and hold value for
-  each input pin and no slew limit, so neither the top's repair nor
-  sign-off's slew check counts those pins.
+  each input pin and no slew limit of their own. The top's repair left
+  those nets alone, and sign-off's slew check (worst 448 ps, at a standard
+  cell's pin) does not list those pins.
   The flat port budgets count from a register inside a tile (their mean lies
   43.5 ps after the top's at SS).
 - The threshold-swap stage's clock step may reach the root of the register
