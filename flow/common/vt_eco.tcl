@@ -46,28 +46,10 @@ proc vt_slew_violations {} {
 # The pins over their slew limit, read from STA's own report
 proc vt_slew_violation_pins {} {
   tee -quiet -variable text {report_check_types -max_slew -violators}
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    }
-  }
-  if {[llength $pins] != [vt_slew_violations]} {
-    error "[llength $pins] pins read from the slew report, [vt_slew_violations] counted"
-  }
-  return $pins
+  return [vt_parse_slew_violations $text [vt_slew_violations]]
 }
 
-# The layout of every cell, to prove at the end that nothing but flavours changed
-proc layout_census {block} {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} layout
-    dict set cells [$inst getName] [list $layout [$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
-set layout_before [layout_census $block]
+set layout_before [vt_layout_census $block]
 set flavours_before [vt_census $block]
 
 # Shift paths: the scan enable held at 1, as the shift mode holds it, over the
@@ -328,15 +310,7 @@ set end [vt_summary "after"]
 set shift_after [vt_shift_summary "after"]
 
 # Nothing but flavours may have changed
-set layout_after [layout_census $block]
-if {[dict size $layout_after] != [dict size $layout_before]} {
-  error "the cell count changed: [dict size $layout_before] to [dict size $layout_after]"
-}
-dict for {name layout} $layout_before {
-  if {![dict exists $layout_after $name] || [dict get $layout_after $name] ne $layout} {
-    error "cell $name changed its layout, place or orientation"
-  }
-}
+vt_check_layouts $layout_before [vt_layout_census $block]
 puts "flavours after: [vt_census $block]"
 puts "$start"
 puts "$end"

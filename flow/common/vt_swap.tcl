@@ -150,3 +150,44 @@ proc vt_census {block} {
   }
   return $counts
 }
+
+# The layout of every cell (its master less the flavour), its place and its
+# orientation, by name
+proc vt_layout_census {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} layout
+    dict set cells [$inst getName] [list $layout [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# Stops with an error unless two censuses of vt_layout_census hold the same
+# cells with the same layouts, places and orientations: nothing but flavours
+# may change. Checked on bad inputs by tests/vt_checks.tcl.
+proc vt_check_layouts {before after} {
+  if {[dict size $after] != [dict size $before]} {
+    error "the cell count changed: [dict size $before] to [dict size $after]"
+  }
+  dict for {name layout} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $layout} {
+      error "cell $name changed its layout, place or orientation"
+    }
+  }
+}
+
+# The pin names of the violations in the text of 'report_check_types -max_slew
+# -violators', which must be as many as STA counts: a line that the pattern
+# misses stops the stage. Checked on bad inputs by tests/vt_checks.tcl.
+proc vt_parse_slew_violations {text count} {
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  if {[llength $pins] != $count} {
+    error "[llength $pins] pins read from the slew report, $count counted"
+  }
+  return $pins
+}

@@ -181,6 +181,7 @@ bash .ci/run
 ```
 
 It installs pytest and runs `make ci`: the reference model's tests, the
+threshold-swap stage's own checks on good and bad inputs (`make vt-checks`), the
 sign-off command's lock, design, bench and mutant checks of both levels, the
 tile's flow through global placement with its constraint, macro and supply
 checks and the floorplan check, and `signoff run --early` on both levels.
