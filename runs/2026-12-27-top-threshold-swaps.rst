@@ -44,7 +44,8 @@ read after the swaps are those of the final layout. The stage
   place or orientation.
 
 Scratch runs on top-e12's database and extraction (4 threads on cores 11 to 14,
-beside the clean rebuild):
+beside the clean rebuild), each with the stage script as it then stood, before
+its commit; the figures are the script's own summary at the end of the run:
 
 =========  ==========================================  ===========  ==================
 Run        What                                        Setup        Hold FF (TNS)
@@ -86,6 +87,14 @@ Two things found on the way:
   later at SS (519.9 to 535.1 ps). The port registers stay at +34.1 ps (SS)
   and +41.7 ps (FF) of the mean. A limit on how high the clock step may reach
   would have left it out; it was not added before sign-off.
+
+The stage's two own checks (no cell may change its layout, place or
+orientation; the slew report's lines must all be read) are procedures in
+``flow/common/vt_swap.tcl`` since ``682fd1a``, and ``tests/vt_checks.tcl``
+(``make vt-checks``, part of ``make ci``) runs them on one good and six bad
+layout pairs and one good and three bad slew reports: each bad input stops
+them. The harness itself reported a failure on its first run, from its own
+comparison of a list with a bracketed pin name, and exited 1.
 
 Run top-v5 is the committed stage under make in the build folder (flow of
 ``f4388b6``, 5 threads on cores 10 to 14): 730 s, the same swaps as top-v4; its
