@@ -104,6 +104,14 @@ report in a session of its own, the final stage, GDS and views after it
 worst register clock pin slew 108.4 ps at SS, and 9.4% SLVT (6,388 of 67,670
 cells, limit 35%).
 
+After the checks became procedures (``682fd1a``), make ran the stage and
+everything after it again in the build folder (run top-v6, 5 threads on cores
+10 to 14, beside the clean rebuild's ECO and CI): 926 s. The stage's database,
+the final DEF and netlist, the final report and the slow timing view came out
+with the same checksums or text as top-v5's; the GDS's checksum differs (the
+stream carries the time it was written; its bytes were not compared further).
+Sign-off was not run again.
+
 The clean rebuild (run clean-1)
 -------------------------------
 

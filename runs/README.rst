@@ -46,6 +46,7 @@ tile-s2  f4388b6      tile     signoff     +11.3     0        +10.3  0         0
 top-v5   f4388b6      top      Vt swaps    +1.3      0        -31.0  n/a       n/a  78,052.6    on top-e12; no wire moved (16)
 top-s6   f4388b6      top      signoff     +1.3      0        -31.0  0         0    78,052.6    OPEN: slack (hold), clocks, electrical
 top-x1   f4388b6      top      ECO GR      -2,450.8  n/a      -1549  yes       n/a  n/a         targeted round, GR kept; detours (17)
+top-v6   682fd1a      top      Vt swaps    +1.3      0        -31.0  n/a       n/a  78,052.6    top-v5 again; same database (16)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.

@@ -26,7 +26,8 @@ the record check within 2% of the recorded figures;
 database comes from the ECO stage's first round (run top-e12, flow of
 `1217701`: clock steps, repair on the extracted wires, a reroute of the whole
 top with no router violation), and its final database from the threshold
-swaps on it (stage `5_4_vt`, run top-v5, flow of `f4388b6`): cells, clock
+swaps on it (stage `5_4_vt`, run top-v5, flow of `f4388b6`; made again with
+the same bytes by run top-v6 at `682fd1a`): cells, clock
 buffers and slew drivers moved between the R, L and SL flavours of the same
 layout, with no cell moved and no wire changed, so the slacks that the stage
 read on top-e12's extraction are those of the final layout. Its full
@@ -111,14 +112,18 @@ Open, in `signoff/pending` and the runs records:
   differs (the build folder's was made by an older ECO script), its timing
   views by hundredths of a picosecond, and the top's placement differs from
   the build folder's (+13.7 against +21.6 ps in its report), so the clean top
-  will have figures of its own, not top-e12's. The top was in global routing when this landed,
-  and it takes longer than a working session (about 3.5 hours more to the
-  top's ECO, then the swaps, sign-off and own checks).
+  will have figures of its own, not top-e12's. The top was routed in detail
+  (no violation, 74 minutes; -185.6 ps setup and -40.5 ps hold at FF before
+  its ECO) and was in its ECO round when this landed. A stop ends the
+  rebuild's runs, and it needs about 3.5 hours more from its ECO round (the
+  ECO, the swaps, sign-off and own checks).
 - `duplicates` lists two pairs that the threshold-swap stage adds: its
   port-register search and its clock-path walk repeat code of
   `flow/common/stage_report.tcl` and `flow/common/eco.tcl`. Sharing them would
   change those two files, which every routed stage of both levels depends on,
   and would make the clean rebuild start again from the tile's clock tree.
+  It also lists the trial script of run top-x1 (`runs/trials/top-x1.tcl`),
+  whose legalisation of new cells repeats nine lines of the ECO script.
 - Mutants that survive sign-off's mutant check, which passes at both levels.
   The `orbits` run (orbit numbers up to 2^14) and the bench's check of the
   RTL's 37-cycle header latency now catch the orbit count's bit 14 and the
