@@ -7,24 +7,40 @@ HANDOFF_DIR := $(BUILD)/handoff
 
 # Every level to GDS and its views, tile first, then the command on each level and our own checks.
 # A level's run goes to build/signoff/NAME, where the top's levels check finds the tile's.
-signoff: signoff-tile signoff-top own-checks handoff
+# The top's targets pick the tile's views when make reads flow/top.mk: the hardened
+# tile's LEF and Liberty if they exist then, else the outline's. In one make from a
+# clean checkout they did not exist yet, so the whole top was built on the outline's
+# views, which sign-off's macros check found (12 differences from the tile's LEF;
+# clean rebuild of f4388b6). So each step after the tile runs in a make of its own,
+# started once the tile's views are there, and the top's stops unless they are.
+signoff:
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+	$(MAKE) own-checks
+	$(MAKE) handoff
 
 signoff-tile: tile-views
 	signoff run signoff/tsc_tile.toml -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/tsc_tile
 
-signoff-top: signoff-tile top-views
+signoff-top: top-tile-views top-views
 	signoff run signoff/tsc_top.toml -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/tsc_top
+
+# The top's build needs the hardened tile's views at the time make reads its files
+.PHONY: top-tile-views
+top-tile-views:
+	@test "$(TOP_TILE_LEF)" = "$(TILE_DIR)/tsc_tile.lef" -a "$(TOP_TILE_LIB)" = "$(TILE_DIR)/tsc_tile_slow.lib" \
+	  || { echo "the top would be built on the tile's outline views: build the tile's views first (make tile-views)"; exit 1; }
 
 # Checks that the command does not make: chains flushed through the netlists, timing
 # flat across the hierarchy, four-state reset, the tile at other sizes
-own-checks: tile-views top-views
+own-checks: top-tile-views tile-views top-views
 	$(MAKE) scan-flush-tile scan-flush-top flat-timing sim-x bench-tile
 	@cat $(TILE_BUILD)/reports/vt_share.5_3_eco.txt $(TOP_BUILD)/reports/vt_share.$(TOP_FINAL_FROM).txt
 	@cat $(TILE_BUILD)/reports/columns.6_final.txt | tail -n 5
 	@grep -E "^(cells|cell area|utilization)" $(TILE_BUILD)/reports/6_final.rpt
 
 # Views for chip integration, one folder a level
-handoff: tile-views top-views
+handoff: top-tile-views tile-views top-views
 	@for level in tsc_tile tsc_top; do \
 	  source=$(BUILD)/$$level; target=$(HANDOFF_DIR)/$$level; \
 	  rm -rf $$target; mkdir -p $$target; \

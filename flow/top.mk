@@ -219,6 +219,36 @@ $(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/vt_eco.tcl flow/co
 	$(call top_stage,5_4_vt_report,$(TOP_CORNER_ENV) OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
 	  REPORT=$(TOP_BUILD)/reports/5_4_vt.rpt $(TOP_OPENROAD) flow/common/routed_report.tcl)
 
+# Held-wire ECO on the threshold swaps' result: delay cells at hold misses, leaf
+# splits and the electrical repair,
+# the new and resized cells legalised with every other cell locked; then only
+# the changed nets are routed, in a session from the DEF with every other net
+# held as fixed wiring, and their routes are spliced into the DEF. The other
+# nets keep their wires byte for byte, and so their extraction.
+TOP_HELD := $(TOP_BUILD)/5_5_held
+$(TOP_HELD)/patched.def: $(TOP_BUILD)/5_4_vt.odb flow/common/held_eco.tcl flow/common/eco.tcl $(TOP_CORNERS)
+	@rm -rf $(TOP_HELD)
+	$(call top_stage,5_5_held_edit,$(TOP_CORNER_ENV) INPUT=$< OUT_DIR=$(TOP_HELD) SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/5_5_held.rpt $(TOP_OPENROAD) flow/common/held_eco.tcl)
+
+$(TOP_BUILD)/5_5_held.odb: $(TOP_HELD)/patched.def flow/common/held_route.py flow/common/held_route.sh \
+    flow/common/def_text.py flow/common/splice_def.py \
+    flow/common/held_load.tcl flow/common/held_report.tcl flow/common/extract.tcl $(TOP_CORNERS)
+	$(call top_stage,5_5_held_route,OUT_DIR=$(TOP_HELD) MACRO_LEFS="$(TOP_MACRO_LEFS)" bash flow/common/held_route.sh $(TOP_PYTHON))
+	$(call top_stage,5_5_held_splice,OUT_DIR=$(TOP_HELD) python3 flow/common/splice_def.py)
+	$(call top_stage,5_5_held_load,OUT_DIR=$(TOP_HELD) OUTPUT=$(TOP_HELD)/loaded.odb MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	  $(TOP_OPENROAD) flow/common/held_load.tcl)
+	$(call top_stage,5_5_held_report,$(TOP_CORNER_ENV) INPUT=$(TOP_HELD)/loaded.odb OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/5_5_held_extracted.rpt $(TOP_OPENROAD) flow/common/held_report.tcl)
+
+# Threshold swaps again, on the held-wire ECO's extracted result
+$(TOP_BUILD)/5_6_vt.odb: $(TOP_BUILD)/5_5_held.odb flow/common/vt_eco.tcl flow/common/vt_swap.tcl \
+    flow/common/routed_report.tcl $(TOP_CORNERS)
+	$(call top_stage,5_6_vt,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/5_6_vt.rpt $(TOP_OPENROAD) flow/common/vt_eco.tcl)
+	$(call top_stage,5_6_vt_report,$(TOP_CORNER_ENV) OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/5_6_vt.rpt $(TOP_OPENROAD) flow/common/routed_report.tcl)
+
 # Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout
 # The final database comes from the threshold swaps on the first ECO round
 # (5_4_vt on top-e12). The second ECO round stopped itself before its detailed

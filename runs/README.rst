@@ -47,6 +47,9 @@ top-v5   f4388b6      top      Vt swaps    +1.3      0        -31.0  n/a       n
 top-s6   f4388b6      top      signoff     +1.3      0        -31.0  0         0    78,052.6    OPEN: slack (hold), clocks, electrical
 top-x1   f4388b6      top      ECO GR      -2,450.8  n/a      -1549  yes       n/a  n/a         targeted round, GR kept; detours (17)
 top-v6   682fd1a      top      Vt swaps    +1.3      0        -31.0  n/a       n/a  78,052.6    top-v5 again; same database (16)
+clean-1  f4388b6      top      signoff     +5.4      0        -61.6  0         4    n/a         FAIL: on the outline's views (18)
+top-h1   (19)         top      held route  n/a       n/a      n/a    0         622  n/a         GR blind to held wires; stopped
+top-h2   (19)         top      held route  n/a       n/a      n/a    0         41   n/a         GR of every net first; stalled
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -82,6 +85,12 @@ top-v6   682fd1a      top      Vt swaps    +1.3      0        -31.0  n/a       n
      routes of every net after an incremental global route that ended congested; hold at FF. Before routing the
      trial read -21.9 ps of hold; see ``2026-12-27-top-threshold-swaps.rst``.
 
+(18) ``make signoff`` in a fresh clone, resumed at f4388b6: the top's sign-off (hold at FF, DRC markers counted);
+     every top stage had read the tile's outline views. Excerpt: ``excerpts/clean-1.top.signoff.txt``; see
+     ``2026-12-27-top-held-wire-eco.rst``.
+(19) The held-wire stage's scripts as they stood before the commit that lands them, on the edit session's output
+     from top-v5; DRC is the detailed route's violation count when stopped. See ``2026-12-27-top-held-wire-eco.rst``.
+
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
 ``2026-12-25-top-placement.rst`` (top placed on the L floorplan),
@@ -93,4 +102,5 @@ Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-26-top-third-pass.rst`` (denser upper grid, the ECO's clock steps and whole reroute),
 ``2026-12-26-top-eco-rounds.rst`` (ECO rounds with a global route from scratch),
 ``2026-12-27-top-second-round.rst`` (the second ECO round and a copy select for each bank),
-``2026-12-27-top-threshold-swaps.rst`` (threshold swaps on the routed top, its sign-off, and the clean rebuild).
+``2026-12-27-top-threshold-swaps.rst`` (threshold swaps on the routed top, its sign-off, and the clean rebuild),
+``2026-12-27-top-held-wire-eco.rst`` (the clean rebuild's end, and routing only the changed nets).

@@ -1,0 +1,128 @@
+The clean rebuild's end, and a held-wire ECO on the top
+=======================================================
+
+What ``2026-12-27-top-threshold-swaps.rst`` left open: the clean rebuild
+(``make signoff`` in a fresh clone at f4388b6, in the build cache) had reached
+the top's final database and slow view; the top's hold at FF (bank 0), slew and
+clock pin slew each needed a routing change, and a detailed route on this flow
+reroutes every net. Times are wall clock on this machine. Slacks are at SS
+unless marked FF.
+
+The clean rebuild's end (run clean-1)
+-------------------------------------
+
+The rebuild was resumed with the same command (``make signoff TOP_CPUS=0-13
+TOP_THREADS=14 SIGNOFF_FULL_CORES=13``, still at f4388b6, no pull). It ran the
+top's typical and fast views, the tile's sign-off again (SIGNOFF PASS, 27
+checks, as run tile-s2) and the top's sign-off, which read SIGNOFF FAIL
+(``excerpts/clean-1.top.signoff.txt``):
+
+- failed: ``macros`` (12 differences from the tile's LEF that the layout was
+  made with: the obstructions on the six threshold implant layers and on M1 to
+  M6), ``lvs`` (16 shorts between top nets into the tiles, such as
+  ``u_tower_input.tile_et[238]`` to ``[251]``), ``drc`` (M2.S.6 once and
+  V2.S.2 three times, at x = 54.7 um, the west tiles' edge), and ``record``
+  (setup +5.4 ps against -161.0 recorded, hold -61.6 ps against -38.3);
+- open: ``slack`` (hold -48.5 ps at SS, -57.5 at TT, -61.6 at FF, 84
+  endpoints at FF, at register scan inputs in the record merge), ``clocks``
+  (21 clock pins over 60 ps at TT, worst 158.4 ps), ``electrical`` (303 pins
+  over the slew limit at SS);
+- 23 passed, among them ``equiv``, ``bench``, ``mutants``, ``ir``,
+  ``routing``, ``constrained`` and ``sdc``. make stopped there, so the own
+  checks and the hand-off views of the clean rebuild did not run.
+
+The cause, read from ``flow/top.mk`` and the two LEFs: the top's targets pick
+the tile's views when make reads the file (``TOP_TILE_LEF := $(if
+$(wildcard ...))``), the hardened tile's if they exist then, else the
+outline's that the top builds from the tile's floorplan. In one ``make
+signoff`` from a clean checkout they did not exist when make started, so every
+stage of the top, from synthesis on, was built on the outline's LEF and
+Liberty. The outline's obstructions on M1 to M6 stop 0.47 um short of the
+tile's top and bottom edges (y from 0.517 to 57.803 um, against 0.043 to
+58.307 in the hardened tile's LEF); the pins are the same. The top's router
+used those strips, where the tile's own layout has metal: hence the shorts and
+the spacing markers at the tiles' edges. The build folder's top was made in
+later make runs, with the hardened tile's views (its sign-off, run top-s6,
+passes ``macros``, ``lvs`` and ``drc``). This, and not the tile's views
+differing by hundredths of a picosecond, is why the clean top differed from the
+build folder's; the earlier record's reading was wrong.
+
+Fix (``flow/signoff.mk``): ``make signoff`` runs the tile's sign-off, the top's,
+the own checks and the hand-off each in a make of its own, started after the
+step before, and the top's steps stop at once (target ``top-tile-views``)
+unless make picked the hardened tile's LEF and Liberty. Not yet run from a
+clean checkout: the top takes about six hours from synthesis, more than this
+session had left.
+
+The held-wire ECO (stage ``5_5_held``)
+--------------------------------------
+
+The idea from the kit's notes on ECOs: route only the changed nets, in a
+session read from a DEF, with every other net held as fixed special wiring,
+and splice their routes back into the DEF, so that every other net keeps its
+wires byte for byte and its extraction. The stage, in four sessions:
+
+1. ``flow/common/held_eco.tcl`` on the threshold swaps' database and
+   extraction: delay cells (HB3xp67) at each macro or register data input short
+   of 5 ps of hold at FF with 60 ps of setup to spare, placed at the pin, for
+   up to four rounds; then the ECO round's leaf split at 52 ps of clock slew at
+   SS; then ``repair_design`` with no margin and the scan enable released; new
+   and resized cells legalised with every other cell locked (the stage stops if
+   any other cell moved); the changed nets' wires destroyed; the DEF written.
+2. ``flow/common/held_route.sh`` and ``held_route.py``: the DEF read into a new
+   session, every net global-routed, every routed net then made special with its
+   segments, vias and patches as special wires, and the changed nets routed in
+   detail.
+3. ``flow/common/splice_def.py``: the changed nets' entries from the routed
+   DEF put into the patched one (vias and non-default rules must match).
+4. ``held_load.tcl`` and ``held_report.tcl``: the spliced DEF read into a new
+   database, extracted and reported.
+
+The DEF text steps (``flow/common/def_text.py``) are checked on good and bad
+inputs by ``tests/held_checks.py`` (``make held-checks``, in ``make ci``).
+
+The tile first (scratch, one core)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On the routed tile (5_3_eco's database), with the leaf split at 40 ps so that
+it had something to do: one leaf split, one delay cell, 5 changed nets. The
+held route made 28,949 nets special (617,994 shapes, 50,442 of them patches),
+and the detailed route went from 49 violations to none in six passes (570 s).
+Extracted afterwards: setup +11.3 ps, hold +10.3 ps at FF, as before the edit,
+where the placement estimate after the split had read +4.3 and -2.8 ps. Made
+again with the scripts as refactored, the spliced DEF was the same, byte for
+byte. The patch reader first missed the 141 patches written with ``TAPER``;
+it now stops on any patch line that it cannot read.
+
+The top
+^^^^^^^
+
+The edit session (897 s on one core; runs top-h1 to top-h3 route its output) on
+top-v5's database and extraction, which read setup +1.3 ps and hold -31.0 ps at FF (TNS -342.2):
+
+- 30 delay cells in the first round, none in the second (no pin left short
+  of hold had 60 ps of setup): hold -33.6 ps (TNS -256.3) on the estimate;
+- 18 leaves split: setup -35.4 ps, hold -44.1 ps on the estimate, which reads
+  the changed clock nets from placement;
+- ``repair_design``: slew misses at both corners 236 to 67;
+- no cell of the input moved; 175 changed nets.
+
+The route, on 10 and then 14 threads:
+
+=======  ==========================================================  ============================
+Run      Route                                                       Result
+=======  ==========================================================  ============================
+top-h1   the held nets made special first, then global route         stopped after 10 passes:
+                                                                     4,483 violations to 622
+top-h2   global route of every net first, then the held nets made    stopped after 16 passes:
+         special                                                     1,260 to 41, 4 minutes a
+                                                                     pass at the end
+=======  ==========================================================  ============================
+
+In top-h1 the global router read the top as empty (0.08% of its resource
+used): it does not see a signal net's special wires, so its guides for the
+changed nets crossed full tracks. In top-h2 it counted the routed nets' wires
+(resource 9.4 million, against 11.5 million in the flow's own global route
+with the same layer adjustments), and the detailed route came down fast,
+then held at about 41 violations (spacing and shorts on M2 to M6) while the
+passes grew to four minutes each.

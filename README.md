@@ -83,8 +83,10 @@ Open, in `signoff/pending` and the runs records:
   leaf splits; run top-x1, judged at global route) took hold at FF to -21.9
   ps before routing, but the router's incremental mode found the routed top
   congested and detoured 35 of its 226 changed nets by up to 30 times their
-  length. Routing the changed nets with the others held as fixed wiring has
-  not been tried. A copy
+  length. Routing only the changed nets with every other net held as fixed
+  wiring is the new stage `5_5_held` (runs top-h1 to top-h3, in
+  `runs/2026-12-27-top-held-wire-eco.rst`); it is not yet the source of the
+  final database. A copy
   select register for each bank was tried twice and reverted (runs top-g4
   and an earlier one); the RTL is as frozen.
 - Flat timing (`make flat-timing`, run top-s6): FLAT FAIL, setup -199.5 ps at
@@ -103,20 +105,20 @@ Open, in `signoff/pending` and the runs records:
   tree: it took `wire17597` from SL to R for 1.4 ps of hold, and the register
   tree's mean arrival moved 15 ps later at SS. The port registers stay within
   sign-off's limit; a bound on how high the step reaches was not added.
-- `make signoff` from a clean checkout has not yet run to its end. The clean
-  rebuild in the build cache (a fresh clone, now at `f4388b6` and later) found
-  and had fixed a crash in the tile's ECO, a make variable that the top's
-  targets read before it was set, and a first ECO round that would not have
-  rebuilt top-e12; its tile passed sign-off (run tile-s2). Its tile is the
-  build folder's through detailed routing, byte for byte; its ECO'd tile
-  differs (the build folder's was made by an older ECO script), its timing
-  views by hundredths of a picosecond, and the top's placement differs from
-  the build folder's (+13.7 against +21.6 ps in its report), so the clean top
-  will have figures of its own, not top-e12's. The top was routed in detail
-  (no violation, 74 minutes; -185.6 ps setup and -40.5 ps hold at FF before
-  its ECO) and was in its ECO round when this landed. A stop ends the
-  rebuild's runs, and it needs about 3.5 hours more from its ECO round (the
-  ECO, the swaps, sign-off and own checks).
+- `make signoff` from a clean checkout ran to the top's sign-off (run
+  clean-1, a fresh clone at `f4388b6` in the build cache): the tile signed off
+  (SIGNOFF PASS, run tile-s2), the top read SIGNOFF FAIL (`macros`, `lvs`
+  with 16 shorts, `drc`, `record`; `runs/excerpts/clean-1.top.signoff.txt`),
+  and make stopped before the own checks. The cause was the make file, not the
+  design: the top's targets pick the tile's views when make reads
+  `flow/top.mk`, and in one make from a clean checkout the hardened tile's did
+  not exist yet, so the whole top was built on the outline's LEF, whose
+  obstructions stop 0.47 um short of the tile's top and bottom edges. The
+  build folder's top was built later on the hardened tile's views (run top-s6
+  passes those checks). `make signoff` now runs each level's steps in a make of
+  its own and stops the top's unless the hardened tile's views were picked;
+  that has not yet run from a clean checkout (about six hours for the top
+  alone). See `runs/2026-12-27-top-held-wire-eco.rst`.
 - `duplicates` lists two pairs that the threshold-swap stage adds: its
   port-register search and its clock-path walk repeat code of
   `flow/common/stage_report.tcl` and `flow/common/eco.tcl`. Sharing them would
