@@ -212,29 +212,37 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/eco.tcl flow/comm
 # of macros with hold misses, drivers of nets over the slew limit. No cell moves
 # and no wire changes, so the slacks read here on the extracted wires are the
 # final layout's.
-$(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/vt_eco.tcl flow/common/vt_swap.tcl \
-    flow/common/routed_report.tcl $(TOP_CORNERS)
-	$(call top_stage,5_4_vt,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
-	  REPORT=$(TOP_BUILD)/reports/5_4_vt.rpt $(TOP_OPENROAD) flow/common/vt_eco.tcl)
-	$(call top_stage,5_4_vt_report,$(TOP_CORNER_ENV) OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
-	  REPORT=$(TOP_BUILD)/reports/5_4_vt.rpt $(TOP_OPENROAD) flow/common/routed_report.tcl)
+# A threshold-swap stage from one routed and extracted database to the next,
+# with its report in a session of its own
+TOP_VT_INPUTS := flow/common/vt_eco.tcl flow/common/vt_swap.tcl flow/common/routed_report.tcl $(TOP_CORNERS)
+define top_vt_stage
+	$(call top_stage,$(1),$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/$(1).rpt $(TOP_OPENROAD) flow/common/vt_eco.tcl)
+	$(call top_stage,$(1)_report,$(TOP_CORNER_ENV) OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/$(1).rpt $(TOP_OPENROAD) flow/common/routed_report.tcl)
+endef
+$(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_VT_INPUTS)
+	$(call top_vt_stage,5_4_vt)
 
-# Held-wire ECO on the threshold swaps' result: delay cells at hold misses, leaf
-# splits and the electrical repair,
+# Held-wire ECO on the threshold swaps' result: delay cells at hold misses and
+# the electrical repair,
 # the new and resized cells legalised with every other cell locked; then only
 # the changed nets are routed, in a session from the DEF with every other net
 # held as fixed wiring, and their routes are spliced into the DEF. The other
 # nets keep their wires byte for byte, and so their extraction.
 TOP_HELD := $(TOP_BUILD)/5_5_held
+# The leaf splits are left out: their copies hang on the gated clocks' root nets,
+# and the held route did not converge on those (run top-h4).
 $(TOP_HELD)/patched.def: $(TOP_BUILD)/5_4_vt.odb flow/common/held_eco.tcl flow/common/eco.tcl $(TOP_CORNERS)
 	@rm -rf $(TOP_HELD)
-	$(call top_stage,5_5_held_edit,$(TOP_CORNER_ENV) INPUT=$< OUT_DIR=$(TOP_HELD) SDC=$(TOP_SDC_FUNC) \
+	$(call top_stage,5_5_held_edit,$(TOP_CORNER_ENV) INPUT=$< OUT_DIR=$(TOP_HELD) SDC=$(TOP_SDC_FUNC) HELD_SPLIT_LEAVES=0 \
 	  REPORT=$(TOP_BUILD)/reports/5_5_held.rpt $(TOP_OPENROAD) flow/common/held_eco.tcl)
 
 $(TOP_BUILD)/5_5_held.odb: $(TOP_HELD)/patched.def flow/common/held_route.py flow/common/held_route.sh \
     flow/common/def_text.py flow/common/splice_def.py \
     flow/common/held_load.tcl flow/common/held_report.tcl flow/common/extract.tcl $(TOP_CORNERS)
-	$(call top_stage,5_5_held_route,OUT_DIR=$(TOP_HELD) MACRO_LEFS="$(TOP_MACRO_LEFS)" bash flow/common/held_route.sh $(TOP_PYTHON))
+	$(call top_stage,5_5_held_route,OUT_DIR=$(TOP_HELD) MACRO_LEFS="$(TOP_MACRO_LEFS)" HELD_ROUTE_ITERS=8 \
+	  bash flow/common/held_route.sh $(TOP_PYTHON))
 	$(call top_stage,5_5_held_splice,OUT_DIR=$(TOP_HELD) python3 flow/common/splice_def.py)
 	$(call top_stage,5_5_held_load,OUT_DIR=$(TOP_HELD) OUTPUT=$(TOP_HELD)/loaded.odb MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	  $(TOP_OPENROAD) flow/common/held_load.tcl)
@@ -242,12 +250,8 @@ $(TOP_BUILD)/5_5_held.odb: $(TOP_HELD)/patched.def flow/common/held_route.py flo
 	  REPORT=$(TOP_BUILD)/reports/5_5_held_extracted.rpt $(TOP_OPENROAD) flow/common/held_report.tcl)
 
 # Threshold swaps again, on the held-wire ECO's extracted result
-$(TOP_BUILD)/5_6_vt.odb: $(TOP_BUILD)/5_5_held.odb flow/common/vt_eco.tcl flow/common/vt_swap.tcl \
-    flow/common/routed_report.tcl $(TOP_CORNERS)
-	$(call top_stage,5_6_vt,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
-	  REPORT=$(TOP_BUILD)/reports/5_6_vt.rpt $(TOP_OPENROAD) flow/common/vt_eco.tcl)
-	$(call top_stage,5_6_vt_report,$(TOP_CORNER_ENV) OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
-	  REPORT=$(TOP_BUILD)/reports/5_6_vt.rpt $(TOP_OPENROAD) flow/common/routed_report.tcl)
+$(TOP_BUILD)/5_6_vt.odb: $(TOP_BUILD)/5_5_held.odb $(TOP_VT_INPUTS)
+	$(call top_vt_stage,5_6_vt)
 
 # Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout
 # The final database comes from the threshold swaps on the first ECO round

@@ -50,9 +50,18 @@ build folder's; the earlier record's reading was wrong.
 Fix (``flow/signoff.mk``): ``make signoff`` runs the tile's sign-off, the top's,
 the own checks and the hand-off each in a make of its own, started after the
 step before, and the top's steps stop at once (target ``top-tile-views``)
-unless make picked the hardened tile's LEF and Liberty. Not yet run from a
-clean checkout: the top takes about six hours from synthesis, more than this
-session had left.
+unless make picked the hardened tile's LEF and Liberty. Not yet run in full
+from a clean checkout: the top takes about six hours from synthesis, more than
+this session had left. In the clean rebuild's folder, at e575b87, with its
+top moved aside: ``make top-tile-views top-place TOP_CPUS=14 TOP_THREADS=1``
+(run clean-2) built the top's synthesis, floorplan and placement on the
+hardened tile's views (the blackbox netlist from ``build/tsc_tile/tsc_tile.lef``)
+and its floorplan check passed. Its netlist and floorplan database are the
+build folder's, byte for byte; its placement is not (15,734 of 63,611 cells
+placed elsewhere, by 0.16 um at the median): it ran on one thread, where the
+build folder's ran on 14, and the placer's result depends on the thread count.
+The clean-1 top's netlist was also the build folder's: synthesis reads the tile
+as a black box.
 
 The held-wire ECO (stage ``5_5_held``)
 --------------------------------------
@@ -117,6 +126,14 @@ top-h1   the held nets made special first, then global route         stopped aft
 top-h2   global route of every net first, then the held nets made    stopped after 16 passes:
          special                                                     1,260 to 41, 4 minutes a
                                                                      pass at the end
+top-h3   rounds: 8 passes, then the held nets that the violations    round 1: 1,260 to 73 (811 s),
+         name released and the changed and released nets routed      60 held nets released; round
+         again; one failure of the script itself                     2 misread (see below)
+top-h4   the same rounds, with the script's errors caught (three     73, then 21 (17 released),
+         rounds)                                                     then 18 (12 released):
+                                                                     stopped by the stage
+top-h5   no leaf splits: 130 changed nets; four rounds of 8          8 (7 released), 9 (8), 7
+         passes, then a fifth of 20 by hand (see below)              (7), 4 (4); the fifth: below
 =======  ==========================================================  ============================
 
 In top-h1 the global router read the top as empty (0.08% of its resource
@@ -126,3 +143,39 @@ changed nets crossed full tracks. In top-h2 it counted the routed nets' wires
 with the same layer adjustments), and the detailed route came down fast,
 then held at about 41 violations (spacing and shorts on M2 to M6) while the
 passes grew to four minutes each.
+
+In top-h3, round 2 (235 nets) ended its global route with congestion
+(GRT-0116, 5 overflows) and the detailed router then refused the congested
+guides (DRT-0352). ``evalTclString`` prints an OpenROAD error and returns, so
+the script went on, read round 1's violation report again, found no held net
+in it and stopped with "none on a held net". The script now runs every Tcl
+command under ``catch`` and stops on any error, removes the report before each
+detailed route, and lets the global route end with congestion (the detailed
+route may still find room).
+
+Run top-h4 repeated round 1 exactly (the same counts pass by pass, 832 s),
+then came down to 21 and 18 violations. 17 of the last 18 touch one of the
+gated clocks' root nets ``clknet_0__53032_`` to ``clknet_0__53036_`` (and one of
+them bank 0's SRAM), around bank 0 at x = 42 to 49 um, y = 277 to 320 um; the
+other is a changed net against VDD. Those roots are changed nets because the
+leaf splits hang their copies on the split leaf's parent net, and the roots
+carry the tree's non-default rule (double spacing), which the held wires leave
+no room for. So the next run leaves the leaf splits out (``HELD_SPLIT_LEAVES=0``
+for the top): the clock pin slew stays open, and the held route has only the
+delay cells' and the electrical repair's nets to route. The rounds' limit
+went from three to four.
+
+Run top-h5: the edit session without the leaf splits (7 minutes on 14
+threads) put in the same 30 delay cells; ``repair_design`` again took the slew
+misses from 236 to 67; 130 changed nets, and on the placement estimate setup
++1.3 ps and hold -49.5 ps at FF (TNS -492.7). The route's four rounds, 8
+passes each, left 8, 9, 7 and 4 violations (432, 404, 457 and 431 s), each
+round on other held nets, which the next round released (26 in all), and the
+stage stopped after its fourth round. Since each round lands on new held nets,
+the stage now runs five rounds and gives its last one 20 passes
+(``HELD_ROUNDS``, ``HELD_LAST_ITERS``), and the recipe pins 8 passes for the
+others. Round 5 was run by hand, with the committed script's settings for that
+round, on the 26 nets that rounds 1 to 4 had released
+(``trials/top-h5-round5.sh``; the commands are the recipe's), followed by
+the recipe's splice, load and report steps. The make target itself was not run
+again with five rounds.

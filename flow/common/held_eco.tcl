@@ -151,11 +151,19 @@ foreach inst [$block getInsts] {
     set ::clock_split $index
   }
 }
-for {set round 1} {$round <= 2} {incr round} {
-  if {![split_slow_leaves $block $clock_slew]} break
-  reread
+# HELD_SPLIT_LEAVES=0 leaves them out: on the top, the split copies hang on the
+# gated clocks' root nets (non-default rule, double spacing), which then have to
+# be routed again through the held wires, and every violation that the held
+# route left after three rounds touched one of those roots (run top-h4).
+if {![info exists ::env(HELD_SPLIT_LEAVES)] || $::env(HELD_SPLIT_LEAVES)} {
+  for {set round 1} {$round <= 2} {incr round} {
+    if {![split_slow_leaves $block $clock_slew]} break
+    reread
+  }
+  summary "after the leaf splits"
+} else {
+  note "leaf splits left out (HELD_SPLIT_LEAVES=0)"
 }
-summary "after the leaf splits"
 
 # 3. Slew: the electrical repair with the scan enable released, as in global
 # routing. The tiles' input pins have no slew limit in the tiles' views, and

@@ -67,7 +67,17 @@ unknown = [n for n in patches if block.findNet(n) is None]
 if unknown:
     fail('patches on nets that the database does not have: %s' % unknown[:5])
 
-tcl = design.evalTclString
+evaluate = design.evalTclString
+
+
+def tcl(command):
+    """A Tcl command that must succeed: evalTclString prints an OpenROAD error
+    and returns, so the script went on after the global router's GRT-0116 and
+    the detailed router's DRT-0352 and read the report of the round before."""
+    if evaluate('catch {%s} held_message' % command).strip() != '0':
+        fail('%s: %s' % (command.split()[0], evaluate('set held_message')))
+
+
 top = os.environ['TOP_LAYER']
 tcl('set_thread_count %s' % os.environ['THREADS'])
 tcl('set_routing_layers -signal M2-%s -clock M2-%s' % (top, top))
@@ -82,7 +92,9 @@ tcl('set_routing_layers -signal M2-%s -clock M2-%s' % (top, top))
 tcl('set_global_routing_layer_adjustment M2-M3 0.25')
 tcl('set_global_routing_layer_adjustment M4-%s 0.05' % top)
 start = time.time()
-tcl('global_route -congestion_iterations 30 -congestion_report_file %s/congestion.rpt -verbose' % out_dir)
+# Congestion is allowed: with held nets released, the global route of a later
+# round overflowed on 5 edges (GRT-0116), and the detailed route may still find room.
+tcl('global_route -congestion_iterations 30 -allow_congestion -congestion_report_file %s/congestion.rpt -verbose' % out_dir)
 print('global route of every net: %.0f s' % (time.time() - start), flush=True)
 
 start = time.time()
@@ -128,6 +140,8 @@ if set(left) != routed_nets:
 print('nets to route: %d' % len(left), flush=True)
 
 iterations = int(os.environ.get('HELD_ROUTE_ITERS', '10'))
+if os.path.exists(out_dir + '/route_drc.rpt'):
+    os.remove(out_dir + '/route_drc.rpt')
 start = time.time()
 tcl('detailed_route -output_drc %s/route_drc.rpt -droute_end_iter %d -verbose 1' % (out_dir, iterations))
 print('detailed route: %.0f s' % (time.time() - start), flush=True)
