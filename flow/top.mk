@@ -258,8 +258,10 @@ $(TOP_BUILD)/5_6_vt.odb: $(TOP_BUILD)/5_5_held.odb $(TOP_VT_INPUTS)
 # (5_4_vt on top-e12). The second ECO round stopped itself before its detailed
 # route (run top-e15), so nothing takes it by default: TOP_FINAL_FROM=5_4_eco
 # would, 5_3_eco takes the first round without the swaps, and 5_2_route
-# detailed routing's database without any ECO. TOP_FINAL_FROM is set at the head
-# of this file, since top-route and top-final name it.
+# detailed routing's database without any ECO, and 5_6_vt the held-wire ECO
+# with the swaps after it, whose route left 5 violations after five rounds
+# (run top-h5). TOP_FINAL_FROM is set at the head of this file, since
+# top-route and top-final name it.
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb flow/common/finish.tcl flow/common/extract.tcl $(TOP_CORNERS)
 	$(call top_stage,6_final,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
 	  REPORT=$(TOP_BUILD)/reports/6_final.rpt $(TOP_OPENROAD) flow/common/finish.tcl)

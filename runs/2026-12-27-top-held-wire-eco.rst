@@ -133,7 +133,7 @@ top-h4   the same rounds, with the script's errors caught (three     73, then 21
          rounds)                                                     then 18 (12 released):
                                                                      stopped by the stage
 top-h5   no leaf splits: 130 changed nets; four rounds of 8          8 (7 released), 9 (8), 7
-         passes, then a fifth of 20 by hand (see below)              (7), 4 (4); the fifth: below
+         passes, then a fifth of 20 by hand (see below)              (7), 4 (4); fifth: 5
 =======  ==========================================================  ============================
 
 In top-h1 the global router read the top as empty (0.08% of its resource
@@ -179,3 +179,27 @@ round, on the 26 nets that rounds 1 to 4 had released
 (``trials/top-h5-round5.sh``; the commands are the recipe's), followed by
 the recipe's splice, load and report steps. The make target itself was not run
 again with five rounds.
+
+Round 5 (20 passes, 575 s) left 5 violations: two shorts between a changed
+and a released net on M3, and three M3 spacing markers between the released
+net ``_17938_`` and the VDD and VSS rails at x = 50.2 um, y = 354 to 356 um,
+which no release can clear. A sixth round by hand, beyond the stage's five
+(28 released nets, 20 passes, 463 s), left 7. The counts after each round, 8,
+9, 7, 4, 5 and 7, show no convergence: each round moves the conflict to other
+nets. So the stage is not the final database's source; its timing on
+extracted wires has not been measured on a clean route.
+
+Left open
+---------
+
+- The held-wire route's convergence. The changed nets sit in the crowded
+  corridor by the west banks (the violations lie at x = 42 to 51 um); the
+  next thing to try is to place the delay cells and buffers where the held
+  wires leave room, or to release a whole window of held nets around each
+  violation at once rather than the nets that it names.
+- ``make signoff`` from a clean checkout with the new order (the top from
+  synthesis on the hardened tile's views), and its placement on 14 threads
+  against the build folder's.
+- Everything that ``2026-12-27-top-threshold-swaps.rst`` left open on the
+  top: hold at FF at bank 0, slew, clock pin slew, and the flat setup miss into
+  the tiles' settings inputs.

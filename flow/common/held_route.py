@@ -151,6 +151,8 @@ except def_text.DefError as error:
     fail('route_drc.rpt: %s' % error)
 print('detailed route violations: %d' % len(violations), flush=True)
 if violations:
+    # Kept for a look at the layout and timing only; the splice never reads it
+    tcl('write_def %s/routed_violations.def' % out_dir)
     named = set().union(*violations)
     release = sorted(n for n in named if n not in routed_nets and block.findNet(n) is not None
                      and block.findNet(n).isSpecial() and block.findNet(n).getSigType() in ('SIGNAL', 'CLOCK'))

@@ -40,7 +40,9 @@ register scan inputs; 122 pins are over the slew limit at SS (against 309) and
 open under their pending rows: each needs a routing change (delay cells at
 bank 0's pins, buffers, clock leaf splits), and a detailed route on this flow
 reroutes every net however small the change
-(`runs/2026-12-27-top-threshold-swaps.rst`).
+(`runs/2026-12-27-top-threshold-swaps.rst`); a new stage that routes only the
+changed nets, with every other net's wires held, did not route clean (run
+top-h5, `runs/2026-12-27-top-held-wire-eco.rst`).
 DRC, LVS, IR and the other checks pass. The figures below come from the runs
 named, recorded in `runs/` with their commits.
 
@@ -84,9 +86,16 @@ Open, in `signoff/pending` and the runs records:
   ps before routing, but the router's incremental mode found the routed top
   congested and detoured 35 of its 226 changed nets by up to 30 times their
   length. Routing only the changed nets with every other net held as fixed
-  wiring is the new stage `5_5_held` (runs top-h1 to top-h3, in
-  `runs/2026-12-27-top-held-wire-eco.rst`); it is not yet the source of the
-  final database. A copy
+  wiring is the new stage `5_5_held` (`runs/2026-12-27-top-held-wire-eco.rst`):
+  30 delay cells at hold misses and `repair_design`'s buffers (slew misses 236
+  to 67 on the estimate), 130 changed nets, routed with the other 72,000 nets'
+  wires kept byte for byte. Its detailed route does not reach zero violations:
+  after five rounds, each releasing the held nets that the last violations
+  named, 5 were left (run top-h5; 3 of them against the power rails at
+  x = 50.2 um), and a sixth round by hand left 7. With the leaf splits in (run top-h4), the gated clocks' root
+  nets had to be rerouted and blocked it. So the stage is not the source of
+  the final database, which stays top-v5's, and its timing after extraction
+  was never measured. A copy
   select register for each bank was tried twice and reverted (runs top-g4
   and an earlier one); the RTL is as frozen.
 - Flat timing (`make flat-timing`, run top-s6): FLAT FAIL, setup -199.5 ps at
@@ -189,6 +198,7 @@ bash .ci/run
 
 It installs pytest and runs `make ci`: the reference model's tests, the
 threshold-swap stage's own checks on good and bad inputs (`make vt-checks`), the
+held-wire stage's DEF checks on good and bad inputs (`make held-checks`), the
 sign-off command's lock, design, bench and mutant checks of both levels, the
 tile's flow through global placement with its constraint, macro and supply
 checks and the floorplan check, and `signoff run --early` on both levels.
@@ -201,8 +211,13 @@ from its ECO round and the threshold swaps after it), runs `signoff run` on each
 level into `build/signoff/NAME`, then the project's own checks (scan flush
 of both levels, flat timing, four-state reset, the tile at three sizes) and
 collects the hand-off views in `build/handoff`: GDS, LEF, Liberty at the slow,
-typical and fast corners, netlist, SPEF and SDC of each level. It takes
-several hours on 15 cores. The top's stages run on 14 threads, pinned to
+typical and fast corners, netlist, SPEF and SDC of each level. Each of those
+four steps runs in a make of its own, so that the top's targets see the
+hardened tile's views (`make top-tile-views` stops the top's steps otherwise).
+It takes several hours on 15 cores; with this order it has not yet run from a
+clean checkout to its end (run clean-1 ran before it, clean-2 only to the top's
+placement). The held-wire stage (`5_5_held`, then `5_6_vt`) is not in it:
+`TOP_FINAL_FROM=5_6_vt` would take it. The top's stages run on 14 threads, pinned to
 cores 0 to 13 (`TOP_THREADS`, `TOP_CPUS`), as every stage of the current top
 build up to its ECO round did (the threshold swaps, the final stage and the
 views of run top-v5 ran on 5 threads, on cores 10 to 14); the tile's on 8.
