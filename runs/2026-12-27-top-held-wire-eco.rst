@@ -43,9 +43,10 @@ tile's top and bottom edges (y from 0.517 to 57.803 um, against 0.043 to
 used those strips, where the tile's own layout has metal: hence the shorts and
 the spacing markers at the tiles' edges. The build folder's top was made in
 later make runs, with the hardened tile's views (its sign-off, run top-s6,
-passes ``macros``, ``lvs`` and ``drc``). This, and not the tile's views
-differing by hundredths of a picosecond, is why the clean top differed from the
-build folder's; the earlier record's reading was wrong.
+passes ``macros``, ``lvs`` and ``drc``). The earlier record put the clean top's
+difference down to the tile's views differing by hundredths of a picosecond;
+that missed the outline views, and whether the views' difference counts as well
+is taken up below (run clean-2).
 
 Fix (``flow/signoff.mk``): ``make signoff`` runs the tile's sign-off, the top's,
 the own checks and the hand-off each in a make of its own, started after the
@@ -58,10 +59,16 @@ top moved aside: ``make top-tile-views top-place TOP_CPUS=14 TOP_THREADS=1``
 hardened tile's views (the blackbox netlist from ``build/tsc_tile/tsc_tile.lef``)
 and its floorplan check passed. Its netlist and floorplan database are the
 build folder's, byte for byte; its placement is not (15,734 of 63,611 cells
-placed elsewhere, by 0.16 um at the median): it ran on one thread, where the
-build folder's ran on 14, and the placer's result depends on the thread count.
-The clean-1 top's netlist was also the build folder's: synthesis reads the tile
-as a black box.
+placed elsewhere, by 0.16 um at the median). Placed again on 14 threads, as the
+build folder's was, it came out byte for byte as on one thread, so the thread
+count is not the cause. The build folder's placement was made on 2026-12-26
+(flow of 6edf77f) with the tile's views of then, which an older tile ECO script
+made; the clean tile's views differ from them by hundredths of a picosecond
+(``2026-12-27-top-threshold-swaps.rst``). That is the one input known to
+differ; it was not proven to be the cause. So the build folder's top is not
+what the committed flow makes from a clean checkout, even with the fix. The
+clean-1 top's netlist was also the build folder's: synthesis reads the tile as
+a black box.
 
 The held-wire ECO (stage ``5_5_held``)
 --------------------------------------
@@ -189,6 +196,20 @@ which no release can clear. A sixth round by hand, beyond the stage's five
 nets. So the stage is not the final database's source; its timing on
 extracted wires has not been measured on a clean route.
 
+For a look only, a seventh round by hand (31 released nets, 700 s) kept its
+routes with their 12 violations; spliced, read and extracted in a scratch
+folder (``held_report.tcl``'s report), the top read setup +0.2 ps at SS, hold
++8.2 ps at SS (-0.9 on top-v5) and -30.0 ps at FF, TNS -227.2 (-31.0 and
+-342.2 on top-v5), and 71 slew misses over both corners (236). The worst hold
+endpoint, bank 0's ``wd_in[15]``, got no delay cell (too little setup to
+spare); the next is at -17.8 ps. These are the figures of a layout with
+routing violations, not sign-off's. The database read from the spliced DEF also
+lost its core area (the report's utilization read 90.6%, against 45.3%: the
+core's x extent came out as 172.4 um, the die's west half, where the input
+database has 343.7 um). The loading step now sets it from the edit session's
+database and stops if it does not take (read again on the same spliced DEF:
+1080 1080 343656 505980, the input's).
+
 Left open
 ---------
 
@@ -198,8 +219,8 @@ Left open
   wires leave room, or to release a whole window of held nets around each
   violation at once rather than the nets that it names.
 - ``make signoff`` from a clean checkout with the new order (the top from
-  synthesis on the hardened tile's views), and its placement on 14 threads
-  against the build folder's.
+  synthesis on the hardened tile's views), and the top it makes, whose
+  placement already differs from the build folder's.
 - Everything that ``2026-12-27-top-threshold-swaps.rst`` left open on the
   top: hold at FF at bank 0, slew, clock pin slew, and the flat setup miss into
   the tiles' settings inputs.

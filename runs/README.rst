@@ -52,7 +52,7 @@ top-h1   (19)         top      held route  n/a       n/a      n/a    0         6
 top-h2   (19)         top      held route  n/a       n/a      n/a    0         41   n/a         GR of every net first; stalled
 top-h3   (19)         top      held route  n/a       n/a      n/a    0         73   n/a         rounds; round 2 misread an error
 top-h4   e575b87      top      held route  n/a       n/a      n/a    0         18   n/a         3 rounds; clock roots in the way
-clean-2  e575b87      top      placed      n/a       n/a      n/a    n/a       n/a  n/a         clean clone, tile views, 1 thread (20)
+clean-2  e575b87      top      placed      n/a       n/a      n/a    n/a       n/a  n/a         clean clone, tile views (20)
 top-h5   4840cc8      top      held route  n/a       n/a      n/a    0         5    n/a         no splits; 5 rounds, not converged (21)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
@@ -95,7 +95,7 @@ top-h5   4840cc8      top      held route  n/a       n/a      n/a    0         5
 (19) The held-wire stage's scripts as they stood before the commit that lands them, on the edit session's output
      from top-v5; DRC is the detailed route's violation count when stopped. See ``2026-12-27-top-held-wire-eco.rst``.
 (20) ``make top-tile-views top-place`` in the clean rebuild's folder with its top moved aside: netlist and floorplan
-     database equal to the build folder's, placement not (one thread against 14).
+     database equal to the build folder's, placement not; placed again on 14 threads, the same as on one.
 (21) Rounds 1 to 4 by make with 4840cc8's scripts except ``held_route.sh``, which then ran four rounds of 8 passes;
      round 5 by hand with 20 passes (``trials/top-h5-round5.sh``); DRC is the violations left after round 5 (a sixth
      round by hand left 7).

@@ -126,8 +126,14 @@ Open, in `signoff/pending` and the runs records:
   build folder's top was built later on the hardened tile's views (run top-s6
   passes those checks). `make signoff` now runs each level's steps in a make of
   its own and stops the top's unless the hardened tile's views were picked;
-  that has not yet run from a clean checkout (about six hours for the top
-  alone). See `runs/2026-12-27-top-held-wire-eco.rst`.
+  that has not yet run from a clean checkout to its end (about six hours for
+  the top alone). Run to the top's placement in the clean folder (run
+  clean-2), it made the build folder's netlist and floorplan byte for byte,
+  but another placement (the same on 1 and 14 threads; the build folder's was
+  placed on the tile's views of 2026-12-26, which differ slightly from the
+  clean tile's). So the top's figures below are the build folder's, and a
+  clean rebuild will not reproduce them. See
+  `runs/2026-12-27-top-held-wire-eco.rst`.
 - `duplicates` lists two pairs that the threshold-swap stage adds: its
   port-register search and its clock-path walk repeat code of
   `flow/common/stage_report.tcl` and `flow/common/eco.tcl`. Sharing them would
