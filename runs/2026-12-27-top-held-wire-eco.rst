@@ -210,14 +210,20 @@ database has 343.7 um). The loading step now sets it from the edit session's
 database and stops if it does not take (read again on the same spliced DEF:
 1080 1080 343656 505980, the input's).
 
+A window instead of the named nets (trial, by hand): the held nets with a
+wire within 1 um of any of round 7's 12 violations, 489 of them
+(``trials/top-h5-window.py``), were released as well, and one round routed
+the 130 changed and 526 released nets (``trials/top-h5-round8.sh``, 7 threads
+beside CI, 20 passes allowed). It came down from 3,918 to 148 violations in 12
+passes, far slower than the rounds with named nets, and was stopped there.
+
 Left open
 ---------
 
 - The held-wire route's convergence. The changed nets sit in the crowded
-  corridor by the west banks (the violations lie at x = 42 to 51 um); the
-  next thing to try is to place the delay cells and buffers where the held
-  wires leave room, or to release a whole window of held nets around each
-  violation at once rather than the nets that it names.
+  corridor by the west banks (the violations lie at x = 42 to 51 um); a
+  window of released nets did worse than the named ones, so the next thing to
+  try is to place the delay cells and buffers where the held wires leave room.
 - ``make signoff`` from a clean checkout with the new order (the top from
   synthesis on the hardened tile's views), and the top it makes, whose
   placement already differs from the build folder's.

@@ -1,6 +1,8 @@
 #!/bin/bash
 # Round 5 of the held route by hand (the committed held_route.sh's last round: 20 passes),
 # on the released nets of rounds 1 to 4, then the recipe's splice, load and report steps.
+# Not part of the flow (run top-h5); record: runs/2026-12-27-top-held-wire-eco.rst.
+# Its route left 5 violations, so held_route.py exited with 3 and set -e stopped it there.
 set -e
 cd /work/main
 M="/opt/orfs/flow/platforms/asap7/lef/fakeram7_64x256.lef /opt/orfs/flow/platforms/asap7/lef/fakeregfile_128x64.lef build/tsc_tile/tsc_tile.lef"

@@ -92,7 +92,9 @@ Open, in `signoff/pending` and the runs records:
   wires kept byte for byte. Its detailed route does not reach zero violations:
   after five rounds, each releasing the held nets that the last violations
   named, 5 were left (run top-h5; 3 of them against the power rails at
-  x = 50.2 um), and a sixth round by hand left 7. With the leaf splits in (run top-h4), the gated clocks' root
+  x = 50.2 um), a sixth round by hand left 7, and a trial round that also
+  released every held net within 1 um of the violations (489 nets) was
+  stopped at 148. With the leaf splits in (run top-h4), the gated clocks' root
   nets had to be rerouted and blocked it. So the stage is not the source of
   the final database, which stays top-v5's, and its timing after extraction
   was never measured. A copy
