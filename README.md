@@ -142,7 +142,9 @@ Open, in `signoff/pending` and the runs records:
   change those two files, which every routed stage of both levels depends on,
   and would make the clean rebuild start again from the tile's clock tree.
   It also lists the trial script of run top-x1 (`runs/trials/top-x1.tcl`),
-  whose legalisation of new cells repeats nine lines of the ECO script.
+  whose legalisation of new cells repeats nine lines of the ECO script, and
+  the window trial of run top-h5 (`runs/trials/top-h5-window.py`), whose LEF
+  reading repeats seven lines of `flow/common/held_route.py`.
 - Mutants that survive sign-off's mutant check, which passes at both levels.
   The `orbits` run (orbit numbers up to 2^14) and the bench's check of the
   RTL's 37-cycle header latency now catch the orbit count's bit 14 and the
