@@ -233,6 +233,8 @@ $(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_VT_INPUTS)
 TOP_HELD := $(TOP_BUILD)/5_5_held
 # The leaf splits are left out: their copies hang on the gated clocks' root nets,
 # and the held route did not converge on those (run top-h4).
+# Its delay cells include the macros' pins since run top-h6, where bank 0's 54
+# all landed in the 8 um channel beside tile 0 and the route did not converge.
 $(TOP_HELD)/patched.def: $(TOP_BUILD)/5_4_vt.odb flow/common/held_eco.tcl flow/common/eco.tcl $(TOP_CORNERS)
 	@rm -rf $(TOP_HELD)
 	$(call top_stage,5_5_held_edit,$(TOP_CORNER_ENV) INPUT=$< OUT_DIR=$(TOP_HELD) SDC=$(TOP_SDC_FUNC) HELD_SPLIT_LEAVES=0 \

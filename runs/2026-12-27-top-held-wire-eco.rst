@@ -201,8 +201,12 @@ routes with their 12 violations; spliced, read and extracted in a scratch
 folder (``held_report.tcl``'s report), the top read setup +0.2 ps at SS, hold
 +8.2 ps at SS (-0.9 on top-v5) and -30.0 ps at FF, TNS -227.2 (-31.0 and
 -342.2 on top-v5), and 71 slew misses over both corners (236). The worst hold
-endpoint, bank 0's ``wd_in[15]``, got no delay cell (too little setup to
-spare); the next is at -17.8 ps. These are the figures of a layout with
+endpoint, bank 0's ``wd_in[15]``, got no delay cell; the next is at -17.8 ps.
+(This record first gave too little setup as the reason. That was wrong: the
+pin has +400.4 ps of setup at SS. The edit session's pin selection kept only
+the D and SI pins of any master that counts as sequential, and the macros count
+as sequential, so every macro pin was skipped. See
+``2026-12-28-clean-rebuild.rst``.) These are the figures of a layout with
 routing violations, not sign-off's. The database read from the spliced DEF also
 lost its core area (the report's utilization read 90.6%, against 45.3%: the
 core's x extent came out as 172.4 um, the die's west half, where the input

@@ -54,6 +54,7 @@ top-h3   (19)         top      held route  n/a       n/a      n/a    0         7
 top-h4   e575b87      top      held route  n/a       n/a      n/a    0         18   n/a         3 rounds; clock roots in the way
 clean-2  e575b87      top      placed      n/a       n/a      n/a    n/a       n/a  n/a         clean clone, tile views (20)
 top-h5   4840cc8      top      held route  n/a       n/a      n/a    0         5    n/a         no splits; 5 rounds, not converged (21)
+top-h6   (22)         top      held route  n/a       -17.8    -7.4   0         161  n/a         bank 0's delay cells; stopped (22)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -99,6 +100,9 @@ top-h5   4840cc8      top      held route  n/a       n/a      n/a    0         5
 (21) Rounds 1 to 4 by make with 4840cc8's scripts except ``held_route.sh``, which then ran four rounds of 8 passes;
      round 5 by hand with 20 passes (``trials/top-h5-round5.sh``); DRC is the violations left after round 5 (a sixth
      round by hand left 7).
+(22) The edit session of the commit that lands it (macro pins kept, delay cells 4 um outside the macros, no
+     electrical repair), on top-v5's database in a scratch folder; TNS and hold are the edit's placement estimate
+     at FF, DRC the violations after round 2 of the held route. See ``2026-12-28-clean-rebuild.rst``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
@@ -112,4 +116,5 @@ Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-26-top-eco-rounds.rst`` (ECO rounds with a global route from scratch),
 ``2026-12-27-top-second-round.rst`` (the second ECO round and a copy select for each bank),
 ``2026-12-27-top-threshold-swaps.rst`` (threshold swaps on the routed top, its sign-off, and the clean rebuild),
-``2026-12-27-top-held-wire-eco.rst`` (the clean rebuild's end, and routing only the changed nets).
+``2026-12-27-top-held-wire-eco.rst`` (the clean rebuild's end, and routing only the changed nets),
+``2026-12-28-clean-rebuild.rst`` (the clean rebuild to its end, and the held-wire ECO's pin selection).

@@ -7,7 +7,10 @@
 # Optional: HELD_CLOCK_SLEW_PS (clock leaves with a register pin over it at SS are
 # split; default 52), HELD_HOLD_MARGIN_PS (default 5), HELD_SETUP_ROOM_PS (setup
 # slack that a pin must have for a delay cell; default 60), HELD_TILE_SLEW_PS
-# (the slew at SS over which the tiles' input pins are counted; default 150).
+# (the slew at SS over which the tiles' input pins are counted; default 150),
+# HELD_DELAY_OFFSET_UM (a delay cell for a macro's pin goes this far outside the
+# macro's nearest edge; default 0, at the pin), HELD_ELECTRICAL (0 leaves the
+# electrical repair out; default 1).
 #
 # Why: every detailed route on this flow reroutes every net, however small the
 # change, and the top's rounds that rerouted it did not converge (runs top-e12 to
@@ -24,6 +27,8 @@ set clock_slew [expr {[info exists ::env(HELD_CLOCK_SLEW_PS)] ? $::env(HELD_CLOC
 set hold_margin [expr {[info exists ::env(HELD_HOLD_MARGIN_PS)] ? $::env(HELD_HOLD_MARGIN_PS) : 5.0}]
 set setup_room [expr {[info exists ::env(HELD_SETUP_ROOM_PS)] ? $::env(HELD_SETUP_ROOM_PS) : 60.0}]
 set tile_slew [expr {[info exists ::env(HELD_TILE_SLEW_PS)] ? $::env(HELD_TILE_SLEW_PS) : 150.0}]
+set delay_offset [expr {[info exists ::env(HELD_DELAY_OFFSET_UM)] ? $::env(HELD_DELAY_OFFSET_UM) : 0.0}]
+set electrical [expr {![info exists ::env(HELD_ELECTRICAL)] || $::env(HELD_ELECTRICAL)}]
 
 # The ECO script's own procedures, taken from it as they stand: the census of
 # routed nets' pins, the clock path walk, the leaf split and the reread of the
@@ -73,6 +78,17 @@ proc changed_nets {} {
   }
   return $nets
 }
+# A net's name as the extraction writes it: dots escaped
+proc spef_form {name} {
+  return [string map {. \\.} [string map {\\. .} $name]]
+}
+proc spef_keys {nets} {
+  set keys [dict create]
+  foreach name [dict keys $nets] {
+    dict set keys [spef_form $name] 1
+  }
+  return $keys
+}
 proc reread {} {
   set ::split_nets [changed_nets]
   set ::created_nets [dict create]
@@ -81,14 +97,39 @@ proc reread {} {
       dict set ::created_nets $name 1
     }
   }
-  reread_parasitics_without $::split_nets
+  # The extraction escapes the dots of hierarchical net names (u_output\.x\[0\]),
+  # which the database keeps unescaped (u_output.x\[0\]); the ECO script's
+  # reread looks nets up by the extraction's names, so it gets them in that form.
+  # Before this, a changed net with a dot in its name kept its old parasitics
+  # and the reread's count check stopped the stage (scratch trial on top-v5).
+  set created $::created_nets
+  set ::created_nets [spef_keys $created]
+  set status [catch {reread_parasitics_without [spef_keys $::split_nets]} message]
+  set ::created_nets $created
+  if {$status} {
+    # Name the changed nets that the extraction does not have, then stop
+    set names [dict create]
+    set spef [open [file rootname $::env(INPUT)].spef]
+    while {[gets $spef line] >= 0} {
+      if {[regexp {^\*[0-9]+ (\S+)$} $line -> name]} { dict set names $name 1 }
+      if {[string match {\*D_NET *} $line]} { dict set names [lindex $line 1] 1 }
+    }
+    close $spef
+    foreach name [dict keys $::split_nets] {
+      if {![dict exists $::created_nets $name] && ![dict exists $names [spef_form $name]]} {
+        note "changed net not in the extraction: $name"
+      }
+    }
+    error $message
+  }
 }
 set ::created_nets [dict create]
 
 # 1. Hold: a delay cell at each macro or register input pin short of the margin
-# at FF whose setup slack leaves room for it, placed at the pin, for up to four
-# rounds; a cell that breaks its pin's setup is taken out again. This goes first,
-# on the extracted wires: after the leaf splits the placement estimate of the
+# at FF whose setup slack leaves room for it, placed at the pin (for a macro's
+# pin, HELD_DELAY_OFFSET_UM outside its edge), for up to four rounds; a cell
+# that breaks its pin's setup is taken out again. This goes first, on the
+# extracted wires: after the leaf splits the placement estimate of the
 # changed clock nets read -42.2 ps of hold on the top, and on the tile -2.8 ps
 # where their extraction after the route read +10.3 ps (scratch test).
 unset_dont_use [get_lib_cells */HB3xp67_ASAP7_75t_R]
@@ -100,9 +141,26 @@ foreach inst [$block getInsts] {
   if {![$master isBlock] && ![$master isSequential]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
-    if {[$master isSequential] && [[$iterm getMTerm] getName] ni {D SI}} continue
+    # A macro counts as sequential too: its pins are all kept. Without the
+    # isBlock test every pin of the banks and FIFO macros was skipped, bank 0's
+    # write data with it (hold -31.0 ps at FF, setup +400 ps at SS; run top-h5).
+    if {![$master isBlock] && [[$iterm getMTerm] getName] ni {D SI}} continue
     lappend data_pins [list [$inst getName]/[[$iterm getMTerm] getName] $iterm]
   }
+}
+# A point moved out of a macro by OFFSET microns past its nearest edge, so that a
+# delay cell for one of its pins lands clear of the pins' own escape wiring.
+proc outward {inst x y offset} {
+  set box [$inst getBBox]
+  set microns [$::block getDbUnitsPerMicron]
+  set x0 [expr {[$box xMin] / double($microns)}]
+  set x1 [expr {[$box xMax] / double($microns)}]
+  set y0 [expr {[$box yMin] / double($microns)}]
+  set y1 [expr {[$box yMax] / double($microns)}]
+  set edges [list [list [expr {$x - $x0}] [expr {$x0 - $offset}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $offset}] $y] \
+    [list [expr {$y - $y0}] $x [expr {$y0 - $offset}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $offset}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+  return [list $x $y]
 }
 set delay_cells 0
 for {set round 1} {$round <= 4} {incr round} {
@@ -116,8 +174,12 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$hold eq "" || $hold >= $hold_margin || $setup eq "" || $setup < $setup_room} continue
     incr delay_cells
     set box [$iterm getBBox]
-    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]] \
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [outward [$iterm getInst] $x $y $delay_offset] x y
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location [list $x $y] \
       -buffer_name held_hold_$delay_cells -net_name held_hold_net_$delay_cells
     lappend added [list $pin held_hold_$delay_cells]
   }
@@ -186,11 +248,15 @@ foreach pin $tile_pins {
   if {$slew ne "" && $slew > $tile_slew} { incr slow_tile_pins }
 }
 note [format "tile input pins: %d, over %.0f ps at SS: %d" [llength $tile_pins] $tile_slew $slow_tile_pins]
-set enable [get_ports scan_en]
-unset_case_analysis $enable
-repair_design -slew_margin 0 -cap_margin 0
-set_case_analysis 0 $enable
-reread
+if {$electrical} {
+  set enable [get_ports scan_en]
+  unset_case_analysis $enable
+  repair_design -slew_margin 0 -cap_margin 0
+  set_case_analysis 0 $enable
+  reread
+} else {
+  note "electrical repair left out (HELD_ELECTRICAL=0)"
+}
 set slow_tile_pins 0
 foreach pin $tile_pins {
   set slew [get_property $pin slew_max]
