@@ -94,3 +94,18 @@ this floorplan with the held route. What remains is the capture clock: bank
 (145 ps of slew at its input). Setup into bank 0 has at least 177 ps to
 spare, so an earlier clock at bank 0 would cost nothing there. That is a
 clock tree change, for the next session.
+
+Run top-c4 (trial, clock tree on the clean rebuild's placement, scratch
+folder, two threads, ``trials/top-c4-sram-leaf.patch``): each SRAM clock pin
+first joins the nearest register leaf, as now, and then moves to the leaf,
+among those whose driver is at most 30 um farther, whose clock arrival leaves
+the best of the SRAM's four worst slacks on the placement estimate (hold and
+setup into its data pins and out of it). Before the hold repair, bank 0's
+worst of the four was -48.5 ps (its hold in) and the best leaf in reach made
+it -45.9 ps; bank 1 went from -36.5 to -20.1 ps, bank 7 from -28.6 to -18.9.
+The trial was flawed for the FIFO macros: their two clock pins were each
+judged on all the macro's data pins, and they moved to other leaves. After the
+repair the tree read hold -52.7 ps at FF (the FIFO macros' read enables) and
+164 ps of register clock slew, against -26.4 ps and 118 ps for the same
+placement's tree in run clean-3. Not kept: a leaf within reach cannot move
+bank 0's clock by the 31 ps that its hold needs.

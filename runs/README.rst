@@ -55,6 +55,7 @@ top-h4   e575b87      top      held route  n/a       n/a      n/a    0         1
 clean-2  e575b87      top      placed      n/a       n/a      n/a    n/a       n/a  n/a         clean clone, tile views (20)
 top-h5   4840cc8      top      held route  n/a       n/a      n/a    0         5    n/a         no splits; 5 rounds, not converged (21)
 top-h6   (22)         top      held route  n/a       -17.8    -7.4   0         161  n/a         bank 0's delay cells; stopped (22)
+top-c4   (23)         top      CTS         -15.8     -50.8    -52.7  n/a       n/a  77,783.0    SRAM leaves by slack; not kept (23)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -103,6 +104,9 @@ top-h6   (22)         top      held route  n/a       -17.8    -7.4   0         1
 (22) The edit session of the commit that lands it (macro pins kept, delay cells 4 um outside the macros, no
      electrical repair), on top-v5's database in a scratch folder; TNS and hold are the edit's placement estimate
      at FF, DRC the violations after round 2 of the held route. See ``2026-12-28-clean-rebuild.rst``.
+(23) ``trials/top-c4-sram-leaf.patch`` on aa8de8a's ``flow/tsc_top/cts.tcl``, on the clean rebuild's placement (run
+     clean-2) in a scratch folder; the clock tree report's placement estimate, hold at FF. See
+     ``2026-12-28-clean-rebuild.rst``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
