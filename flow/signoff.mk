@@ -13,11 +13,16 @@ HANDOFF_DIR := $(BUILD)/handoff
 # views, which sign-off's macros check found (12 differences from the tile's LEF;
 # clean rebuild of f4388b6). So each step after the tile runs in a make of its own,
 # started once the tile's views are there, and the top's stops unless they are.
+# Each step runs even if one before it failed (a level that is not signed off still
+# gets its own checks and its views), and make signoff fails at the end if any did:
+# run clean-3's flat timing failed, as listed, and make stopped there, before the
+# four-state check, the tile at other sizes and the hand-off.
 signoff:
-	$(MAKE) signoff-tile
-	$(MAKE) signoff-top
-	$(MAKE) own-checks
-	$(MAKE) handoff
+	@failed=""; \
+	for step in signoff-tile signoff-top own-checks handoff; do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff-tile: tile-views
 	signoff run signoff/tsc_tile.toml -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/tsc_tile
@@ -33,11 +38,15 @@ top-tile-views:
 
 # Checks that the command does not make: chains flushed through the netlists, timing
 # flat across the hierarchy, four-state reset, the tile at other sizes
+# Every check runs (make -k), and the target fails at the end if one failed.
 own-checks: top-tile-views tile-views top-views
-	$(MAKE) scan-flush-tile scan-flush-top flat-timing sim-x bench-tile
-	@cat $(TILE_BUILD)/reports/vt_share.5_3_eco.txt $(TOP_BUILD)/reports/vt_share.$(TOP_FINAL_FROM).txt
-	@cat $(TILE_BUILD)/reports/columns.6_final.txt | tail -n 5
-	@grep -E "^(cells|cell area|utilization)" $(TILE_BUILD)/reports/6_final.rpt
+	@status=0; \
+	$(MAKE) -k scan-flush-tile scan-flush-top flat-timing sim-x bench-tile || status=1; \
+	{ cat $(TILE_BUILD)/reports/vt_share.5_3_eco.txt $(TOP_BUILD)/reports/vt_share.$(TOP_FINAL_FROM).txt && \
+	  tail -n 5 $(TILE_BUILD)/reports/columns.6_final.txt && \
+	  grep -E "^(cells|cell area|utilization)" $(TILE_BUILD)/reports/6_final.rpt; } || status=1; \
+	if [ $$status -ne 0 ]; then echo "own checks: at least one failed or could not run"; fi; \
+	exit $$status
 
 # Views for chip integration, one folder a level
 handoff: top-tile-views tile-views top-views

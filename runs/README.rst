@@ -56,6 +56,13 @@ clean-2  e575b87      top      placed      n/a       n/a      n/a    n/a       n
 top-h5   4840cc8      top      held route  n/a       n/a      n/a    0         5    n/a         no splits; 5 rounds, not converged (21)
 top-h6   (22)         top      held route  n/a       -17.8    -7.4   0         161  n/a         bank 0's delay cells; stopped (22)
 top-c4   (23)         top      CTS         -15.8     -50.8    -52.7  n/a       n/a  77,783.0    SRAM leaves by slack; not kept (23)
+clean-3  dbb7663      tile     signoff     +11.3     0        +10.3  0         0    3,671.9     SIGNOFF PASS, 27 checks (24)
+clean-3  dbb7663      top      CTS         -15.8     -51.5    -26.4  n/a       n/a  77,780.9    clean placement of clean-2 (24)
+clean-3  dbb7663      top      global rt.  -101.5    -4,514   -52.0  0         n/a  77,942.2
+clean-3  dbb7663      top      routed      -138.7    -15,316  -57.9  0         0    77,942.2    before ECO, extracted
+clean-3  dbb7663      top      ECO+route   -99.8     -2,189   -57.5  0         0    78,059.5    whole reroute, extracted
+clean-3  dbb7663      top      Vt swaps    +5.1      0        -57.5  n/a       n/a  78,059.5    no wire moved
+clean-3  dbb7663      top      signoff     +5.8      0        -57.5  0         0    78,059.5    FAIL: record only (25)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -107,6 +114,12 @@ top-c4   (23)         top      CTS         -15.8     -50.8    -52.7  n/a       n
 (23) ``trials/top-c4-sram-leaf.patch`` on aa8de8a's ``flow/tsc_top/cts.tcl``, on the clean rebuild's placement (run
      clean-2) in a scratch folder; the clock tree report's placement estimate, hold at FF. See
      ``2026-12-28-clean-rebuild.rst``.
+(24) The clean rebuild's folder (a fresh clone in the build cache) pulled to dbb7663: the tile's databases of run
+     clean-1 and the top's placement of run clean-2, then the top's stages by ``make top-tile-views top-views`` on
+     14 threads and each level's sign-off; no input of a stage that ran changed between those commits. Hold at FF.
+     See ``2026-12-28-clean-rebuild.rst``; excerpts ``clean-3.tile.signoff.txt``, ``clean-3.top.signoff.txt``.
+(25) ``make signoff-top``: 26 checks passed; ``record`` failed on hold (-57.5 ps against the -31.0 recorded from
+     run top-s6); open: slack, clocks, electrical.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),

@@ -14,128 +14,125 @@ macros: eight calibration banks and four FIFO register files.
 
 ![Routed top](doc/images/tsc_top_routed.png)
 
-*The routed top after the first ECO round (run top-e12; the threshold swaps of run top-v5 move no cell and change no outline), 344.7 x 507.1 um, cell outlines only: the eight tiles in two legs of four, each with its calibration bank to the west, the four FIFO macros by the south edge, and the top's own cells (with fill) in the corridor and the corner. The northeast quarter is left out.*
+*The routed top of the clean rebuild (run clean-3: `make signoff`'s top from a fresh clone, its first ECO round and the threshold swaps after it), 344.7 x 507.1 um, cell outlines only: the eight tiles in two legs of four, each with its calibration bank to the west, the four FIFO macros by the south edge, and the top's own cells (with fill) in the corridor and the corner. The northeast quarter is left out.*
 
 ## Status
 
 The tile is signed off: `signoff run signoff/tsc_tile.toml` gave SIGNOFF PASS
-in run tile-s1 (all 26 checks that apply), and again in run tile-s2 on a
-tile rebuilt by `make signoff` in a fresh clone (27 checks, the same slacks,
-the record check within 2% of the recorded figures;
-`runs/excerpts/tile-s2.signoff.txt`). The top is not signed off. Its routed
-database comes from the ECO stage's first round (run top-e12, flow of
-`1217701`: clock steps, repair on the extracted wires, a reroute of the whole
-top with no router violation), and its final database from the threshold
-swaps on it (stage `5_4_vt`, run top-v5, flow of `f4388b6`; made again with
-the same bytes by run top-v6 at `682fd1a`): cells, clock
-buffers and slew drivers moved between the R, L and SL flavours of the same
-layout, with no cell moved and no wire changed, so the slacks that the stage
-read on top-e12's extraction are those of the final layout. Its full
-`signoff run` with `--record` (run top-s6, `runs/excerpts/top-s6.signoff.txt`)
-reads SIGNOFF OPEN: setup now passes at every corner (+1.3 ps at SS, against
--161.0 ps on top-e12); hold misses by 31.0 ps at FF at bank 0's write data (53
-endpoints, against 109 and -38.3 ps), by 9.2 ps at TT and 0.9 ps at SS at
-register scan inputs; 122 pins are over the slew limit at SS (against 309) and
-26 register clock pins over 60 ps at TT (worst 105.4 ps). Those three stay
-open under their pending rows: each needs a routing change (delay cells at
-bank 0's pins, buffers, clock leaf splits), and a detailed route on this flow
-reroutes every net however small the change
-(`runs/2026-12-27-top-threshold-swaps.rst`); a new stage that routes only the
-changed nets, with every other net's wires held, did not route clean (run
-top-h5, `runs/2026-12-27-top-held-wire-eco.rst`).
-DRC, LVS, IR and the other checks pass. The figures below come from the runs
+in run tile-s1 (all 26 checks that apply), in run tile-s2 on a tile rebuilt
+by `make signoff` in a fresh clone, and again in run clean-3 on that tile at
+`dbb7663` (27 checks, the same slacks; `runs/excerpts/clean-3.tile.signoff.txt`).
+
+The top is not signed off. Its figures below come from the clean rebuild
+(run clean-3, `runs/2026-12-28-clean-rebuild.rst`): `make signoff`'s steps in
+a fresh clone in the build cache, the tile and its sign-off by run clean-1,
+the top's synthesis, floorplan and placement by run clean-2 (`e575b87`), and
+the top's clock tree, route, ECO round, threshold swaps, final database,
+views, sign-off, own checks and hand-off at `dbb7663`; between those
+commits no input of a stage that ran changed (`git diff`: new files of
+stages outside the chain, a make rule rewritten to the same command, and
+pending reasons). Its `signoff run` reads 26 checks passed
+(DRC, LVS, IR, macros, levels among them), with hold, slew and clock pin
+slew open under their pending rows: hold misses by 57.5 ps at FF (60
+endpoints, a record merge register's scan input and FIFO macro 3's inputs),
+53.2 ps at TT and 43.9 ps at SS; setup passes at every corner (+5.8 ps at
+SS); 298 pins are over the slew limit at SS and 36 register clock pins over
+60 ps at TT (worst 150.0 ps). Its first run failed the record check only
+(hold against the -31.0 ps recorded from the build folder's top); the
+recorded figures' slacks were then renewed from this top (`signoff run
+--only slack --record`), and a full run with `--record` was started on it.
+
+The build folder's earlier top (run top-s6: first ECO round top-e12 and the
+threshold swaps of run top-v5) read better on all three (hold -31.0 ps at FF,
+122 slew pins, 26 clock pins, worst 105.4 ps), but it was built in steps
+over several commits (placed with the tile's views of 2026-12-26), and a
+clean rebuild does not make it: from the same netlist and floorplan it
+places differently (run clean-2). So it is no longer the top's result. Each of the three misses needs a routing change, and a detailed
+route on this flow reroutes every net however small the change
+(`runs/2026-12-27-top-threshold-swaps.rst`); the held-wire stage, which
+routes only the changed nets, did not route clean on the build folder's top
+(runs top-h5, top-h6, `runs/2026-12-27-top-held-wire-eco.rst`,
+`runs/2026-12-28-clean-rebuild.rst`). The figures below come from the runs
 named, recorded in `runs/` with their commits.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 891 ps at SS, setup and hold slack >= 0 | setup +11.3 ps SS, hold +10.3 ps FF (signoff) | tile-s1 |
-| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup +1.3 ps SS (passes at every corner), hold -31.0 ps FF (53 endpoints), -9.2 ps TT, -0.9 ps SS (signoff, threshold swaps on the first ECO round); first ECO round alone -161.0 and -38.3; without ECO -207.8 and -56.0 | top-s6, top-s4, top-s3 |
-| Flat timing across levels | slack >= 0 | setup -199.5 ps SS inside tiles 4 and 5 (from the top's settings registers), hold -31.0 ps FF (`make flat-timing`, threshold swaps); first ECO round -191.4 and -38.3 | top-s6, top-s4 |
+| Clock, top | 891 ps at SS, setup and hold slack >= 0 | setup +5.8 ps SS (passes at every corner), hold -57.5 ps FF (60 endpoints), -53.2 ps TT, -43.9 ps SS (signoff, clean rebuild); the build folder's earlier top +1.3 and -31.0 | clean-3, top-s6 |
+| Flat timing across levels | slack >= 0 | setup -97.7 ps SS inside tiles 4 and 5 (from the top's settings registers), -37.5 ps at the top's tower input registers; hold -57.5 ps FF (`make flat-timing`); build folder's earlier top -199.5 and -31.0 | clean-3, top-s6 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
 | Tile outline | 2:1 at 52% | 116.64 x 58.32 um, 52.0% at floorplan, 56.0% routed | tile-r1 |
-| Top outline | L, NE quarter left out, channels at most 12 um | 344.7 x 507.1 um L, channels 5.4 um, routed with no violation | top-r3, top-e12 |
+| Top outline | L, NE quarter left out, channels at most 12 um | 344.7 x 507.1 um L, channels 5.4 um, routed with no violation | top-r3, clean-3 |
 | Column registers | within 1 um of their slots | 1,148 registers, worst 0.000 um | tile-r2 |
-| SLVT share | at most 35% at each level | tile 14.3%; top 9.4% after the threshold swaps (8.8% after the first ECO round) | tile-r2, top-v5 |
-| Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,992 synthesized (signoff's size check passes); top 67,690 routed after the ECO (66,805 before) | tile-p2, top-e12 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top passes at 2% (signoff, 95 VDD and 100 VSS bumps as sources; 1.06% VDD and 1.23% VSS on top-s3) | tile-s1, top-s3, top-s4 |
-| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 105.4 ps (26 pins over) and port registers within the limit at every corner (signoff, threshold swaps); first ECO round 106.4 ps; without ECO 173.1 ps and 62.2 ps | tile-s1, top-s6, top-s4, top-s3 |
+| SLVT share | at most 35% at each level | tile 14.3%; top 9.5% after the threshold swaps | tile-r2, clean-3 |
+| Cells | tile 27,000, top own 18,000 | tile 27,071, top own 50,992 synthesized (signoff's size check passes: 47,289 logic cells, at most 54,000); top 67,818 routed after the ECO | tile-p2, clean-3 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.44%; top 1.17% VDD and 1.23% VSS (signoff, 95 VDD and 100 VSS bumps as sources) | tile-s1, clean-3 |
+| Clock pins | slew at TT at most 60 ps; port registers within 44.6 ps of the mean | tile pass; top 150.0 ps (36 pins over), port registers within 42.4 ps at SS (signoff, clean rebuild); build folder's earlier top 105.4 ps (26 pins) | tile-s1, clean-3, top-s6 |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels (signoff); with the `orbits` run and the 37-cycle latency check, top 26 of 30 and 19 of 20 (CI of 8754214); with the tile's own bench as an extra bench, tile 29 of 30 and 20 of 20 (CI of 9953c89) | tile-s1, top-s2 |
 | Coverage | 90% lines and branches | 100% at both levels (signoff) | tile-s1, top-s2 |
-| Scan | every chain flushed | tile: 4 chains pass (`make scan-flush-tile`); top: 36 chains pass on the final netlist from the first ECO round (`make scan-flush-top`) | tile-r2, top-s4 |
+| Scan | every chain flushed | tile: 4 chains pass (`make scan-flush-tile`); top: 36 chains pass on the clean rebuild's final netlist (`make scan-flush-top`) | clean-3 |
 
 RTL freeze was declared at commit `0cf62d4` (see the specification's RTL freeze
 section).
 
 Open, in `signoff/pending` and the runs records:
 
-- Top hold, slew and clock pin slew (run top-s6). Hold misses by 31.0 ps at
-  FF at bank 0's write data: bank 0's clock leaf reaches it about 130 ps after
-  the launching registers, its AO21 and NOR2 cells are already at the slowest
-  flavour, and the buffer ahead of them also carries banks 4 to 6's setup
-  paths (+1.3 ps), so only delay cells at bank 0's pins can close it. 122 pins
-  are over the slew limit at SS, worst 448 ps, many on the scan enable's
-  branches at the leader merge registers, and 26 clock pins over 60 ps at TT,
-  on leaves that the first ECO's reroute made slow. All three need routing
-  changes. On this flow a detailed route reroutes every net even for five
-  new buffers (a scratch test on the tile: every net of a sample of 572 came
-  out with a new length), and the rounds that rerouted the top did not
-  converge on the copy select's paths (runs top-e12 to top-e15). A targeted
-  round on the swapped top (56 delay cells at macro pins, 35 slew buffers, 18
-  leaf splits; run top-x1, judged at global route) took hold at FF to -21.9
-  ps before routing, but the router's incremental mode found the routed top
-  congested and detoured 35 of its 226 changed nets by up to 30 times their
-  length. Routing only the changed nets with every other net held as fixed
-  wiring is the new stage `5_5_held` (`runs/2026-12-27-top-held-wire-eco.rst`):
-  30 delay cells at hold misses and `repair_design`'s buffers (slew misses 236
-  to 67 on the estimate), 130 changed nets, routed with the other 72,000 nets'
-  wires kept byte for byte. Its detailed route does not reach zero violations:
-  after five rounds, each releasing the held nets that the last violations
-  named, 5 were left (run top-h5; 3 of them against the power rails at
-  x = 50.2 um), a sixth round by hand left 7, and a trial round that also
-  released every held net within 1 um of the violations (489 nets) was
-  stopped at 148. With the leaf splits in (run top-h4), the gated clocks' root
-  nets had to be rerouted and blocked it. So the stage is not the source of
-  the final database, which stays top-v5's, and its timing after extraction
-  was never measured. A copy
-  select register for each bank was tried twice and reverted (runs top-g4
-  and an earlier one); the RTL is as frozen.
-- Flat timing (`make flat-timing`, run top-s6): FLAT FAIL, setup -199.5 ps at
-  SS inside tiles 4 and 5, on paths from the top's `active_settings`
-  registers through long top nets into the hold cells at the tiles' inputs,
-  and the same hold misses as sign-off. Sign-off's top-level check, on the
-  tile's timing views, passes these paths (+16.7 ps at tile 4's
-  `cfg_threshold[2]`). The top drives those settings inputs with slews up to
-  755 ps at SS, and the tile's views carry a single setup and hold value for
-  each input pin and no slew limit of their own. The top's repair left
-  those nets alone, and sign-off's slew check (worst 448 ps, at a standard
-  cell's pin) does not list those pins.
+- Top hold, slew and clock pin slew (run clean-3). Hold misses by 57.5 ps at
+  FF (60 endpoints, 0.516 ns in all), worst from `data_in[341]` to
+  `data_in[272]`'s scan input in the record merge, then FIFO macro 3's read
+  enable (-37.6 ps), write data and read address; 298 pins are over the slew
+  limit at SS (worst 486.9 ps at `place14134/A`) and 36 register clock pins
+  over 60 ps at TT (worst 150.0 ps). The ECO round's repair read hold -15.0
+  ps and setup +0.9 ps on the routed wires before its reroute, and the whole
+  reroute made it -57.5 and -99.8 (the threshold swaps then took setup to
+  +5.1). On this flow a detailed route reroutes every net even for five new
+  buffers (a scratch test on the tile: every net of a sample of 572 came out
+  with a new length), and the rounds that rerouted the build folder's top
+  did not converge (runs top-e12 to top-e15). The router's incremental mode
+  on that top detoured 35 of 226 changed nets by up to 30 times their length
+  (run top-x1). The held-wire stage `5_5_held` (edit, then route only the
+  changed nets with every other net's wires held byte for byte) did not
+  reach zero violations there: 5 left after five rounds without macro pins
+  (run top-h5); with bank 0's 54 delay cells, which a bug in its pin
+  selection had left out before, 161 after two rounds, all the cells having
+  landed in the 8 um channel between bank 0 and tile 0 (run top-h6,
+  stopped). A clock tree trial that moved each SRAM clock pin to the leaf
+  with the best slacks in reach read worse at the clock tree (run top-c4).
+  So the stage is not in the default chain, and the final database is the
+  threshold swaps' (`5_4_vt`). The held-wire stage was not tried on the
+  clean rebuild's top. A copy select register for each bank was tried twice
+  and reverted (runs top-g4 and an earlier one); the RTL is as frozen.
+- Flat timing (`make flat-timing`, run clean-3): FLAT FAIL, setup -97.7 ps
+  at SS inside tiles 4 and 5 (`u_input.edge1[0]`, `edge2[8]`, `threshold[7]`),
+  on paths from the top's settings registers into the tiles' inputs, -37.5
+  ps at the top's tower input registers, and the same hold misses as
+  sign-off (`runs/excerpts/clean-3.flat_timing.txt`; -199.5 ps on the build
+  folder's top, run top-s6). Sign-off's top-level check, on the tile's
+  timing views, passes these paths. On top-s6 the top drove those settings
+  inputs with slews up to 755 ps at SS; the tile's views carry a single
+  setup and hold value for each input pin and no slew limit of their own,
+  OpenSTA takes no slew limit on a pin (STA-0100), so the top's repair
+  leaves those nets alone, and sign-off's slew check does not list those
+  pins.
   The flat port budgets count from a register inside a tile (their mean lies
   43.5 ps after the top's at SS).
 - The threshold-swap stage's clock step may reach the root of the register
   tree: it took `wire17597` from SL to R for 1.4 ps of hold, and the register
   tree's mean arrival moved 15 ps later at SS. The port registers stay within
   sign-off's limit; a bound on how high the step reaches was not added.
-- `make signoff` from a clean checkout ran to the top's sign-off (run
-  clean-1, a fresh clone at `f4388b6` in the build cache): the tile signed off
-  (SIGNOFF PASS, run tile-s2), the top read SIGNOFF FAIL (`macros`, `lvs`
-  with 16 shorts, `drc`, `record`; `runs/excerpts/clean-1.top.signoff.txt`),
-  and make stopped before the own checks. The cause was the make file, not the
-  design: the top's targets pick the tile's views when make reads
-  `flow/top.mk`, and in one make from a clean checkout the hardened tile's did
-  not exist yet, so the whole top was built on the outline's LEF, whose
-  obstructions stop 0.47 um short of the tile's top and bottom edges. The
-  build folder's top was built later on the hardened tile's views (run top-s6
-  passes those checks). `make signoff` now runs each level's steps in a make of
-  its own and stops the top's unless the hardened tile's views were picked;
-  that has not yet run from a clean checkout to its end (about six hours for
-  the top alone). Run to the top's placement in the clean folder (run
-  clean-2), it made the build folder's netlist and floorplan byte for byte,
-  but another placement (the same on 1 and 14 threads; the build folder's was
-  placed on the tile's views of 2026-12-26, which differ slightly from the
-  clean tile's). So the top's figures below are the build folder's, and a
-  clean rebuild will not reproduce them. See
-  `runs/2026-12-27-top-held-wire-eco.rst`.
+- `make signoff` from a clean checkout: its steps ran to their end only as
+  a resumed rebuild (runs clean-1, clean-2, clean-3 in one fresh clone, at
+  three commits with the same stage inputs), never in one command from an
+  empty folder (about eight hours on this machine). In run clean-3 the
+  first detailed route was killed for memory while two trial sessions ran
+  beside it, and restarted; the own checks then ran before the top's
+  sign-off, in a make of their own. The flat timing's failure stopped that
+  make before the four-state check and the tile at three sizes, which were
+  then run by hand (`make -k sim-x bench-tile`: BENCH PASS, and the three
+  sizes pass). `make signoff` and `make own-checks` now run every step and
+  fail at the end if one failed (`flow/signoff.mk`); that change has not
+  run from a clean checkout.
 - `duplicates` lists two pairs that the threshold-swap stage adds: its
   port-register search and its clock-path walk repeat code of
   `flow/common/stage_report.tcl` and `flow/common/eco.tcl`. Sharing them would
@@ -223,11 +220,14 @@ of both levels, flat timing, four-state reset, the tile at three sizes) and
 collects the hand-off views in `build/handoff`: GDS, LEF, Liberty at the slow,
 typical and fast corners, netlist, SPEF and SDC of each level. Each of those
 four steps runs in a make of its own, so that the top's targets see the
-hardened tile's views (`make top-tile-views` stops the top's steps otherwise).
-It takes several hours on 15 cores; with this order it has not yet run from a
-clean checkout to its end (run clean-1 ran before it, clean-2 only to the top's
-placement). The held-wire stage (`5_5_held`, then `5_6_vt`) is not in it:
-`TOP_FINAL_FROM=5_6_vt` would take it. The top's stages run on 14 threads, pinned to
-cores 0 to 13 (`TOP_THREADS`, `TOP_CPUS`), as every stage of the current top
-build up to its ECO round did (the threshold swaps, the final stage and the
-views of run top-v5 ran on 5 threads, on cores 10 to 14); the tile's on 8.
+hardened tile's views (`make top-tile-views` stops the top's steps otherwise);
+each step runs even if one before it failed, and `make signoff` fails at the
+end if any did. It takes several hours on 15 cores (the top's steps alone
+about six). Its steps ran to their end in one fresh clone only as a resumed
+rebuild (runs clean-1 to clean-3; see Status), and the order of its last
+steps changed after it. The top's detailed routes take about 35 GB of
+memory: nothing large can run beside them on this machine (47 GB). The
+held-wire stage (`5_5_held`, then `5_6_vt`) is not in it:
+`TOP_FINAL_FROM=5_6_vt` would take it. The top's stages run on 14 threads,
+pinned to cores 0 to 13 (`TOP_THREADS`, `TOP_CPUS`), as every stage of run
+clean-3 did; the tile's on 8.
