@@ -90,7 +90,11 @@ than top-s6's (hold -31.0 ps at FF, 122 slew pins at SS, 26 clock pins, worst
 105.4 ps), but they are the ones that ``make signoff`` makes from committed
 files, so the README now gives them, and the recorded figures
 (``runs/signoff.csv``) were renewed from this top with ``signoff run --only
-slack --record``; the hold figure was the one outside the record's 2%.
+slack --record``; the hold figure was the one outside the record's 2%. A
+second full run, with ``--record`` (``-j 13``, 49 minutes, on the same
+database), read SIGNOFF OPEN: 26 passed, open ``slack``, ``clocks`` and
+``electrical`` with the same figures, and wrote every figure of the top to
+``runs/signoff.csv`` (``excerpts/clean-3.top.signoff-record.txt``).
 
 The held-wire ECO's pin selection
 ---------------------------------

@@ -63,6 +63,7 @@ clean-3  dbb7663      top      routed      -138.7    -15,316  -57.9  0         0
 clean-3  dbb7663      top      ECO+route   -99.8     -2,189   -57.5  0         0    78,059.5    whole reroute, extracted
 clean-3  dbb7663      top      Vt swaps    +5.1      0        -57.5  n/a       n/a  78,059.5    no wire moved
 clean-3  dbb7663      top      signoff     +5.8      0        -57.5  0         0    78,059.5    FAIL: record only (25)
+clean-3  dbb7663      top      signoff     +5.8      0        -57.5  0         0    78,059.5    OPEN, with --record (26)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -120,6 +121,9 @@ clean-3  dbb7663      top      signoff     +5.8      0        -57.5  0         0
      See ``2026-12-28-clean-rebuild.rst``; excerpts ``clean-3.tile.signoff.txt``, ``clean-3.top.signoff.txt``.
 (25) ``make signoff-top``: 26 checks passed; ``record`` failed on hold (-57.5 ps against the -31.0 recorded from
      run top-s6); open: slack, clocks, electrical.
+(26) ``signoff run --only slack --record``, then the full run with ``--record`` (``-j 13``): SIGNOFF OPEN, 26 passed;
+     open: slack, clocks, electrical; every figure of the top written to ``signoff.csv``. Excerpt:
+     ``clean-3.top.signoff-record.txt``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),

@@ -39,8 +39,10 @@ endpoints, a record merge register's scan input and FIFO macro 3's inputs),
 SS); 298 pins are over the slew limit at SS and 36 register clock pins over
 60 ps at TT (worst 150.0 ps). Its first run failed the record check only
 (hold against the -31.0 ps recorded from the build folder's top); the
-recorded figures' slacks were then renewed from this top (`signoff run
---only slack --record`), and a full run with `--record` was started on it.
+recorded figures were then renewed from this top (`signoff run --only slack
+--record`, then a full run with `--record`), which read SIGNOFF OPEN: 26
+passed, open slack, clocks and electrical
+(`runs/excerpts/clean-3.top.signoff-record.txt`).
 
 The build folder's earlier top (run top-s6: first ECO round top-e12 and the
 threshold swaps of run top-v5) read better on all three (hold -31.0 ps at FF,
