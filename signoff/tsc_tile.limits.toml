@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 2:1 at 52% utilization, 116.64 x 58.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 6810.0

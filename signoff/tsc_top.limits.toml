@@ -79,3 +79,9 @@ min = 64.0
 [[goal]]
 figure = "bench_header_latency_cycles"
 max = 40.0
+
+# outline at RTL freeze: bounding box of the L, 344.7 x 507.1 um, with 3% for a
+# wider bank-to-tile channel
+[[goal]]
+figure = "die_area_um2"
+max = 180000.0
