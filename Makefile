@@ -13,13 +13,12 @@ include flow/signoff.mk
 include tb/bench.mk
 include tb/scan.mk
 
-.PHONY: help ci model-test vt-checks held-checks function early
+.PHONY: help ci model-test vt-checks function early
 
 help:
 	@echo "bench bench-tile sim-x    testbench runs (Verilator, Icarus)"
 	@echo "model-test                reference model tests and the generated cases"
 	@echo "vt-checks                 the threshold-swap stage's own checks on bad inputs"
-	@echo "held-checks               the held-wire ECO's DEF checks on bad inputs"
 	@echo "tile-place top-place      flow of each level through placement"
 	@echo "function                  signoff's function checks of both levels"
 	@echo "early                     signoff --early of both levels"
@@ -33,10 +32,6 @@ model-test:
 # The threshold-swap stage's own checks, on good and bad inputs
 vt-checks:
 	tclsh tests/vt_checks.tcl
-
-# The held-wire ECO's DEF text checks, on good and bad inputs
-held-checks:
-	python3 tests/held_checks.py
 
 # Sign-off function checks on the sources: lock, design, bench and mutants
 function:
@@ -52,4 +47,4 @@ early: tile-gpl top-synth
 	signoff run signoff/tsc_top.toml --early $(BUILD)/tsc_top/1_synth.v -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/tsc_top.early
 
-ci: model-test vt-checks held-checks function early
+ci: model-test vt-checks function early

@@ -122,7 +122,7 @@ $(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/5_1_grt.odb flow/common/detail_route.
 # signal 11 in the global router (getPinGridPositions, addDirtyNet). Started
 # first, the repair made the one threshold swap and 24 hold buffers that made
 # tile-s1's database; that repair had removed no buffer either.
-$(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/extract.tcl $(TILE_CORNERS) \
+$(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/endpoint_hold.tcl flow/common/extract.tcl $(TILE_CORNERS) \
                            $(TILE_SDC_func)
 	$(call tile_stage,5_3_eco,INPUT=$< OUTPUT=$@ SDC=$(TILE_SDC_func) REPORT=$(TILE_BUILD)/reports/5_3_eco.rpt \
 	  ECO_GRT_BEFORE_REPAIR=1 ECO_KEEP_BUFFERS=1 $(TILE_OPENROAD) flow/common/eco.tcl)

@@ -9,7 +9,7 @@ TOP_SDC_SHIFT ?= constraints/tsc_top.shift.sdc
 # The database that the final one is made from (see the final stage below). Set
 # here, ahead of the targets that name it: set after them, it was empty there,
 # and top-route asked for build/tsc_top/.odb unless it was given on the command line.
-TOP_FINAL_FROM ?= 5_4_vt
+TOP_FINAL_FROM ?= 5_3_vt
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TILE_DIR := $(BUILD)/tsc_tile
 
@@ -169,91 +169,43 @@ TOP_CORNER_ENV = EXTRA_LIBS="$(TOP_SRAM_LIBS)" EXTRA_LIBS_slow=$(TILE_DIR)/tsc_t
 TOP_CORNERS := flow/common/asap7.tcl flow/common/open_corners.tcl flow/common/stage_report.tcl $(TOP_SDC_FUNC)
 
 # Clock tree, with the SRAMs on the register tree and the tiles balanced by their views
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/tsc_top/cts.tcl $(TOP_CORNERS) \
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/tsc_top/cts.tcl flow/common/endpoint_hold.tcl $(TOP_CORNERS) \
     $(call top_newer,$(TILE_DIR)/tsc_tile_slow.lib,$(TOP_BUILD)/4_cts.odb)
 	$(call top_stage,4_cts,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) TILE_LIB=$(TILE_DIR)/tsc_tile_slow.lib \
+	  CTS_GATE_REGISTERS=32 CTS_BALANCE_PS=15 ECO_DELAY_CELLS_BESIDE=1 SCAN_NOT_LAST='rst_n_meta' \
 	  REPORT=$(TOP_BUILD)/reports/4_cts.rpt $(TOP_OPENROAD) flow/tsc_top/cts.tcl)
 
-# Routing and the last repair on extracted wires
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl $(TOP_CORNERS)
+# Routing, with the last repair on the global routes
+# The margins cover the difference between the global routes' estimate and the
+# extracted wires (runs/excerpts/rc-calibration.txt, on run clean-3). With the
+# fitted layer figures, nine nets in ten of 20 um or more extracted with at most
+# 26% more capacitance than estimated, and setup read 37 ps worse extracted than
+# at global route.
+TOP_GRT_ELECTRICAL_MARGIN ?= 25
+TOP_GRT_SETUP_MARGIN ?= 30
+TOP_GRT_HOLD_MARGIN ?= 15
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl flow/common/endpoint_hold.tcl $(TOP_CORNERS)
 	$(call top_stage,5_1_grt,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) GRT_HOLD_ON_PLACEMENT=1 \
+	  GRT_ELECTRICAL_MARGIN=$(TOP_GRT_ELECTRICAL_MARGIN) GRT_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) \
+	  GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) GRT_ENDPOINT_HOLD=1 ECO_DELAY_CELLS_BESIDE=1 \
 	  REPORT=$(TOP_BUILD)/reports/5_1_grt.rpt $(TOP_OPENROAD) flow/common/global_route.tcl)
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/common/detail_route.tcl flow/common/extract.tcl $(TOP_CORNERS)
 	$(call top_stage,5_2_route,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
 	  REPORT=$(TOP_BUILD)/reports/5_2_route.rpt $(TOP_OPENROAD) flow/common/detail_route.tcl)
 
-# ECO on the routed top: every net routed again in detail after the repair; port
-# registers kept within 4 ps of the mean clock arrival at SS (sign-off allows 44.55;
-# with 32 ps they ended up to 23.4 ps after it and the tower input registers' hold
-# 16.1 ps short at FF with too little setup slack for a delay cell, run top-e11),
-# and clock leaf nets split where a register pin sees more than 55 ps of slew at SS
-# (sign-off allows 60 at TT, where the wires set nearly the same slew).
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/extract.tcl $(TOP_CORNERS)
-	$(call top_stage,5_3_eco,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) ECO_REROUTE=all ECO_PORT_SKEW_PS=4 ECO_CLOCK_SLEW_PS=55 \
-	  REPORT=$(TOP_BUILD)/reports/5_3_eco.rpt $(TOP_OPENROAD) flow/common/eco.tcl)
-
-# A second round of the same ECO on the first one's routed and extracted result.
-# After the first round (run top-e12) the worst paths were new ones, through
-# nets that its reroute had made long (a NOR2x1 driving 24.8 fF at 400 ps of
-# slew, -161.0 ps), and register scan inputs short of hold; this round repairs
-# them on the new wires, with delay cells at register inputs as well. With the
-# first round's settings its global routes read -193.2 ps (run top-e14), so it
-# keeps its buffers and 20% of slew margin, and stops before the detailed route
-# if its global routes read worse than the first round's (-57.5 ps). They read
-# -186.3 ps, and it stopped there (run top-e15).
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/eco.tcl flow/common/extract.tcl $(TOP_CORNERS)
-	$(call top_stage,5_4_eco,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) ECO_REROUTE=all ECO_PORT_SKEW_PS=4 ECO_CLOCK_SLEW_PS=55 \
-	  ECO_HOLD_AT_REGISTERS=1 ECO_DELAY_CELLS_BESIDE=1 ECO_SLEW_MARGIN=20 ECO_KEEP_BUFFERS=1 ECO_GR_SETUP_FLOOR_PS=-60 \
-	  REPORT=$(TOP_BUILD)/reports/5_4_eco.rpt $(TOP_OPENROAD) flow/common/eco.tcl)
-
-# Threshold swaps on the first round's routed and extracted result: cells on the
-# failing paths one flavour faster (setup) or slower (hold), clock buffers ahead
-# of macros with hold misses, drivers of nets over the slew limit. No cell moves
+# Threshold swaps on the detailed route's extracted result: cells on failing
+# paths one flavour faster (setup) or slower (hold), clock buffers ahead of
+# macros with hold misses, drivers of nets over the slew limit. No cell moves
 # and no wire changes, so the slacks read here on the extracted wires are the
-# final layout's.
-# A threshold-swap stage from one routed and extracted database to the next,
-# with its report in a session of its own
+# final layout's. The whole-reroute ECO rounds that once stood between the
+# route and this stage made hold and slew worse and left the flow (run clean-3).
 TOP_VT_INPUTS := flow/common/vt_eco.tcl flow/common/vt_swap.tcl flow/common/routed_report.tcl $(TOP_CORNERS)
-define top_vt_stage
-	$(call top_stage,$(1),$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
-	  REPORT=$(TOP_BUILD)/reports/$(1).rpt $(TOP_OPENROAD) flow/common/vt_eco.tcl)
-	$(call top_stage,$(1)_report,$(TOP_CORNER_ENV) OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
-	  REPORT=$(TOP_BUILD)/reports/$(1).rpt $(TOP_OPENROAD) flow/common/routed_report.tcl)
-endef
-$(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_VT_INPUTS)
-	$(call top_vt_stage,5_4_vt)
-
-# Held-wire ECO on the threshold swaps' result: delay cells at hold misses and
-# the electrical repair,
-# the new and resized cells legalised with every other cell locked; then only
-# the changed nets are routed, in a session from the DEF with every other net
-# held as fixed wiring, and their routes are spliced into the DEF. The other
-# nets keep their wires byte for byte, and so their extraction.
-TOP_HELD := $(TOP_BUILD)/5_5_held
-# The leaf splits are left out: their copies hang on the gated clocks' root nets,
-# and the held route did not converge on those (run top-h4).
-# Its delay cells include the macros' pins since run top-h6, where bank 0's 54
-# all landed in the 8 um channel beside tile 0 and the route did not converge.
-$(TOP_HELD)/patched.def: $(TOP_BUILD)/5_4_vt.odb flow/common/held_eco.tcl flow/common/eco.tcl $(TOP_CORNERS)
-	@rm -rf $(TOP_HELD)
-	$(call top_stage,5_5_held_edit,$(TOP_CORNER_ENV) INPUT=$< OUT_DIR=$(TOP_HELD) SDC=$(TOP_SDC_FUNC) HELD_SPLIT_LEAVES=0 \
-	  REPORT=$(TOP_BUILD)/reports/5_5_held.rpt $(TOP_OPENROAD) flow/common/held_eco.tcl)
-
-$(TOP_BUILD)/5_5_held.odb: $(TOP_HELD)/patched.def flow/common/held_route.py flow/common/held_route.sh \
-    flow/common/def_text.py flow/common/splice_def.py \
-    flow/common/held_load.tcl flow/common/held_report.tcl flow/common/extract.tcl $(TOP_CORNERS)
-	$(call top_stage,5_5_held_route,OUT_DIR=$(TOP_HELD) MACRO_LEFS="$(TOP_MACRO_LEFS)" HELD_ROUTE_ITERS=8 \
-	  bash flow/common/held_route.sh $(TOP_PYTHON))
-	$(call top_stage,5_5_held_splice,OUT_DIR=$(TOP_HELD) python3 flow/common/splice_def.py)
-	$(call top_stage,5_5_held_load,OUT_DIR=$(TOP_HELD) OUTPUT=$(TOP_HELD)/loaded.odb MACRO_LEFS="$(TOP_MACRO_LEFS)" \
-	  $(TOP_OPENROAD) flow/common/held_load.tcl)
-	$(call top_stage,5_5_held_report,$(TOP_CORNER_ENV) INPUT=$(TOP_HELD)/loaded.odb OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
-	  REPORT=$(TOP_BUILD)/reports/5_5_held_extracted.rpt $(TOP_OPENROAD) flow/common/held_report.tcl)
-
-# Threshold swaps again, on the held-wire ECO's extracted result
-$(TOP_BUILD)/5_6_vt.odb: $(TOP_BUILD)/5_5_held.odb $(TOP_VT_INPUTS)
-	$(call top_vt_stage,5_6_vt)
+$(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_VT_INPUTS)
+	$(call top_stage,5_3_vt,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/5_3_vt.rpt $(TOP_OPENROAD) flow/common/vt_eco.tcl)
+	$(call top_stage,5_3_vt_report,$(TOP_CORNER_ENV) OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/5_3_vt.rpt $(TOP_OPENROAD) flow/common/routed_report.tcl)
 
 # Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout
 # The final database comes from the threshold swaps on the first ECO round

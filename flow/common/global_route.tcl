@@ -12,6 +12,10 @@ source [file dirname [info script]]/open_corners.tcl
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.05
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
+# The clocks are propagated ahead of the estimate. With ideal clocks the estimate
+# leaves the clock nets without parasitics (on a placement estimate of the routed
+# top, arrivals came out 166 ps early), and the repair below timed against that.
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 constrain_to_tree
 report_worst_slack -max -digits 1
@@ -24,7 +28,8 @@ report_worst_slack -min -digits 1
 # of margin for the difference between these wires and the extracted ones.
 set enable [get_ports scan_en]
 unset_case_analysis $enable
-repair_design -slew_margin 10 -cap_margin 10
+set electrical_margin [expr {[info exists ::env(GRT_ELECTRICAL_MARGIN)] ? $::env(GRT_ELECTRICAL_MARGIN) : 10}]
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set_case_analysis 0 $enable
 
 # Timing repair on the routed wires
@@ -33,7 +38,9 @@ set_case_analysis 0 $enable
 # margin. Hold keeps the 10 ps margin of the tree stage: at 15 ps the repair put some
 # 300 more buffers on the scan paths through the port registers, and the west edge
 # then no longer routed.
-repair_timing -setup -setup_margin 15 -repair_tns 100
+set setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 15}]
+set hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN)] ? $::env(GRT_HOLD_MARGIN) : 10}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {[info exists ::env(GRT_HOLD_ON_PLACEMENT)]} {
   # On the top, hold repair on global-route parasitics had not ended after an
   # hour (1,849 endpoints), where on placement parasitics it took minutes after
@@ -42,16 +49,27 @@ if {[info exists ::env(GRT_HOLD_ON_PLACEMENT)]} {
   # crashed in detailed placement (signal 11 in addDirtyNet), so the whole
   # design is routed again.
   estimate_parasitics -placement
-  repair_hold 10
+  repair_hold $hold_margin
   detailed_placement
   global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 } else {
-  repair_hold 10
+  repair_hold $hold_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 }
 check_placement -verbose
+
+# Delay cells ahead of macro pins that the hold repair left short
+if {[info exists ::env(GRT_ENDPOINT_HOLD)]} {
+  estimate_parasitics -global_routing
+  source [file dirname [info script]]/endpoint_hold.tcl
+  puts "delay cells ahead of macro pins: [repair_endpoint_hold [ord::get_db_block] $hold_margin 8]"
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_endpoints.rpt
+  check_placement -verbose
+}
 
 # Antennas
 check_antennas -report_file $build_dir/reports/5_1_antennas.rpt

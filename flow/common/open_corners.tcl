@@ -72,5 +72,17 @@ source $platform_dir/setRC.tcl
 # to about 31 ohm/um over M2 to M6, and with the M5 figure (19 ohm/um) the tree's
 # estimated arrival at SS lay within 8 ps of the extracted one.
 set_wire_rc -clock -layer M5
+# On the top, the global routes' layer figures are those fitted to the extraction
+# of a routed top (run clean-3, runs/excerpts/rc-calibration.txt): M2's resistance
+# was 56% over the extraction's and M7's capacitance 32% under. The tile keeps the
+# platform's figures, with which it was signed off.
+if {$::env(LEVEL) eq "tsc_top"} {
+  set_layer_rc -layer M2 -resistance 2.97127E-02 -capacitance 1.93463E-01
+  set_layer_rc -layer M3 -resistance 3.12837E-02 -capacitance 1.40064E-01
+  set_layer_rc -layer M4 -resistance 1.80228E-02 -capacitance 1.95539E-01
+  set_layer_rc -layer M5 -resistance 1.89874E-02 -capacitance 1.92518E-01
+  set_layer_rc -layer M6 -resistance 1.18763E-02 -capacitance 1.83766E-01
+  set_layer_rc -layer M7 -resistance 1.25082E-02 -capacitance 2.14139E-01
+}
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 set_dont_use $dont_use_cells

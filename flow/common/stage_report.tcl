@@ -56,9 +56,32 @@ foreach bterm [$block getBTerms] {
 }
 
 # Clock arrivals at every register, from the helper that the constraints source
+# Macros are left out of the skew, as sign-off leaves them out. A tile's registers
+# are its clock pin's arrival plus the middle of its view's clock tree path.
 set arrivals {}
+set macro_arrivals {}
 if {$::clock_tree_built} {
-  set arrivals [dict get [::clock_arrival::latencies] clk]
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    if {![dict exists $arrivals $pin]} {
+      dict set macro_arrivals $pin $corners
+    }
+  }
+}
+set tile_insertion {}
+foreach corner {slow fast} {
+  if {![info exists ::env(EXTRA_LIBS_$corner)]} continue
+  foreach lib $::env(EXTRA_LIBS_$corner) {
+    if {![string match *tsc_tile_* [file tail $lib]]} continue
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> low]
+        || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> high]} {
+      error "$lib has no clock tree path figures"
+    }
+    dict set tile_insertion $corner [expr {($low + $high) / 2}]
+  }
 }
 
 set partial $::env(REPORT).partial
@@ -98,11 +121,39 @@ if {[dict size $arrivals]} {
       $corner $mean $earliest $latest [expr {$latest - $earliest}] \
       [expr {[tcl::mathfunc::min {*}$at_ports] - $mean}] [expr {[tcl::mathfunc::max {*}$at_ports] - $mean}]]
   }
+  foreach corner {slow fast} {
+    set all {}
+    dict for {pin corners} $arrivals {
+      lappend all [expr {[dict get $corners $corner] * 1e12}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set lines {}
+    dict for {pin corners} $macro_arrivals {
+      set name [sta::get_full_name $pin]
+      set time [expr {[dict get $corners $corner] * 1e12}]
+      if {[string match u_tile* $name]} {
+        if {![dict exists $tile_insertion $corner]} continue
+        set time [expr {$time + [dict get $tile_insertion $corner]}]
+        lappend lines [format "%s registers %+.1f" [lindex [split $name /] 0] [expr {$time - $mean}]]
+      } else {
+        lappend lines [format "%s %+.1f" $name [expr {$time - $mean}]]
+      }
+    }
+    if {[llength $lines]} {
+      puts $report "$corner macros against the registers' mean: [join [lsort $lines] {, }]"
+    }
+  }
   set slews {}
   dict for {pin corners} $arrivals {
-    lappend slews [get_property $pin slew_max]
+    lappend slews [list [get_property $pin slew_max] [sta::get_full_name $pin]]
   }
-  puts $report [format "worst slew at a register clock pin %.1f ps (slow corner)" [tcl::mathfunc::max {*}$slews]]
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set over [llength [lmap entry $slews {expr {[lindex $entry 0] > 45.0 ? 1 : [continue]}}]]
+  puts $report [format "worst slew at a register clock pin %.1f ps (slow corner), %d pins over 45 ps" \
+    [lindex $slews 0 0] $over]
+  foreach entry [lrange $slews 0 4] {
+    puts $report [format "  %6.1f ps  %s" {*}$entry]
+  }
 }
 puts $report ""
 close $report
@@ -111,5 +162,6 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $partial
 report_checks -path_delay min -scenes slow -group_path_count 5 -format end >> $partial
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $partial
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $partial
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $partial
 file rename -force $partial $::env(REPORT)

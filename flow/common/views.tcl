@@ -42,6 +42,33 @@ if {[regexp {\[WARNING} $sdc_log]} {
 }
 set_propagated_clock [all_clocks]
 
+# Input slew limit
+# The model's setup and hold arcs are scalars, taken at the slew that the
+# constraints give an input. Without a limit the top drove the tile's settings
+# pins with up to 755 ps, and flat timing then read 98 ps less setup inside the
+# tile than the view gave. So every input but the clock carries a limit in the
+# view, which the top's electrical repair meets, and the slow view's arcs are
+# taken at that limit. The fast and typical views keep the ideal input edge, at
+# which hold is the tightest.
+set input_slew_limit 150
+set data_inputs [all_inputs -no_clocks]
+if {$::env(ROLE) eq "slow"} {
+  set_input_transition $input_slew_limit $data_inputs
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name $::env(LEVEL)_$::env(ROLE) -cell_name $::env(LEVEL) $::env(OUTPUT)
+
+set file [open $::env(OUTPUT)]
+set text [read $file]
+close $file
+set limited [regsub -all -line {^(\s*)direction : input;$} $text "&\n\\1max_transition : $input_slew_limit;" text]
+if {!$limited} {
+  error "$::env(OUTPUT) has no input pin to limit"
+}
+regsub -all {(pin\("clk"\) \{\s*direction : input;)\n\s*max_transition : [0-9.]+;} $text {\1} text
+set file [open $::env(OUTPUT) w]
+puts -nonewline $file $text
+close $file
+puts "input slew limit $input_slew_limit ps on $limited input pins and buses, clock excepted"

@@ -8,21 +8,159 @@ source [file dirname [info script]]/../common/open_corners.tcl
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
-# Clock gates at their registers
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+# Clock gates copied for each local register group
+# One gate of the RTL clocks up to 428 registers spread over 60 x 120 um, and the
+# builder hung a two-level subtree below it that it balanced against the free
+# registers only coarsely (gated groups from 347 to 448 ps at SS, run clean-3).
+# Each gate is copied until no copy clocks more than CTS_GATE_REGISTERS
+# registers, by halving its registers along the longer side of their box, and
+# every copy sits in the middle of its own group, so that it is a leaf-level
+# sink of the register tree. The copies share the gate's enable and test pins.
+set gate_registers [expr {[info exists ::env(CTS_GATE_REGISTERS)] ? $::env(CTS_GATE_REGISTERS) : 0}]
+
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $index] [[$iterm getInst] getName] $iterm]
+  }
+  set sorted [lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {lindex $entry 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc sink_middle {sinks} {
   set x 0
   set y 0
-  set sinks 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
+  foreach iterm $sinks {
     lassign [[$iterm getInst] getLocation] sink_x sink_y
     incr x $sink_x
     incr y $sink_y
-    incr sinks
   }
-  $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
+
+set gates [lsort [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+}]]
+set copies 0
+foreach name $gates {
+  set inst [$block findInst $name]
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set groups [expr {$gate_registers > 0 ? [split_sinks $sinks $gate_registers] : [list $sinks]}]
+  lassign [sink_middle [lindex $groups 0]] x y
+  $inst setLocation $x $y
+  set number 0
+  foreach group [lrange $groups 1 end] {
+    incr number
+    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_copy$number]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$output getName]_copy$number]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [sink_middle $group] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  puts [format "%s: %d registers in %d groups" $name [llength $sinks] [llength $groups]]
+}
+puts "clock gate copies: $copies"
+detailed_placement
+
+# Scan enable tree
+# The placement's repair hung the scan enable's 12,260 pins on a chain of
+# buffers up to 45 deep, each driving 80 to 110 pins, and its branches at the
+# record merge registers reached 475 ps of slew once routed. It is rebuilt as a
+# tree: every 24 nearby pins on a BUFx4f in their middle, every 8 of those on a
+# BUFx8 above them, and so on up to the port's buffer. Shift at 100 MHz leaves
+# it most of 10 ns, and in functional mode it is constant.
+proc scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set top_net $port_net
+  set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set top_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  set sinks {}
+  set buffers {}
+  set pending [list $top_net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne $top_net} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set level 0
+  set fanout 24
+  set master BUFx4f_ASAP7_75t_L
+  set created 0
+  while {[llength $sinks] > $fanout} {
+    set inputs {}
+    set index 0
+    foreach group [split_sinks $sinks $fanout] {
+      incr index
+      set net [odb::dbNet_create $block scan_en_tree_${level}_$index]
+      foreach iterm $group {
+        $iterm connect $net
+      }
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_en_tree_buffer_${level}_$index]
+      lassign [sink_middle $group] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm Y] connect $net
+      lappend inputs [$inst findITerm A]
+      incr created
+    }
+    puts "scan enable tree level $level: $index buffers"
+    set sinks $inputs
+    set fanout 8
+    set master BUFx8_ASAP7_75t_L
+    incr level
+  }
+  foreach iterm $sinks {
+    $iterm connect $top_net
+  }
+  puts "scan enable tree: [llength $buffers] buffers removed, $created placed"
+}
+scan_enable_tree
 detailed_placement
 
 # Macros off the clock net
@@ -55,8 +193,10 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_bu
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 
 # SRAMs on the register tree
-# Each SRAM clock pin joins the leaf net of the ungated register tree, among those
-# that clock registers only, whose driver is nearest to the pin.
+# Each SRAM clock pin gets a buffer of its own beside it, driven from the net
+# above the nearest leaf buffer of the free tree, so that it sits at the leaves'
+# level. Hung on the leaf net itself, the pin stretched that leaf to 46 um and
+# its registers saw 109 ps of clock slew at SS.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match *_clk_regs [$net getName]]} continue
@@ -86,6 +226,7 @@ proc pin_middle {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set sram_buffers 0
 foreach pin $sram_pins {
   lassign [pin_middle $pin] pin_x pin_y
   set best ""
@@ -96,29 +237,36 @@ foreach pin $sram_pins {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $net
+      set best $leaf
     }
   }
-  $pin connect $best
-  puts [format "%s/%s on %s, driver %.1f um away" [[$pin getInst] getName] [[$pin getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double($microns)}]]
+  set parent [[[lindex $best 1] findITerm A] getNet]
+  set name clkbuf_sram_[incr sram_buffers]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
+  $inst setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $parent
+  [$inst findITerm Y] connect $net
+  $pin connect $net
+  puts [format "%s/%s beside %s, on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+    [[lindex $best 1] getName] [$parent getName] [expr {$best_distance / double($microns)}]]
 }
+detailed_placement
 
 # Tile branch
 # A chain of buffers from the clock port to each tile's clock pin, with a buffer
-# every 80 um or less along a path that keeps to the channels: up the column
-# beside the FIFO pairs, then for the northwest tiles west above the corner and
-# up the channel between the banks and the tiles, and for the southeast tiles
-# east through the gap between two banks and along the channel beside the tiles.
-# The chains start from one root at the port, and the earlier ones get delay
-# buffers at their heads below, until every tile's pin is within 10 ps of the
-# latest. The branch of the first routed top (run top-s1) had one root and a
-# buffer for each leg of four tiles, with up to 190 um of wire after each; its
-# estimate put every tile pin at 384 ps at SS, and the extracted wires put the
-# pins up to 115 ps apart and the tiles 113 ps after the top's registers. A
-# BUFx16f takes about 25 ps at SS on its own: with a buffer every 40 um the
-# longest chain reached 455 ps, and 75 to 80 um between buffers took 33 to 37 ps
-# a stage on the extracted wires of that run's trunk.
+# every 80 um or less along a path that keeps to the channels. The port is on
+# the west edge below the corner's north end. For the northwest tiles the path
+# runs east to the channel between the banks and the tiles and up it, and for
+# the southeast tiles east to the banks' west side, along it to the gap between
+# two banks, and through the gap to the channel beside the tiles. The chains
+# start from one root at the port, and the earlier ones get delay buffers at
+# their heads below, until every tile's pin is within 10 ps of the latest. A
+# BUFx16f takes about 25 ps at SS on its own, and 75 to 80 um between buffers
+# took 33 to 37 ps a stage on the extracted wires of an earlier trunk (run
+# top-s1), where a buffer every 40 um made the chain slower.
 proc add_buffer {name master x y input output} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -154,11 +302,10 @@ proc inst_box {name} {
 set north_bank [inst_box u_bank0.u_ram]
 set north_tile [inst_box u_tile0]
 set corridor_x [expr {([$north_bank xMax] + [$north_tile xMin]) / 2}]
-set corner_top [expr {[$north_tile yMin] - 4 * $microns}]
 set south_tile [inst_box u_tile4]
 set south_bank [inst_box u_bank4.u_ram]
 set channel_x [expr {([$south_bank xMax] + [$south_tile xMin]) / 2}]
-set fifo_top [expr {[[inst_box u_output.u_fifo_ram.u_ram0] yMax] + 4 * $microns}]
+set bank_west_x [expr {[$south_bank xMin] - 8 * $microns}]
 
 proc bank_gap {low high} {
   set below [inst_box u_bank$low.u_ram]
@@ -172,11 +319,10 @@ foreach pin $tile_pins {
   regexp {(\d+)$} [$tile getName] -> number
   lassign [pin_middle $pin] x y
   if {$number < 4} {
-    set path [list [list $port_x $port_y] [list $port_x $fifo_top] [list $port_x $corner_top] \
-      [list $corridor_x $corner_top] [list $corridor_x $y]]
+    set path [list [list $port_x $port_y] [list $corridor_x $port_y] [list $corridor_x $y]]
   } else {
     set gap [expr {$number < 6 ? [bank_gap 4 5] : [bank_gap 6 7]}]
-    set path [list [list $port_x $port_y] [list $port_x $fifo_top] [list $port_x $gap] \
+    set path [list [list $port_x $port_y] [list $bank_west_x $port_y] [list $bank_west_x $gap] \
       [list $channel_x $gap] [list $channel_x $y]]
   }
   dict set tile_paths $number [list $pin $path]
@@ -212,7 +358,7 @@ proc path_points {path step} {
 }
 
 set root_net [add_net clk_tiles]
-set chain_head [add_buffer clkbuf_tiles_root $chain_master $port_x [expr {$port_y + 2 * $microns}] $clock_net $root_net]
+set chain_head [add_buffer clkbuf_tiles_root $chain_master [expr {$port_x + 2 * $microns}] $port_y $clock_net $root_net]
 set tile_heads [dict create]
 dict for {number entry} $tile_paths {
   lassign $entry pin path
@@ -295,6 +441,85 @@ if {[llength $early]} {
 }
 puts "tile chains' delay buffers: [join [lmap {n c} $padding {format "%d:%d" $n $c}] { }]"
 
+# Register tree balance
+# Each gate copy, and each leaf buffer of the free tree, heads a branch of
+# registers. Branches whose mean arrival at SS lies more than CTS_BALANCE_PS
+# before the latest branch get buffers ahead of their head, a round at a time,
+# with the estimate taken again after each. Every register ends up within that
+# band of the latest branch, and the tile loop below moves all of them together.
+set balance_ps [expr {[info exists ::env(CTS_BALANCE_PS)] ? $::env(CTS_BALANCE_PS) : 0}]
+set balance_master BUFx4f_ASAP7_75t_L
+
+proc branch_head {iterm} {
+  set head ""
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return $head
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    if {$head eq ""} {
+      set head [$inst findITerm A]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $head
+    }
+    set net [$input getNet]
+  }
+  return $head
+}
+
+proc branch_arrivals {} {
+  set branches [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies {tsc_tile}] clk] {
+    set head [branch_head [sta::sta_to_db_pin $pin]]
+    if {$head eq "" || $head eq "NULL"} continue
+    dict lappend branches $head [expr {[dict get $corners slow] * 1e12}]
+  }
+  return [dict map {head times} $branches {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+}
+
+set balance_buffers 0
+if {$balance_ps > 0} {
+  set target ""
+  for {set round 0} {$round < 8} {incr round} {
+    set means [branch_arrivals]
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    set early [dict filter $means script {head mean} {expr {$target - $mean > $balance_ps}}]
+    puts [format "balance round %d: %d branches from %.1f to %.1f ps against %.1f, %d more than %.0f ps early" \
+      $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] \
+      [tcl::mathfunc::max {*}[dict values $means]] $target [dict size $early] $balance_ps]
+    if {![dict size $early]} break
+    dict for {head mean} $early {
+      set count [expr {$round == 0 ? max(1, int(($target - $mean) / 25.0)) : 1}]
+      for {set index 0} {$index < $count} {incr index} {
+        incr balance_buffers
+        set input [$head getNet]
+        set link [add_net clkbuf_balance_${balance_buffers}_net]
+        $head disconnect
+        $head connect $link
+        set box [$head getBBox]
+        add_buffer clkbuf_balance_$balance_buffers $balance_master [$box xMin] [$box yMin] $input $link
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+puts "register tree balance buffers: $balance_buffers"
+
 # Tile insertion delay
 # Midway between the shortest and the longest clock path to the tile's registers
 # in its slow view.
@@ -350,6 +575,98 @@ while {1} {
   }
 }
 
+# Scan chains in clock leaf order
+# Stitched by location before the tree, a chain hops between flops on different
+# leaves at almost every step, and with up to 40 ps of skew at FF between leaves
+# the hold repair put 7,500 delay cells on scan inputs alone. Each chain keeps
+# its flops but takes them a leaf at a time, leaves in the order of their flops'
+# mean place in the old chain, so only the hops between leaves see skew.
+proc clock_leaf {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc scan_load {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [$iterm getInst]
+    }
+  }
+  return $found
+}
+
+set chain_report {}
+set chain_lists {}
+for {set chain 0} {[$block findNet scan_chain${chain}_head] ne "NULL"} {incr chain} {
+  set head [$block findNet scan_chain${chain}_head]
+  set tail_buffer [$block findInst scan_out${chain}_buffer]
+  set order {}
+  set net $head
+  while {[llength [set next [scan_load $net]]] == 1} {
+    lappend order [lindex $next 0]
+    set net [[[lindex $next 0] findITerm QN] getNet]
+  }
+  if {[[$tail_buffer findITerm A] getNet] ne $net || ![llength $order]} {
+    error "scan chain $chain does not trace from its head to scan_out${chain}_buffer"
+  }
+  set groups [dict create]
+  set index 0
+  foreach flop $order {
+    dict lappend groups [clock_leaf $flop] [list $index $flop]
+    incr index
+  }
+  set ranked {}
+  dict for {leaf members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+  }
+  set new_order {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    foreach member [lindex $entry 1] {
+      lappend new_order [lindex $member 1]
+    }
+  }
+  while {[regexp $::env(SCAN_NOT_LAST) [[lindex $new_order end] getName]]} {
+    for {set keep [expr {[llength $new_order] - 2}]} {$keep >= 0} {incr keep -1} {
+      if {![regexp $::env(SCAN_NOT_LAST) [[lindex $new_order $keep] getName]]} break
+    }
+    set moved [lindex $new_order $keep]
+    set new_order [concat [lreplace $new_order $keep $keep] [list $moved]]
+  }
+  foreach flop $order {
+    [$flop findITerm SI] disconnect
+  }
+  [$tail_buffer findITerm A] disconnect
+  set previous $head
+  foreach flop $new_order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  [$tail_buffer findITerm A] connect $previous
+  lappend chain_report "chain $chain: [llength $new_order] flops,\
+    [[lindex $new_order 0] getName] to [[lindex $new_order end] getName]"
+  puts "scan chain $chain: [dict size $groups] clock leaves"
+  lappend chain_lists $new_order
+}
+set file [open $::env(BUILD_DIR)/reports/scan_chains.txt w]
+puts $file [join $chain_report \n]
+set chain 0
+foreach order $chain_lists {
+  puts $file "\nchain $chain"
+  puts $file [join [lmap flop $order {$flop getName}] \n]
+  incr chain
+}
+close $file
+puts [join $chain_report \n]
+
 # Constraints against the built tree
 estimate_parasitics -placement
 constrain_to_tree
@@ -369,8 +686,13 @@ if {[info exists ::env(TREE_ONLY)]} {
 }
 
 # Repair at both corners
+# The hold repair leaves the FIFO macros' read enables alone (RSZ-0064), which
+# the output ready reaches with 40 ps too little at FF, so they get delay cells
+# of their own.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_hold 10
+source [file dirname [info script]]/../common/endpoint_hold.tcl
+puts "delay cells ahead of macro pins: [repair_endpoint_hold $block 10.0 8]"
 
 # Legal placement
 detailed_placement

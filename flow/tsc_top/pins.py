@@ -1,4 +1,4 @@
-# Top pins: tower streams on the west edge beside their tiles, the output stream, clock, reset and scan on the corner's south edge
+# Top pins: tower streams and the clock on the west edge, the output stream, reset and scan on the corner's south edge
 
 import json
 import os
@@ -85,6 +85,25 @@ for stream in range(8):
         high = min(high, int(round(plan["quarter_um"][1] * dbu)))
     place_group(group, "west", west_layer, take_slots(west_tracks, centre, len(group), low, high))
 
+# Clock on the west edge, at the height where the farthest tile clock pin is nearest
+# From the corner's south edge the tile branch ran 493 um to tile 3's pin, which
+# set the insertion delay of the whole top (run clean-3). Taken along the edge and
+# then straight to each pin, the longest distance is smallest about 65 um below the
+# corner's north end, between the northwest leg's far tile and the southeast leg's.
+tile_clocks = []
+for number in range(8):
+    inst = block.findInst(plan["tiles"][str(number)][0])
+    box = inst.findITerm("clk").getBBox()
+    tile_clocks.append((box.xCenter() - die.xMin(), box.yCenter()))
+taken = [(box.yMin() + box.yMax()) // 2 for bterm in block.getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()
+         if box.xMin() == die.xMin()]
+spacing = TRACK_STRIDE * (west_tracks[1] - west_tracks[0])
+free = [y for y in west_tracks if all(abs(y - other) > spacing for other in taken)]
+clock_y = min(free, key=lambda y: max(x + abs(pin_y - y) for x, pin_y in tile_clocks))
+place_group([block.findBTerm("clk")], "west", west_layer, [clock_y])
+print(f"pins: clk at y {clock_y / dbu:.3f} um, farthest tile clock pin "
+      f"{max(x + abs(pin_y - clock_y) for x, pin_y in tile_clocks) / dbu:.1f} um along the axes")
+
 # Output stream under the FIFO channels, in bit order
 south_layer, south_tracks = tracks("M5", horizontal=False)
 fifos = [block.findInst(name) for name, *_ in plan["fifos"]]
@@ -97,10 +116,10 @@ for part, centre in enumerate(channels):
     bits = data[part * half:(part + 1) * half]
     place_group(bits, "south", south_layer, take_slots(south_tracks, centre, len(bits), 0, quarter_width))
 
-# Handshake, clock and reset between the two channels
+# Handshake and reset between the two channels
 middle = (channels[0] + channels[1]) // 2
-group = ports(r"out_valid|out_last|out_ready|clk|rst_n|scan_en")
-group.sort(key=lambda bterm: ["out_valid", "out_last", "out_ready", "clk", "rst_n", "scan_en"].index(bterm.getName()))
+group = ports(r"out_valid|out_last|out_ready|rst_n|scan_en")
+group.sort(key=lambda bterm: ["out_valid", "out_last", "out_ready", "rst_n", "scan_en"].index(bterm.getName()))
 place_group(group, "south", south_layer, take_slots(south_tracks, middle, len(group), 0, quarter_width))
 
 # Scan chains: the top's own and tiles 0 to 3 toward the corridor, tiles 4 to 7 toward the southeast leg

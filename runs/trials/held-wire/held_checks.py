@@ -1,9 +1,9 @@
-# The held-wire ECO's DEF text checks (flow/common/def_text.py) on good and bad
-# inputs: each bad input must raise DefError. Run by make held-checks (make ci).
+# The held-wire ECO's DEF text checks (def_text.py beside it) on good and bad
+# inputs: each bad input must raise DefError. Run by hand since the stage left the flow.
 import os
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'flow', 'common'))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from def_text import DefError, patches, sections, splice, strip_wiring, violation_nets  # noqa: E402
 
 HEAD = '''VERSION 5.8 ;
