@@ -12,6 +12,7 @@ include flow/flat.mk
 include flow/signoff.mk
 include tb/bench.mk
 include tb/scan.mk
+include formal/formal.mk
 
 .PHONY: help ci model-test vt-checks function early
 

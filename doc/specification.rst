@@ -305,15 +305,78 @@ Verification
 
 The reference model (``model/tsc_model.py``) follows :doc:`interface` cycle by
 cycle at the pins and writes the expected records of the generated cases in
-``tests/cases/``. It keeps no FIFO timing, so a case that stalls the output long
-enough to drop crossings must name them. The testbench (``tb/``) was written
-from the interface specification; its scoreboard computes every expected word
-itself, and its ``cases`` run also compares the model's records. The runs and
-the review findings that they cover are listed in :doc:`design_review`. The
-``orbits`` run counts the orbit up by one a cycle and sends whole crossings at
-orbits 2^k - 1 and 2^k up to 2^14, so that every bit of the header's orbit
-field is set in turn. Besides the interface's 40-cycle bound, the bench holds
-each header to the RTL's 37 cycles of the Latency section.
+``tests/cases/``. Its output side follows the output block register by
+register (packer, record accumulator, write queue, sum collector, the leader
+merge's step counter, slot state and read side), carrying slots but no data.
+From that it knows which crossings find no free slot, which word a reset takes
+back, and the edges at which every word is offered and taken, whatever
+``out_ready`` does. The tiles enter it as two delays: a tower word at the pins
+reaches the output block 9 cycles later, and a crossing's first leader 13
+cycles after its phase-27 word.
+
+The testbench (``tb/``) was written from the interface specification; its
+scoreboard computes every expected word itself, and its ``cases`` run also
+compares the model's records. The runs and the review findings that they cover
+are listed in :doc:`design_review`. The ``orbits`` run counts the orbit up by
+one a cycle and sends whole crossings at orbits 2^k - 1 and 2^k up to 2^14, so
+that every bit of the header's orbit field is set in turn.
+
+Output timing is compared edge by edge in every run. In the ``cases`` run the
+reference is the model itself. For each of the four generated cases it writes,
+beside the stimulus and the records, the first and the last edge at which each
+word is on offer (the last is the edge at which it is taken, or at which a
+reset takes it back). The run checks ``out_valid`` against the model at every
+edge from the case's fourth edge on, the first at which the unit has certainly
+been reset, and that each word is taken at the model's edge. The ``stalls``
+case holds ``out_ready`` low for 230 and for 150 cycles and high on 50 to 70%
+of the cycles elsewhere, so that 13 crossings find no free slot (two of them
+are also cut short, and crossing 3443 is cut by the gap), and resets the unit
+in mid-crossing while word 9 of a record is on offer, with a start at the pins
+as ``rst_n`` falls. In all, 1,550 words are compared.
+
+The other runs use a copy of the model's output side in the scoreboard (the
+class ``tsc_output_timing``, written line for line from the model's
+``OutputBlock``), fed by the scoreboard's own crossing sequencer. It compares
+``out_valid`` at every edge from the one after the first reset that ``rst_n``
+caused, about 125,000 edges over the eight runs, with the receiver stalled at
+random in the ``stalls`` run and resets with traffic in the ``resets`` run.
+The two copies must be changed together. With the first leader one cycle later
+than the RTL's (14 cycles after phase 27 instead of 13), the ``cases`` run
+fails in each of its four cases, and so do the ``workload``, ``stalls`` and
+``resets`` runs with the copy changed the same way.
+
+Both copies were written from the RTL, so they show that the schedule has not
+moved, not that it meets the interface. The checks below hold it to the
+interface, in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Check against the interface
+     - Where
+     - Runs
+   * - Header at most 37 cycles (the RTL's bound) and 40 cycles (the
+       interface's) after its crossing's phase 27, while ``out_ready`` has
+       been high since reset or the last gap
+     - Assertions at the pins
+     - All
+   * - Header at most 40 cycles plus the cycles of ``out_ready`` low since the
+       last gap after its crossing's phase 27
+     - Scoreboard
+     - All but ``cases``
+   * - ``out_valid``, ``out_data`` and ``out_last`` hold until the word is taken
+     - Assertion
+     - All
+   * - No ``out_valid`` while no record is due, and none from the eighth cycle
+       of a reset on
+     - Scoreboard
+     - All but ``cases``
+   * - Records in crossing order; a crossing is missing only when four earlier
+       records were still unsent at its start, and never while ``out_ready``
+       has been high since reset or the last gap
+     - Scoreboard, assertion
+     - All but ``cases``
 
 ``make bench-tile`` runs the tile's own bench, all four of its tests in turn, at
 ``LEADERS_K`` 4, 15 and 16. Sign-off runs it as an extra bench of the tile at the
@@ -333,6 +396,72 @@ pseudo-random one through every scan chain of the final netlists in Icarus with
 the kit's cell models, and check each ``scan_out`` from the chain's traced
 length on. ``make flat-timing`` times the top with every tile read as its routed
 netlist and parasitics, one session per corner and mode.
+
+Reset
+~~~~~
+
+The top has one reset pin, ``rst_n``, and so has the tile. The cases below
+are the ones that the bench runs and the ones that no run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Case
+     - Run
+     - Covered
+   * - Top's ``rst_n`` falling in mid-traffic at 34 offsets around a record's
+       header, so that every word position from 1 to 27 is cut at least once
+     - ``make bench``, ``+test=resets``
+     - Yes
+   * - Top's ``rst_n`` in mid-record with the receiver stalling, output
+       compared edge by edge with the model (word 9 taken back)
+     - ``make bench``, ``+test=cases`` (``stalls``)
+     - Yes
+   * - Top's ``rst_n`` in the middle of a packet, and released in mid-orbit and
+       inside the gap with packets arriving
+     - ``make bench``, ``+test=resets``
+     - Yes
+   * - Tile's ``rst_n`` alone in mid-crossing (2 cycles) and just after a
+       crossing's last word (3 cycles)
+     - ``make bench-tile``; sign-off's extra bench of the tile,
+       ``+test=reset +tile=3``
+     - Yes
+   * - Top: a start in the first cycle in which the unit takes one, the third
+       rising edge after ``rst_n`` is first sampled high; it is taken
+     - ``make bench``, ``+test=resets`` (first block) and ``+test=cases``
+       (``physics``, ``boundary`` and ``stalls`` synchronize there)
+     - Yes
+   * - Top: a start one edge earlier is ignored
+     - ``make bench``, ``+test=resets`` (second block) and ``+test=cases``
+       (``errors``)
+     - Yes
+   * - Tile alone: a start sampled at the same edge as the tile's first
+       ``rst_n`` high. At the top the first start that the unit takes reaches
+       the tiles one edge later, and the tile's own bench starts two edges
+       later.
+     - None
+     - No
+   * - Minimum reset length, 8 cycles: the resets of the ``resets`` run (one
+       of 9 cycles aside), the second reset of the ``physics`` case and the
+       mid-record reset of the ``stalls`` case
+     - ``make bench``, ``+test=resets`` and ``+test=cases``
+     - Yes
+   * - A reset shorter than 8 cycles (outside the interface; the logic needs 5)
+     - None
+     - No
+   * - Random start state, unknown values: every register and memory X at
+       start, traffic before any packet; fails if ``out_valid`` or
+       ``out_last`` is unknown after reset
+     - ``make sim-x`` (Icarus)
+     - Yes
+   * - Random start state, random values: every register and memory of the
+       bench and the RTL at a random value (``--x-initial unique``, seed 1)
+     - ``make bench``, every run
+     - One seed
+   * - Random start state on the netlists: three random starts and all ones
+     - Sign-off's gate-level check
+     - Not rerun for this change
 
 RTL freeze
 ----------

@@ -17,8 +17,8 @@ SETTINGS = (1000, 200, 3000, 1)
 
 # Pins
 
-def cycle(model, et=ZERO, valid=ALL, start=False, orbit=False, starts=None, rst_n=1):
-    model.step(et, valid, starts or [int(start)] * 8, int(orbit), rst_n)
+def cycle(model, et=ZERO, valid=ALL, start=False, orbit=False, starts=None, rst_n=1, out_ready=1):
+    model.step(et, valid, starts or [int(start)] * 8, int(orbit), rst_n, out_ready)
 
 
 def reset(model):
@@ -28,7 +28,7 @@ def reset(model):
         cycle(model)
 
 
-def run_crossing(model, towers=None, stream0=None, orbit=None, length=28):
+def run_crossing(model, towers=None, stream0=None, orbit=None, length=28, out_ready=1):
     """One crossing from its start. ``towers`` maps index to raw ET and
     ``stream0`` maps phase to a packet word."""
     towers = towers or {}
@@ -46,7 +46,7 @@ def run_crossing(model, towers=None, stream0=None, orbit=None, length=28):
             et[0] = stream0[phase]
         elif gap:
             valid = [0] + ALL[1:]
-        cycle(model, et, valid, start=phase == 0, orbit=orbit and phase == 0)
+        cycle(model, et, valid, start=phase == 0, orbit=orbit and phase == 0, out_ready=out_ready)
 
 
 def skip_to(model, number):
@@ -95,8 +95,8 @@ def send(model, words):
         words = words[28:]
 
 
-def to_window(leaders_k=8, fifo_drops=()):
-    model = TscModel(leaders_k, fifo_drops)
+def to_window(leaders_k=8):
+    model = TscModel(leaders_k)
     reset(model)
     cycle(model, start=True, orbit=True)
     skip_to(model, WINDOW_FIRST)
@@ -333,12 +333,98 @@ def test_start_taken_from_third_edge_after_reset():
 
 
 def test_fifo_drop_counted_at_next_header():
-    model = TscModel(fifo_drops={(0, 1)})
+    # With the receiver stopped, crossings 0 to 3 take the four slots and
+    # crossings 4 and 5 find none.
+    model = TscModel()
     reset(model)
-    for _ in range(3):
-        run_crossing(model, orbit=not model.synchronized)
-    assert [header(record, "crossing") for record in model.records] == [0, 2]
-    assert header(model.records[1], "dropped") == 1
+    for number in range(6):
+        run_crossing(model, orbit=number == 0, out_ready=0)
+    for _ in range(150):
+        cycle(model)
+    run_crossing(model, length=29)
+    for _ in range(60):
+        cycle(model)
+    assert model.fifo_drops == [(0, 4), (0, 5)]
+    assert [header(record, "crossing") for record in model.sent] == [0, 1, 2, 3, 6]
+    assert header(model.sent[4], "dropped") == 2
+
+
+def test_dropped_crossing_cut_short_counts_once():
+    # Crossing 4 finds no slot and is then cut at phase 13, and crossing 5
+    # finds none either: two crossings lost, and two phase errors (the cut
+    # and the missing start after crossing 5).
+    model = TscModel()
+    reset(model)
+    for number in range(4):
+        run_crossing(model, orbit=number == 0, out_ready=0)
+    run_crossing(model, length=14, out_ready=0)
+    run_crossing(model, length=29, out_ready=0)
+    for _ in range(150):
+        cycle(model)
+    run_crossing(model, length=29)
+    for _ in range(60):
+        cycle(model)
+    assert model.fifo_drops == [(0, 4), (0, 5)]
+    record = model.sent[-1]
+    assert header(record, "crossing") == 6
+    assert (header(record, "dropped"), header(record, "phase_errors")) == (2, 2)
+
+
+def test_header_36_cycles_after_phase_27():
+    # The leader merge sets the pace: with out_ready high a header is on
+    # out_data 36 cycles after its crossing's phase 27 at the pins, and the
+    # other 27 words follow one a cycle.
+    model = calibrated()
+    ends = []
+    for towers in ({}, {index: 1500 for index in range(0, 1792, 7)}):
+        run_crossing(model, towers)
+        ends.append(model.edge - 1)
+    for _ in range(80):
+        cycle(model)
+    headers = [beat for beat in model.beats if beat[1] == 0][-2:]
+    assert [beat[2] - end for beat, end in zip(headers, ends)] == [36, 36]
+    last = model.beats[-28:]
+    assert [beat[3] for beat in last] == list(range(last[0][3], last[0][3] + 28))
+    assert all(offered == taken for _, _, offered, taken in last)
+
+
+def test_words_wait_for_out_ready():
+    # A word is taken only at an edge with out_ready high, stays on offer
+    # until then, and the next word follows at the edge after.
+    model = TscModel()
+    reset(model)
+    pattern = [1, 0, 0, 1, 1, 0, 1]
+    ready = []
+    run_crossing(model, orbit=True)
+    for count in range(120):
+        ready.append(pattern[count % len(pattern)])
+        cycle(model, out_ready=ready[-1])
+    first = model.edge - 120
+    assert len(model.beats) == 28
+    previous = None
+    for _, _, offered, taken in model.beats:
+        assert ready[taken - first] == 1
+        assert not any(ready[edge - first] for edge in range(offered, taken))
+        if previous is not None:
+            assert offered == previous + 1
+        previous = taken
+
+
+def test_reset_takes_back_the_word_on_offer():
+    model = TscModel()
+    reset(model)
+    run_crossing(model, orbit=True)
+    while len(model.beats) < 5:
+        cycle(model)
+    for _ in range(8):
+        cycle(model, rst_n=0, out_ready=0)
+    for _ in range(60):
+        cycle(model)
+    assert len(model.beats) == 5
+    assert len(model.cut_records) == 1
+    tag, word, _, last, taken = model.offers[-1]
+    assert (word, taken) == (5, False)
+    assert last == model.edge - 60 - 8 + 3
 
 
 def test_copy_keeps_the_active_set():

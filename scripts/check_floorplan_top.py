@@ -199,8 +199,10 @@ for bterm in block.getBTerms():
                 fail(f"pin {name} on {layer}")
             if name.startswith("tower") and shape.xMin() != die.xMin():
                 fail(f"tower pin {name} is not on the west edge")
-            if re.match(r"(out_|clk$|rst_n$|scan_)", name) and (shape.yMin() != die.yMin() or shape.xMax() > half_x):
+            if re.match(r"(out_|rst_n$|scan_)", name) and (shape.yMin() != die.yMin() or shape.xMax() > half_x):
                 fail(f"pin {name} is not on the corner's south edge")
+            if name == "clk" and (shape.xMin() != die.xMin() or shape.yMax() > half_y):
+                fail("pin clk is not on the corner's west edge")
 
 # Routing layers
 for net in block.getNets():
@@ -243,7 +245,7 @@ if layer is None or layer.group(1) != "M7":
 
 
 # Scan chains at the ports
-def through_buffers(net, downstream, steps=6):
+def through_buffers(net, downstream, steps=24):
     reached = []
     for _ in range(steps):
         if net is None:

@@ -1,7 +1,7 @@
 # Testbench targets: top-level runs, the tile at three sizes, four-state check
 
 BENCH_DIR := $(BUILD)/bench
-BENCH_RUNS := workload datapath leaders swap stalls phases resets cases
+BENCH_RUNS := workload datapath leaders swap stalls phases resets cases orbits
 BENCH_PERIOD_NS := 0.891
 BENCH_TIMEOUT_S := 300
 TILE_SIZES := 4 15 16

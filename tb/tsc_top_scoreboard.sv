@@ -30,6 +30,373 @@ module tsc_top_scoreboard (
     bit          reported_late;
   endclass
 
+  // Output block timing, register by register as in the reference model
+  // (packer, record accumulator, write queue, sum collector, leader merge
+  // steps, slot state and read side). It carries slots but no data, and
+  // gives out_valid at every edge.
+  class tsc_output_timing;
+    int count_line [4];
+    bit valid_in;
+    bit first_in;
+    bit cut_in;
+    bit in_crossing;
+    bit current_kept;
+    int allocate_slot;
+    int word_index;
+    int current_slot;
+    bit stage_live [3];
+    bit stage_first [3];
+    bit stage_last [3];
+    int stage_slot [3];
+    int pack_slot;
+    bit active;
+    int phase;
+    int fill;
+    int full_words;
+    int zero_number;
+    int queue_slot [$];
+    bit queue_live [$];
+    bit queue_ended [$];
+    bit header_pending;
+    bit partial_open;
+    bit tail_new;
+    int tail_zero_count;
+    int tail_zero_number;
+    int tail_slot;
+    int tail_words;
+    int tail_fill;
+    bit leader_valid;
+    bit leader_kept;
+    int leader_slot;
+    bit leader_first_pending;
+    bit leader_second_pending;
+    int leader_step;
+    bit lead_valid_in;
+    bit written_counts;
+    bit written_last_sum;
+    int written_slot;
+    bit slot_used [4];
+    int write_count [4];
+    bit sums_done [4];
+    bit sum_valid_in;
+    bit sum_first_in;
+    bit sum_live;
+    int next_region;
+    int sum_slot;
+    int read_slot;
+    int read_word;
+    bit held_valid;
+    bit held_last;
+    int held_slot;
+    bit out_valid;
+    bit out_last;
+    int out_slot;
+
+    function void reset();
+      valid_in = 0;
+      first_in = 0;
+      cut_in = 0;
+      in_crossing = 0;
+      current_kept = 0;
+      allocate_slot = 0;
+      stage_live = '{0, 0, 0};
+      active = 0;
+      queue_slot.delete();
+      queue_live.delete();
+      queue_ended.delete();
+      header_pending = 0;
+      partial_open = 0;
+      tail_new = 0;
+      tail_zero_count = 0;
+      leader_valid = 0;
+      leader_first_pending = 0;
+      leader_second_pending = 0;
+      written_counts = 0;
+      written_last_sum = 0;
+      slot_used = '{0, 0, 0, 0};
+      lead_valid_in = 0;
+      leader_step = 0;
+      sum_valid_in = 0;
+      sum_first_in = 0;
+      sum_live = 0;
+      read_slot = 0;
+      read_word = 0;
+      held_valid = 0;
+      out_valid = 0;
+      out_last = 0;
+    endfunction
+
+    // One edge: the tiles' markers at the output block's inputs, out_ready, reset
+    function void step(bit rec_valid, bit rec_first, int rec_count, bit sum_valid, bit sum_first,
+                       bit lead, bit cut_pulse, bit out_ready, bit in_reset);
+      bit start, next_word, last_word, cut, discard, allocate, no_slot, crossing_kept;
+      int discard_slot, allocate_at, crossing_slot;
+      bit live, first, pack_valid, pack_cancel, finish, capped, emit, word_push, zero_ready;
+      int packing_slot, count, base_fill, base_words, total, final_fill, final_words, record_cycle, zero_floor;
+      int region, sum_number;
+      bit sum_write;
+      bit leader_first_done, leader_second_done, leader_ready, leader_write, leader_consumed, leader_done;
+      bit head_valid, head_live, head_ended, partial_pending, tail_pending, busy;
+      bit queue_ended_write, tail_write, queue_write, zero_write, queue_pop;
+      bit header_taken, partial_taken, tail_zero_taken, any_write, write_counts;
+      int partial_number, write_slot, final_zero_number;
+      bit take, load, issue, slot_release;
+      bit complete [4];
+
+      // packer: crossing boundaries and slot allocation
+      start = valid_in && first_in;
+      next_word = valid_in && !first_in && in_crossing;
+      last_word = next_word && word_index == 26;
+      cut = cut_in && !start && in_crossing && current_kept;
+      discard = (start && in_crossing && current_kept) || cut;
+      discard_slot = current_slot;
+      allocate_at = allocate_slot;
+      allocate = start && !discard && !slot_used[allocate_at];
+      no_slot = start && !discard && slot_used[allocate_at];
+      crossing_slot = allocate ? allocate_at : current_slot;
+      crossing_kept = start ? !no_slot : current_kept && !cut;
+
+      // record accumulator
+      live = stage_live[2];
+      first = stage_first[2];
+      pack_valid = live && !(discard && stage_slot[2] == discard_slot);
+      packing_slot = (live && first) ? stage_slot[2] : pack_slot;
+      pack_cancel = discard && packing_slot == discard_slot;
+      finish = pack_valid && stage_last[2];
+      count = count_line[3] > 10 ? 10 : count_line[3];
+      base_fill = first ? 0 : fill;
+      base_words = first ? 0 : full_words;
+      capped = base_words == 18;
+      total = base_fill + count;
+      emit = !capped && total >= 10;
+      word_push = pack_valid && emit;
+      if (capped || (emit && base_words == 17))
+        final_fill = 0;
+      else if (emit)
+        final_fill = (total - 10) & 15;
+      else
+        final_fill = total & 15;
+      final_words = (base_words + int'(emit)) & 31;
+      record_cycle = first ? 0 : (phase + 1) & 31;
+      zero_floor = (37 + full_words - phase + int'(fill != 0)) & 63;
+      zero_ready = active && zero_number >= zero_floor;
+
+      // sum collector
+      region = sum_first_in ? 0 : next_region;
+      sum_write = sum_valid_in && region % 2 == 1 && sum_live;
+      sum_number = ((region >> 1) + 1) & 7;
+
+      // leader words
+      leader_first_done = leader_step == 11;
+      leader_second_done = leader_step == 17;
+      leader_ready = leader_valid && (leader_first_pending || leader_second_pending);
+      leader_write = leader_ready && leader_kept && !sum_write;
+      leader_consumed = leader_write || (leader_ready && !leader_kept);
+      leader_done = leader_consumed && !leader_first_pending;
+
+      // write arbitration, oldest crossing first
+      head_valid = queue_slot.size() != 0;
+      head_live = head_valid && queue_live[0];
+      head_ended = head_live && queue_ended[0];
+      partial_number = (tail_words + 10) & 31;
+      partial_pending = partial_open && tail_fill != 0;
+      tail_pending = header_pending || partial_pending || tail_zero_count != 0;
+      busy = sum_write || leader_write;
+      queue_ended_write = head_ended && !busy;
+      tail_write = tail_pending && !head_ended && !busy;
+      queue_write = head_live && !head_ended && !tail_pending && !busy;
+      zero_write = zero_ready && !head_live && !tail_pending && !busy;
+      queue_pop = (head_valid && !head_live) || queue_ended_write || queue_write;
+      header_taken = tail_write && header_pending;
+      partial_taken = tail_write && !header_pending && partial_pending;
+      tail_zero_taken = tail_write && !header_pending && !partial_pending;
+      any_write = sum_write || leader_write || queue_ended_write || tail_write || queue_write || zero_write;
+      if (sum_write)
+        write_slot = sum_slot;
+      else if (leader_write)
+        write_slot = leader_slot;
+      else if (queue_ended_write || queue_write)
+        write_slot = queue_slot[0];
+      else if (tail_write)
+        write_slot = tail_slot;
+      else
+        write_slot = pack_slot;
+      write_counts = any_write && !sum_write && !(discard && write_slot == discard_slot);
+      final_zero_number = (zero_number - int'(zero_write)) & 31;
+
+      // read side
+      take = out_valid && out_ready;
+      load = held_valid && (!out_valid || take);
+      foreach (complete[s])
+        complete[s] = slot_used[s] && write_count[s] == 21 && sums_done[s];
+      issue = complete[read_slot] && (!held_valid || load);
+      slot_release = take && out_last;
+
+      // packer registers
+      for (int i = 2; i > 0; i--) begin
+        stage_live[i] = stage_live[i - 1] && !(discard && stage_slot[i - 1] == discard_slot);
+        stage_first[i] = stage_first[i - 1];
+        stage_last[i] = stage_last[i - 1];
+        stage_slot[i] = stage_slot[i - 1];
+      end
+      stage_live[0] = (start && !no_slot) || (next_word && current_kept && !cut);
+      stage_first[0] = start;
+      stage_last[0] = last_word;
+      stage_slot[0] = crossing_slot;
+      pack_slot = packing_slot;
+      if (start)
+        in_crossing = 1;
+      else if (last_word)
+        in_crossing = 0;
+      if (last_word) begin
+        leader_slot = current_slot;
+        leader_kept = current_kept && !cut;
+      end
+      current_kept = crossing_kept;
+      current_slot = crossing_slot;
+      if (allocate)
+        allocate_slot = (allocate_slot + 1) % 4;
+      else if (cut)
+        allocate_slot = (allocate_slot + 3) % 4;
+      if (start)
+        word_index = 0;
+      else if (next_word)
+        word_index = (word_index + 1) & 31;
+      for (int i = 3; i > 0; i--)
+        count_line[i] = count_line[i - 1];
+      count_line[0] = rec_valid ? rec_count : 0;
+      valid_in = rec_valid;
+      first_in = rec_valid && rec_first;
+      cut_in = cut_pulse;
+
+      // accumulator
+      active = (pack_valid ? !finish : active) && !pack_cancel;
+      if (pack_valid) begin
+        phase = record_cycle;
+        fill = final_fill;
+        full_words = final_words;
+      end
+      zero_number = (pack_valid && first) ? 27 : final_zero_number;
+
+      // write queue
+      foreach (queue_slot[i]) begin
+        if (discard && queue_slot[i] == discard_slot)
+          queue_live[i] = 0;
+        if (finish && queue_slot[i] == packing_slot)
+          queue_ended[i] = 1;
+      end
+      if (queue_pop) begin
+        void'(queue_slot.pop_front());
+        void'(queue_live.pop_front());
+        void'(queue_ended.pop_front());
+      end
+      if (word_push) begin
+        queue_slot.push_back(packing_slot);
+        queue_live.push_back(!(discard && packing_slot == discard_slot));
+        queue_ended.push_back(finish);
+      end
+
+      // tail of the finished crossing
+      if (tail_new)
+        tail_zero_count = (tail_zero_number + 1 - partial_number - int'(tail_fill != 0)) & 31;
+      else if (tail_zero_taken)
+        tail_zero_count = (tail_zero_count - 1) & 31;
+      if (finish) begin
+        tail_zero_number = final_zero_number;
+        tail_slot = packing_slot;
+        tail_words = final_words;
+        tail_fill = final_fill;
+        header_pending = 1;
+        partial_open = 1;
+      end else begin
+        if (tail_zero_taken)
+          tail_zero_number = (tail_zero_number - 1) & 31;
+        if (header_taken)
+          header_pending = 0;
+        if (partial_taken)
+          partial_open = 0;
+      end
+      tail_new = finish;
+
+      // leader words
+      if (last_word)
+        leader_valid = 1;
+      else if (leader_done)
+        leader_valid = 0;
+      if (leader_first_done)
+        leader_first_pending = 1;
+      else if (leader_consumed && leader_first_pending)
+        leader_first_pending = 0;
+      if (leader_second_done)
+        leader_second_pending = 1;
+      else if (leader_done)
+        leader_second_pending = 0;
+      if (lead_valid_in)
+        leader_step = 1;
+      else if (leader_step == 17)
+        leader_step = 0;
+      else if (leader_step != 0)
+        leader_step++;
+      lead_valid_in = lead;
+
+      // sum collector
+      if (sum_valid_in && sum_first_in) begin
+        sum_live = crossing_kept;
+        sum_slot = crossing_slot;
+      end else if (discard && sum_slot == discard_slot)
+        sum_live = 0;
+      if (sum_valid_in)
+        next_region = (region + 1) & 15;
+      sum_valid_in = sum_valid;
+      sum_first_in = sum_valid && sum_first;
+
+      // slots
+      for (int s = 0; s < 4; s++) begin
+        if (allocate && allocate_at == s)
+          slot_used[s] = 1;
+        else if (slot_release && out_slot == s)
+          slot_used[s] = 0;
+        else if (cut && discard_slot == s)
+          slot_used[s] = 0;
+        if ((allocate && allocate_at == s) || (discard && discard_slot == s)) begin
+          write_count[s] = 0;
+          sums_done[s] = 0;
+        end else if (written_slot == s) begin
+          if (written_counts)
+            write_count[s] = (write_count[s] + 1) & 31;
+          if (written_last_sum)
+            sums_done[s] = 1;
+        end
+      end
+      written_counts = write_counts;
+      written_last_sum = sum_write && sum_number == 7;
+      written_slot = write_slot;
+
+      // read side
+      if (load) begin
+        out_slot = held_slot;
+        out_valid = 1;
+        out_last = held_last;
+      end else if (take) begin
+        out_valid = 0;
+        out_last = 0;
+      end
+      if (issue) begin
+        held_last = read_word == 27;
+        held_slot = read_slot;
+        if (read_word == 27) begin
+          read_slot = (read_slot + 1) % 4;
+          read_word = 0;
+        end else
+          read_word++;
+      end
+      held_valid = issue || (held_valid && !load);
+
+      if (in_reset)
+        reset();
+    endfunction
+  endclass
+
   localparam int LAST_PHYSICS = 3443;
   localparam int LAST_CROSSING = 3563;
   localparam int WINDOW_FIRST = 3446;
@@ -102,6 +469,26 @@ module tsc_top_scoreboard (
   int count_dropped;
   int count_phase;
   int count_packet;
+
+  // output timing, fed by the crossing sequencer
+  localparam int RECORD_DELAY = 9;
+  localparam int LEADER_DELAY = 13;
+  tsc_output_timing timing = new();
+  bit     rst_n_history [3];
+  int     tile_phase = -1;
+  bit     pending_rec [32];
+  bit     pending_first [32];
+  int     pending_count [32];
+  bit     pending_sum [32];
+  bit     pending_sum_first [32];
+  bit     pending_lead [32];
+  bit     pending_cut [32];
+  bit     edge_forwarded;
+  int     edge_passing;
+  bit     edge_cut;
+  bit     timing_known = 0;
+  longint timing_edges = 0;
+  int     timing_misses = 0;
 
   // receiver
   tsc_expected_record expected [$];
@@ -256,6 +643,7 @@ module tsc_top_scoreboard (
         insert_leader(tile_leaders[s], {index, 12'(calibrated_et)}, LEADERS_K);
       end
     end
+    edge_passing = passing.size();
     if (passing.size() > CYCLE_CAP)
       cycle_overflow = 1;
     /*verilator unroll_disable*/
@@ -339,6 +727,7 @@ module tsc_top_scoreboard (
       orbit = 0;
       phase_event = starts_differ;
       begin_crossing(0, 0);
+      edge_forwarded = 1;
     end else begin
       if (starts_differ)
         phase_event = 1;
@@ -387,6 +776,8 @@ module tsc_top_scoreboard (
 
         if (number == 0 && previous == LAST_CROSSING)
           stall_cycles = 0;
+        edge_forwarded = number <= LAST_PHYSICS;
+        edge_cut = running && phase <= 26 && previous <= LAST_PHYSICS && number > LAST_PHYSICS;
         begin_crossing(number, dropped_event);
       end else if (running) begin
         if (phase == 27) begin
@@ -544,6 +935,59 @@ module tsc_top_scoreboard (
     sent_cycles.delete();
   endfunction
 
+  // The logic sees rst_n three edges late. out_valid is compared at every edge
+  // from the one after the first reset that rst_n caused.
+  function automatic void output_timing();
+    bit in_reset = !rst_n_history[2];
+    int now = int'(cycle % 32);
+
+    if (timing_known) begin
+      timing_edges++;
+      if (out_valid !== timing.out_valid) begin
+        timing_misses++;
+        fail($sformatf("out_valid %b, the output timing model has %b", out_valid, timing.out_valid));
+      end
+    end
+    if (in_reset && cycle > 3)
+      timing_known = 1;
+
+    if (in_reset) begin
+      tile_phase = -1;
+      foreach (pending_rec[i]) begin
+        pending_rec[i] = 0;
+        pending_sum[i] = 0;
+        pending_lead[i] = 0;
+        pending_cut[i] = 0;
+      end
+    end else begin
+      int arrival = int'((cycle + RECORD_DELAY) % 32);
+      if (edge_forwarded)
+        tile_phase = 0;
+      else if (tile_phase >= 0)
+        tile_phase = tile_phase < 27 ? tile_phase + 1 : -1;
+      pending_cut[arrival] = edge_cut;
+      if (tile_phase >= 0) begin
+        pending_rec[arrival] = 1;
+        pending_first[arrival] = tile_phase == 0;
+        pending_count[arrival] = edge_passing;
+        pending_sum[arrival] = tile_phase % 2 == 1;
+        pending_sum_first[arrival] = tile_phase == 1;
+        if (tile_phase == 27)
+          pending_lead[int'((cycle + LEADER_DELAY) % 32)] = 1;
+      end
+    end
+
+    timing.step(pending_rec[now], pending_first[now], pending_count[now], pending_sum[now], pending_sum_first[now],
+                pending_lead[now], pending_cut[now], out_ready, in_reset);
+    pending_rec[now] = 0;
+    pending_sum[now] = 0;
+    pending_lead[now] = 0;
+    pending_cut[now] = 0;
+    rst_n_history[2] = rst_n_history[1];
+    rst_n_history[1] = rst_n_history[0];
+    rst_n_history[0] = rst_n;
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     if (enable) begin
@@ -562,6 +1006,9 @@ module tsc_top_scoreboard (
       end
 
       // inputs
+      edge_forwarded = 0;
+      edge_passing = 0;
+      edge_cut = 0;
       if (!rst_n) begin
         low_run++;
         high_run = 0;
@@ -581,6 +1028,8 @@ module tsc_top_scoreboard (
         else
           high_run++;
       end
+
+      output_timing();
     end
   end
 

@@ -986,9 +986,11 @@ module tsc_top_tb;
 
   localparam int STIM_WORDS = 16384;
   localparam int EXPECT_WORDS = 16384;
+  localparam int TIMING_WORDS = 16384;
 
   logic [803:0] stimulus [STIM_WORDS];
   logic [255:0] expect_words [EXPECT_WORDS];
+  logic [63:0]  timing_words [TIMING_WORDS];
   bit           case_active = 0;
   bit           case_checking = 0;
   int           case_records = 0;
@@ -996,6 +998,51 @@ module tsc_top_tb;
   int           case_word = 0;
   int           case_cut = 0;
   int           case_low_run = 0;
+
+  // Output timing. For every word the model gives the first and the last edge
+  // at which it is on offer, counted from the case's first edge. The last is
+  // the edge at which the word is taken, or at which a reset takes it back.
+  // The offer in force follows from the edge alone, so a word early or late
+  // shows as a miss at each of its edges and does not shift the ones after it.
+  int case_edge = 0;
+  int case_edges = 0;
+  int timing_from = 0;
+  int timing_offers = 0;
+  int timing_words_taken = 0;
+  int timing_offer = 0;
+  int timing_taken = 0;
+  int timing_errors = 0;
+
+  function automatic void timing_miss(string text);
+    timing_errors++;
+    if (timing_errors <= 10)
+      check(0, $sformatf("case edge %0d: %s", case_edge, text));
+    else
+      local_errors++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (case_active && case_edge >= timing_from && case_edge < case_edges) begin
+      logic [31:0] offered;
+      logic [31:0] last;
+      bit          due;
+      /*verilator unroll_disable*/
+      while (timing_offer < timing_offers && timing_words[4 + timing_offer][31:0] < 32'(case_edge))
+        timing_offer++;
+      offered = timing_words[4 + timing_offer][63:32];
+      last = timing_words[4 + timing_offer][31:0];
+      due = timing_offer < timing_offers && offered <= 32'(case_edge);
+      if (out_valid !== due)
+        timing_miss($sformatf("out_valid %b, the model has %b (word %0d of %0d on offer from edge %0d to %0d)",
+                              out_valid, due, timing_offer, timing_offers, offered, last));
+      else if (due && out_ready && last != 32'(case_edge))
+        timing_miss($sformatf("word %0d taken, the model takes it at edge %0d", timing_offer, last));
+      else if (due && out_ready)
+        timing_taken++;
+    end
+    if (case_active)
+      case_edge++;
+  end
 
   always @(posedge clk) begin
     if (case_active) begin
@@ -1040,6 +1087,7 @@ module tsc_top_tb;
   task automatic run_case(string name);
     string stim_path = {"tests/cases/", name, ".stim"};
     string expect_path = {"tests/cases/", name, ".expect"};
+    string timing_path = {"tests/cases/", name, ".timing"};
     int file;
     int segments = 0;
 
@@ -1055,6 +1103,12 @@ module tsc_top_tb;
       return;
     end
     $fclose(file);
+    file = $fopen(timing_path, "r");
+    if (file == 0) begin
+      check(0, {"missing case file ", timing_path});
+      return;
+    end
+    $fclose(file);
 
     /*verilator unroll_disable*/
     foreach (stimulus[i])
@@ -1062,8 +1116,12 @@ module tsc_top_tb;
     /*verilator unroll_disable*/
     foreach (expect_words[i])
       expect_words[i] = '1;
+    /*verilator unroll_disable*/
+    foreach (timing_words[i])
+      timing_words[i] = '1;
     $readmemh(stim_path, stimulus);
     $readmemh(expect_path, expect_words);
+    $readmemh(timing_path, timing_words);
 
     case_records = int'(expect_words[0]);
     if (expect_words[0] === '1 || 1 + 29 * case_records > EXPECT_WORDS
@@ -1071,6 +1129,19 @@ module tsc_top_tb;
       check(0, {"unreadable or short case file ", expect_path});
       return;
     end
+    timing_offers = int'(timing_words[0]);
+    timing_from = int'(timing_words[1]);
+    case_edges = int'(timing_words[2]);
+    timing_words_taken = int'(timing_words[3]);
+    if (timing_words[0] === '1 || 4 + timing_offers > TIMING_WORDS
+        || (timing_offers > 0 && timing_words[3 + timing_offers] === '1)) begin
+      check(0, {"unreadable or short case file ", timing_path});
+      return;
+    end
+    case_edge = 0;
+    timing_offer = 0;
+    timing_taken = 0;
+    timing_errors = 0;
     case_received = 0;
     case_word = 0;
     case_low_run = 0;
@@ -1098,11 +1169,14 @@ module tsc_top_tb;
       end
       segments++;
     end
-    @(posedge clk);
     case_active = 0;
     check(case_received == case_records,
           $sformatf("case %s: %0d of %0d records received", name, case_received, case_records));
-    $display("BENCH NOTE case %s: %0d segments, %0d records, %0d cut", name, segments, case_received, case_cut);
+    check(case_edge == case_edges, $sformatf("case %s: %0d edges, the model has %0d", name, case_edge, case_edges));
+    check(timing_taken == timing_words_taken,
+          $sformatf("case %s: %0d words taken at the model's edges, of %0d", name, timing_taken, timing_words_taken));
+    $display("BENCH NOTE case %s: %0d segments, %0d records, %0d cut, %0d words taken at the model's edges, %0d timing misses",
+             name, segments, case_received, case_cut, timing_taken, timing_errors);
   endtask
 
   task automatic run_cases();
@@ -1110,6 +1184,7 @@ module tsc_top_tb;
     run_case("physics");
     run_case("errors");
     run_case("boundary");
+    run_case("stalls");
   endtask
 
   // run selection
@@ -1135,8 +1210,9 @@ module tsc_top_tb;
     idle(4);
 
     if (scoreboard_enable)
-      $display("BENCH NOTE %0d cycles, %0d records checked, worst header latency %0d",
-               cycles, scoreboard.records_complete, scoreboard.worst_latency);
+      $display("BENCH NOTE %0d cycles, %0d records checked, worst header latency %0d, out_valid timed at %0d edges, %0d misses",
+               cycles, scoreboard.records_complete, scoreboard.worst_latency, scoreboard.timing_edges,
+               scoreboard.timing_misses);
     if (scoreboard.errors != 0 || local_errors != 0)
       $display("BENCH FAIL");
     else
