@@ -590,28 +590,47 @@ proc clock_leaf {inst} {
   return ""
 }
 
-proc scan_load {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend found [$iterm getInst]
+# The next flop of a chain, or its scan_out buffer, through any buffers that the
+# placement's repair put on the way
+proc chain_next {net tail_buffer} {
+  set pending [list $net]
+  set buffers {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {$inst eq $tail_buffer} {
+        return [list tail $inst $buffers]
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $inst $buffers]
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      }
     }
   }
-  return $found
+  return [list none "" $buffers]
 }
 
 set chain_report {}
 set chain_lists {}
+set scan_buffers {}
 for {set chain 0} {[$block findNet scan_chain${chain}_head] ne "NULL"} {incr chain} {
   set head [$block findNet scan_chain${chain}_head]
   set tail_buffer [$block findInst scan_out${chain}_buffer]
   set order {}
   set net $head
-  while {[llength [set next [scan_load $net]]] == 1} {
-    lappend order [lindex $next 0]
-    set net [[[lindex $next 0] findITerm QN] getNet]
+  while {1} {
+    lassign [chain_next $net $tail_buffer] kind inst buffers
+    set scan_buffers [concat $scan_buffers $buffers]
+    if {$kind ne "flop"} break
+    lappend order $inst
+    set net [[$inst findITerm QN] getNet]
   }
-  if {[[$tail_buffer findITerm A] getNet] ne $net || ![llength $order]} {
+  if {$kind ne "tail" || ![llength $order]} {
     error "scan chain $chain does not trace from its head to scan_out${chain}_buffer"
   }
   set groups [dict create]
@@ -656,6 +675,28 @@ for {set chain 0} {[$block findNet scan_chain${chain}_head] ne "NULL"} {incr cha
   puts "scan chain $chain: [dict size $groups] clock leaves"
   lappend chain_lists $new_order
 }
+# Buffers that served only the old hops
+set removed 1
+set scan_buffers_removed 0
+while {$removed} {
+  set removed 0
+  set kept {}
+  foreach inst $scan_buffers {
+    set output [[$inst findITerm Y] getNet]
+    set loads [llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads || [llength [$output getBTerms]]} {
+      lappend kept $inst
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr scan_buffers_removed
+    set removed 1
+  }
+  set scan_buffers $kept
+}
+puts "scan chain buffers left without loads and removed: $scan_buffers_removed"
+
 set file [open $::env(BUILD_DIR)/reports/scan_chains.txt w]
 puts $file [join $chain_report \n]
 set chain 0
