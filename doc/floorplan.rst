@@ -35,7 +35,8 @@ Banks 4 to 7              Along the corner's east side, each beside its tile, pi
 FIFO macros               By the corner's south edge, between the packer and the output pins
 Top logic                 Corner and corridor, placed by the global placer
 Tower pins                West edge, each stream level with its tile's tower pins
-Output, clock, reset      Corner's south edge, the 256 data bits under the two FIFO channels
+Output, reset             Corner's south edge, the 256 data bits under the two FIFO channels
+Clock                     West edge at y = 187.0 um, nearest the farthest tile clock pin
 Scan pins                 Corner's south edge, chains of tiles 0 to 3 and the top's own to the
                           west, those of tiles 4 to 7 to the east
 ========================  ==================================================================
@@ -143,8 +144,8 @@ The four ``fakeregfile_128x64`` macros stand upright in two facing pairs
 (``MY`` and ``R0``) 10 um above the south edge, each pair around a 12 um channel
 that takes the 424 pin wires of both macros. Upright, their M4 supply pins stay
 horizontal and cross the M5 straps. Bits 0 to 127 of ``out_data`` leave under
-the first channel and bits 128 to 255 under the second, with the handshake,
-clock and reset between them.
+the first channel and bits 128 to 255 under the second, with the handshake
+and reset between them.
 
 Power grid
 ----------
@@ -198,64 +199,54 @@ and the output registers lie, was the worst of the die (run top-s1).
 Clock tree
 ----------
 
-The clock enters on the south edge. The tree builder gives the top's own
-registers and clock gates one tree, and the eight tiles and twelve SRAMs are
-taken off the clock net before it runs. Left on it, the tiles went onto a
-separate macro tree together with the clock gates, whose subtrees the builder
-counts as insertion delay, and the common trunk was padded with delay buffers
-until the registers were clocked 560 to 650 ps after the pin.
+The clock enters on the west edge at y = 187.0 um, 66 um below the corner's
+north end. Measured along the axes, that is the point of the west edge whose
+farthest tile clock pin is nearest: 341 um to tile 4's and 333 um to tile 3's.
+From the corner's south edge, where the port stood until run clean-3, the
+branch to tile 3 ran 493 um. Because the tiles' registers sit a clock tree
+path of 190 to 234 ps behind their pins, the tile branch sets the insertion
+delay of the whole top (see the specification's Clocking and reset section),
+and a shorter branch lowers every register's clock arrival.
 
-The tiles then get a branch of their own, built by the clock tree script: a
-root beside the clock port and a chain of buffers from it to each tile's clock
-pin, with a buffer every 80 um or less and one beside the pin. The chains keep
-to the channels: up the column between the FIFO pairs, then for tiles 0 to 3
-west above the corner and north between the banks and the tiles, and for tiles
-4 to 7 east through the gap between two banks and along the channel beside the
-tiles. Delay buffers at the head of each chain bring every tile's pin to within
-10 ps before and 9 ps after the latest pin of the bare chains, at SS on the
-placement estimate. The first routed top (run top-s1) had a single trunk, one
-buffer for each leg of four tiles and up to 190 um of unbuffered wire after
-each: estimated level, its tile pins came out 115 ps apart on the extracted
-wires.
+The clock tree script (``flow/tsc_top/cts.tcl``) builds the tree in these
+steps, each found by query in the placed database:
 
-A tile's view gives its clock pin the clock tree path to its registers (190 to
-234 ps at SS), and the branch is balanced so that the tiles' registers, at the
-pin's arrival plus the midpoint of that range, lie within 10 ps of the mean
-arrival at the top's registers. Buffers go in ahead of the branch root, or
-between the clock port and the register tree, whichever is earlier. Port
-budgets count from that mean, so paths between the top's registers and the
-tiles see about the skew of a register-to-register path.
+1. Every clock gate is copied until no copy clocks more than 32 registers,
+   by halving its registers along the longer side of their box, and each copy
+   is placed in the middle of its group. The 44 gates of the RTL clock up to
+   428 registers over 60 x 120 um; with their copies there are 327, each a
+   leaf-level sink of the register tree.
+2. The eight tiles and the twelve SRAMs (sixteen clock pins) are taken off
+   the clock net, and the tree builder makes the register tree from BUFx12
+   and BUFx16f with sink clustering.
+3. Each SRAM clock pin gets a BUFx16f of its own beside it, driven from the
+   net above the nearest leaf buffer, so it sits at the leaves' level. Hung on
+   the leaf net itself, as before, the pin stretched that leaf to 46 um and its
+   registers saw 109 ps of clock slew at SS.
+4. The tile branch is a chain of BUFx16f from a root beside the port to each
+   tile's clock pin, a buffer every 80 um or less. For tiles 0 to 3 it runs
+   east to the channel between the banks and the tiles and up it; for tiles 4
+   to 7 east to the west side of banks 4 to 7, along it to the gap between two
+   banks, and through the gap to the channel beside the tiles. Delay buffers at
+   the chains' heads bring every tile pin within 10 ps of the latest.
+5. Every branch of the register tree (a leaf buffer, a gate copy or an SRAM's
+   buffer) whose registers' mean arrival at SS lies more than 15 ps before the
+   latest branch gets BUFx4f ahead of its head, a round at a time with the
+   estimate taken again after each.
+6. Buffers between the clock port and the register tree, or ahead of the
+   tile branch, bring the tiles' registers (pin arrival plus the middle of the
+   view's clock tree path) within 10 ps of the top's registers' mean at SS.
+7. The scan chains keep their flops but take them a clock leaf at a time, so
+   that only the hops between leaves see skew. Stitched by location alone, the
+   chains hopped between leaves at almost every flop, and the hold repair put
+   7,500 delay cells on scan inputs.
+8. The scan enable is rebuilt as a tree: every 24 nearby pins on a BUFx4f in
+   their middle, and every 8 of those on a BUFx8 above them. The placement's
+   repair had hung its 12,260 pins on a chain up to 45 buffers deep.
 
-The SRAMs' clock pins are hung on the leaves of the ungated register tree, each
-on the leaf whose buffer is nearest, because an SRAM exchanges data with the
-top's registers like one of them.
+Figures at the clock tree stage (placement estimate) and on the routed top
+are in the table of runs (run w1); the targets are 60 ps of skew across the
+top's own registers at SS and FF, the tiles' registers within 10 ps of the
+top's mean, and 45 ps of slew at every register clock pin at SS on the
+estimate.
 
-On the routed top the tree meets sign-off's clock limits only after the ECO
-stage's two clock steps, which work on the extracted wires before its repair.
-A leaf net with a register pin over 55 ps of slew at SS is split in two across
-the longer side of its pins' box, with a copy of its driver, fed from the same
-net, for the far half, so that no register goes a level deeper; sign-off's
-limit is 60 ps at TT, and the wires set nearly the same slew at both corners.
-Then each clock buffer above a port register that arrives more than 4 ps after
-the mean (sign-off allows 44.55 ps), and under which such late registers are at
-least half of the port registers, takes the SLVT flavour of its cell, which
-shares its layout. The second routed top's tower input registers at the west
-edge came up to 53.2 ps after the mean (run top-s2). On the third pass's routed
-wires, with a margin of 32 ps, the steps split 17 leaf nets and swapped 29
-buffers, and took the worst port register from 60.7 to 23.4 ps after the mean
-on the stage's estimate (run top-e10); with 4 ps, 57 buffers took it to
-18.5 ps, and the mean itself moved from 547.8 to 520.2 ps (run top-e12). The
-margin is below what sign-off allows because the tower input registers' hold
-at FF counts from a register near the mean.
-
-After the ECO round, the threshold-swap stage moves clock buffers between the
-flavours of their cell too, with no wire changed: faster ahead of a capture
-that misses hold, slower ahead of a launch that misses hold and of a capture
-that misses setup, each kept only if the whole top gains and no port register
-comes later than 43 ps after the mean. On top-e12 it took bank 0's leaf and its
-parent to SLVT (bank 0's write data from -38.3 to -31.2 ps of hold at FF),
-nine other buffers (of gated subtrees, and copies that the ECO round's split
-step made) to SLVT, bank 4's leaf to RVT (the last
-10.7 ps of setup), and the root-level buffer ``wire17597`` from SLVT to RVT in two rounds,
-which moved the register tree's mean 15 ps later at SS; the port registers
-stayed at +34.1 ps (SS) and +41.7 ps (FF) of the mean (run top-v5).

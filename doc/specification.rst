@@ -58,7 +58,23 @@ arrives just after a clock edge.
 
 Clock gates are ASAP7 ICG cells behind the wrapper ``tsc_clock_gate``. Its test
 enable is ``scan_en``, so scan shift reaches every flop, and its enable is
-forced high while reset is asserted.
+forced high while reset is asserted. The layout copies each gate for every 32
+registers that it clocks, so the copies share the enable.
+
+Insertion delay. Every register of the unit, the tiles' included, should see
+the clock at about the same time, because the port budgets count from their
+mean and paths cross between the top and the tiles. The tiles' registers sit
+a clock tree path of 190 to 234 ps (SS) behind their clock pins, so the top's
+insertion delay is the tile branch's delay plus about 212 ps. The clock pin is
+placed on the west edge where the farthest tile clock pin is nearest, 341 um
+along the axes. A BUFx16f every 80 um takes about 35 ps a stage with its wire
+at SS, so the branch reaches the tile pins at about 275 ps, and the tiles'
+registers at about 487 ps. The register tree alone reaches its registers at
+about 450 ps, so two delay buffers at its root bring it level, for an
+insertion delay of about 495 ps at SS (301 ps at FF). With the clock on the
+south edge the branch ran 493 um and the insertion delay was about 585 ps.
+The figures are the clock tree stage's estimate in the floorplan document's
+Clock tree section; the routed figures are in the table of runs.
 
 Modes
 ~~~~~
@@ -338,12 +354,21 @@ The other runs use a copy of the model's output side in the scoreboard (the
 class ``tsc_output_timing``, written line for line from the model's
 ``OutputBlock``), fed by the scoreboard's own crossing sequencer. It compares
 ``out_valid`` at every edge from the one after the first reset that ``rst_n``
-caused, about 125,000 edges over the eight runs, with the receiver stalled at
+caused, about 129,000 edges over the eight runs, with the receiver stalled at
 random in the ``stalls`` run and resets with traffic in the ``resets`` run.
 The two copies must be changed together. With the first leader one cycle later
 than the RTL's (14 cycles after phase 27 instead of 13), the ``cases`` run
 fails in each of its four cases, and so do the ``workload``, ``stalls`` and
 ``resets`` runs with the copy changed the same way.
+
+Some faults show only in that timing. In the ``phases`` run, crossing 3443
+starts two cycles after crossing 3442 ends and is cut at phase 2 by the gap's
+first start. Had it run on, its sum word 5 would take the FIFO write port in
+the cycle of 3442's second leader word, and 3442's record would be offered a
+cycle later. A sum collector that misses the cut goes on writing the
+crossing's sums into its freed slot. That slot is restarted before it is read,
+so the records stay right and only ``out_valid`` shows the fault, a cycle
+late.
 
 Both copies were written from the RTL, so they show that the schedule has not
 moved, not that it meets the interface. The checks below hold it to the
@@ -384,6 +409,20 @@ tile's own size, one test a run, so that the tile's outputs that the top does
 not use are checked too,
 and ``make sim-x`` a four-state simulation in Icarus with traffic before any
 packet, which fails if ``out_valid`` or ``out_last`` is ever unknown after reset.
+
+The tile's bench also checks that ``rec_count`` and ``rec_data`` read zero
+after every reset until the first record word, because a reset clears every
+flip-flop behind a clock gate. Its ``reset`` test sends a crossing in which
+every tower passes shortly before one of its resets, so the count stands at 8
+when that reset comes.
+
+At the top, tile 7's ``lead_valid`` and ``lead_first`` reach only the
+``tiles_in_step`` assertion, and sign-off's mutant netlist leaves assertions
+out. A fault in tile 7 that changes only those two ports therefore leaves every
+pin of the top unchanged, and no run of the top's bench can catch it. Sign-off
+draws one such mutant at the top (bit 0 of the leader count inverted, with
+``lead_data`` proved unchanged). The tile's bench fails on the same fault,
+because it checks ``lead_valid`` at the tile's pins in every cycle.
 
 Every register and memory of the bench starts at a random value (Verilator's
 ``--x-initial unique``, seed 1), as in sign-off's gate-level runs, so nothing is

@@ -184,8 +184,10 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/tsc_top/cts.tcl flow/commo
 TOP_GRT_ELECTRICAL_MARGIN ?= 25
 TOP_GRT_SETUP_MARGIN ?= 30
 TOP_GRT_HOLD_MARGIN ?= 15
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl flow/common/endpoint_hold.tcl $(TOP_CORNERS)
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl flow/common/endpoint_hold.tcl \
+    flow/tsc_top/grt_balance.tcl $(TOP_CORNERS)
 	$(call top_stage,5_1_grt,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) GRT_HOLD_ON_PLACEMENT=1 \
+	  GRT_CLOCK_BALANCE=flow/tsc_top/grt_balance.tcl TILE_LIB=$(TILE_DIR)/tsc_tile_slow.lib \
 	  GRT_ELECTRICAL_MARGIN=$(TOP_GRT_ELECTRICAL_MARGIN) GRT_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) \
 	  GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) GRT_ENDPOINT_HOLD=1 ECO_DELAY_CELLS_BESIDE=1 \
 	  REPORT=$(TOP_BUILD)/reports/5_1_grt.rpt $(TOP_OPENROAD) flow/common/global_route.tcl)
