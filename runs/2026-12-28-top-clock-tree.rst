@@ -1,0 +1,87 @@
+Top clock tree redesigned, and one detailed route
+=================================================
+
+The top's register tree was the common cause of the open hold, slew and clock
+pin misses of run clean-3. Its clock tree stage left the top's own registers
+123 ps apart at SS and 104 ps at FF, the SRAM clock pins up to 61 ps after the
+registers' mean, and 183 register clock pins over 45 ps of slew, measured
+with this commit's stage report (macros left out of the skew, as sign-off
+leaves them out) on clean-3's ``4_cts.odb``. With 5% OCV the spread becomes
+hold misses on short paths all over the die, which the hold repair answered
+with 12,306 delay cells, 6,832 of them on scan inputs.
+
+What changed
+------------
+
+All in ``flow/tsc_top/cts.tcl`` unless named, described in the floorplan
+document's Clock tree section:
+
+* The clock port moved to the west edge at y = 187.0 um, where the farthest
+  tile clock pin is nearest (341 um along the axes, against 493 um from the
+  south edge), by ``flow/tsc_top/pins.py``. The tile branch sets the top's
+  insertion delay, so every register's arrival falls with it (585 to 494 ps
+  at SS on the estimate).
+* Each clock gate is copied for every 32 registers (44 gates, 283 copies).
+* Each SRAM clock pin gets a buffer of its own at leaf level, fed from the net
+  above the nearest leaf buffer.
+* A balance pass pads every branch more than 15 ps before the latest one with
+  BUFx4f (1,864 buffers).
+* The scan chains are taken a clock leaf at a time (1,360 leaf groups over
+  the four chains), and the scan enable is rebuilt as a tree of 24 pins a leaf.
+* Hold misses left at macro pins get delay cells of their own
+  (``flow/common/endpoint_hold.tcl``, moved out of the ECO script).
+* The global route stage propagates the clocks before its estimate, which
+  otherwise left every clock net without parasitics, and on the top uses layer
+  figures fitted to the extraction of clean-3 (``scripts/rc_calibration.py``,
+  ``excerpts/rc-calibration.txt``): M2's resistance was 56% over the
+  extraction's, M7's capacitance 32% under. Its repair margins follow from the
+  same fit: 25% on slew and load, 30 ps on setup, 15 ps on hold.
+* The whole-reroute ECO stages and the held-wire stage left the flow; the
+  chain is one detailed route, then the threshold swaps.
+
+Trials at the clock tree stage
+------------------------------
+
+On clean-2's placement (south-edge clock) in scratch folders, and on a new
+placement with the west-edge clock (p1). Placement estimate, ps:
+
+=========  ==================================  ========  ==========  ==========  ========  ==========
+Run        Tree                                Skew SS   Skew FF     Hold FF     Slew>45   Hold cells
+=========  ==================================  ========  ==========  ==========  ========  ==========
+clean-3    as built                            123.3     103.8       -26.4       183       n/a
+top-t1     balance only                        40.5      47.5        -52.7       142       n/a
+top-t2     gate copies and balance             31.8      44.5        -52.7       85        n/a
+top-t3     and SRAM buffers                    47.9      60.0        -41.7       3         n/a
+top-p1     clock on the west edge              25.9      41.7        +3.4        3         10,782
+w1         chains by clock leaf                25.9      41.8        +3.3        3         3,957
+=========  ==================================  ========  ==========  ==========  ========  ==========
+
+In t1 to t3 the hold miss at FF is the FIFO macros' read enables, which the
+hold repair leaves alone (RSZ-0064); the macro pin step fixed them from p1 on.
+In p1, 7,511 of the 10,782 delay cells were on scan inputs: the chains,
+stitched by location before the tree, hopped between clock leaves at almost
+every flop. Taking them a leaf at a time removed all of those (w1: none on a
+scan input; 1,456 at data inputs, 541 at logic inputs and 1,040 behind
+other delay cells, most on the tower inputs, whose budget starts at the mean
+arrival with no minimum delay).
+
+Run w1: the global routes
+-------------------------
+
+On the global routes the tree read 110 ps of skew at SS, against 23 ps on
+the same database with the placement estimate::
+
+  slow  mean  528.2  min  502.7  max  612.8  skew 110.2  port registers  -21.2 to  +81.7 of the mean
+  fast  mean  324.2  min  298.6  max  414.1  skew 115.6  port registers  -17.6 to  +81.6 of the mean
+
+The router takes the leaf nets on M2 and M3 only, where the estimate takes
+every clock wire at M5's figures (19 ohm/um, against 30 ohm/um and the vias).
+Where a CTS leaf buffer feeds gate copies or an SRAM buffer 50 to 100 um
+away, that wire took 99 ps and 114 ps on the global routes (the leaf above
+the packet decoder's high gate, and the net above bank 3's buffer), and
+those branches carried five or six balance buffers that the estimate had
+asked for. Setup read -142.2 ps at SS and hold -58.9 ps at FF there. The
+global route stage now balances the branches again on its own routes
+(``flow/tsc_top/grt_balance.tcl``): on w1's global routes one round took the
+branches from 494 to 684 ps to 484 to 560 ps (42 early and 113 late against
+the median; 13 and 39 after it).
