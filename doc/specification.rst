@@ -461,8 +461,9 @@ are the ones that the bench runs and the ones that no run covers.
        inside the gap with packets arriving
      - ``make bench``, ``+test=resets``
      - Yes
-   * - Tile's ``rst_n`` alone in mid-crossing (2 cycles) and just after a
-       crossing's last word (3 cycles)
+   * - Tile's ``rst_n`` alone in mid-crossing (2 cycles), just after a
+       crossing's last word (3 cycles) and with the tile idle after a
+       crossing in which every tower passes (3 cycles)
      - ``make bench-tile``; sign-off's extra bench of the tile,
        ``+test=reset +tile=3``
      - Yes

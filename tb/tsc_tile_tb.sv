@@ -142,6 +142,8 @@ module tsc_tile_tb;
   int checked_sums = 0;
   int checked_leaders = 0;
   bit checking = 0;
+  bit records_cleared = 0;
+  int checked_cleared = 0;
 
   function automatic logic [22:0] leader_key(logic [22:0] record);
     return {record[11:0], 11'd2047 - record[22:12]};
@@ -225,6 +227,17 @@ module tsc_tile_tb;
       $finish;
     end
 
+    // record registers cleared by reset until the next record word
+    if (checking && rst_n && records_cleared) begin
+      if (rec_valid)
+        records_cleared = 0;
+      else begin
+        if (rec_count !== '0 || rec_data !== '0)
+          fail($sformatf("rec_count %0d, rec_data %h before the first record word after reset", rec_count, rec_data));
+        checked_cleared++;
+      end
+    end
+
     // outputs
     if (checking && rst_n) begin
       if (rec_valid) begin
@@ -293,6 +306,7 @@ module tsc_tile_tb;
     // inputs
     if (!rst_n) begin
       running = 0;
+      records_cleared = 1;
       rec_expected.delete();
       sum_expected.delete();
       lead_expected.delete();
@@ -450,6 +464,18 @@ module tsc_tile_tb;
     idle(2);
     frame_random(20);
     send_crossing();
+
+    // Every tower of the crossing passes, so the compactor's count stands at
+    // 8 when the reset comes. The reset must still clear it.
+    frame_fill(12'd4000, 8'hFF);
+    send_crossing();
+    idle(30);
+    rst_n = 0;
+    idle(3);
+    rst_n = 1;
+    idle(6);
+    frame_random(20);
+    send_crossing();
   endtask
 
   initial begin
@@ -480,10 +506,10 @@ module tsc_tile_tb;
 
     if (rec_expected.size() != 0 || sum_expected.size() != 0 || lead_expected.size() != 0)
       fail($sformatf("still due: %0d records, %0d sums, %0d leaders", rec_expected.size(), sum_expected.size(), lead_expected.size()));
-    if (checked_records == 0 || checked_sums == 0 || checked_leaders == 0)
+    if (checked_records == 0 || checked_sums == 0 || checked_leaders == 0 || checked_cleared == 0)
       fail("an output never fired");
-    $display("BENCH NOTE tile %0d: %0d record words, %0d sums, %0d leaders; rec_ latency %0d, sum_ latency %0d, first leader at most %0d",
-             cfg_tile, checked_records, checked_sums, checked_leaders, rec_latency, sum_latency, leader_latency_worst);
+    $display("BENCH NOTE tile %0d: %0d record words, %0d sums, %0d leaders; rec_ latency %0d, sum_ latency %0d, first leader at most %0d; %0d cycles of cleared records after reset",
+             cfg_tile, checked_records, checked_sums, checked_leaders, rec_latency, sum_latency, leader_latency_worst, checked_cleared);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -849,6 +849,19 @@ module tsc_top_tb;
     idle(45);
     send_random(4);
 
+    // Crossing 3443 starts two cycles after 3442 ends and is cut at phase 2
+    // by the gap's first start. Had it run on, its sum word 5 would be
+    // written in the cycle that 3442's second leader word takes, and 3442's
+    // record would be offered a cycle later. After the cut no sum may be
+    // written, so the record leaves on time.
+    skip_to(LAST_PHYSICS - 1);
+    send_random(1);
+    idle(2);
+    frame_random(5);
+    send_crossing(2);
+    send_gap();
+    send_random(2);
+
     // missing orbit marker after crossing 3563, and a wait inside the gap
     skip_to(LAST_PHYSICS);
     send_random(1);
