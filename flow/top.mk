@@ -58,7 +58,7 @@ top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/checks.func.txt $(TOP_B
            $(TOP_BUILD)/reports/3_place.rpt $(TOP_BUILD)/reports/corridor.txt $(TOP_BUILD)/reports/floorplan.txt
 top-check: $(TOP_BUILD)/reports/floorplan.txt
 top-cts: top-place $(TOP_BUILD)/4_cts.odb
-top-route: top-cts $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/$(TOP_FINAL_FROM).odb
+top-route: top-cts $(TOP_BUILD)/4_2_balance.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/$(TOP_FINAL_FROM).odb
 top-final: top-route $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/vt_share.$(TOP_FINAL_FROM).txt
 top-views: top-final $(TOP_BUILD)/tsc_top.lef $(foreach role,slow typical fast,$(TOP_BUILD)/tsc_top_$(role).lib)
 
@@ -184,10 +184,13 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/tsc_top/cts.tcl flow/commo
 TOP_GRT_ELECTRICAL_MARGIN ?= 25
 TOP_GRT_SETUP_MARGIN ?= 30
 TOP_GRT_HOLD_MARGIN ?= 15
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl flow/common/endpoint_hold.tcl \
-    flow/tsc_top/grt_balance.tcl $(TOP_CORNERS)
+$(TOP_BUILD)/4_2_balance.odb: $(TOP_BUILD)/4_cts.odb flow/tsc_top/grt_balance.tcl $(TOP_CORNERS)
+	$(call top_stage,4_2_balance,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  TILE_LIB=$(TILE_DIR)/tsc_tile_slow.lib $(TOP_OPENROAD) flow/tsc_top/grt_balance.tcl)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_balance.odb flow/common/global_route.tcl flow/common/endpoint_hold.tcl \
+    $(TOP_CORNERS)
 	$(call top_stage,5_1_grt,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) GRT_HOLD_ON_PLACEMENT=1 \
-	  GRT_CLOCK_BALANCE=flow/tsc_top/grt_balance.tcl TILE_LIB=$(TILE_DIR)/tsc_tile_slow.lib \
 	  GRT_ELECTRICAL_MARGIN=$(TOP_GRT_ELECTRICAL_MARGIN) GRT_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) \
 	  GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) GRT_ENDPOINT_HOLD=1 ECO_DELAY_CELLS_BESIDE=1 \
 	  REPORT=$(TOP_BUILD)/reports/5_1_grt.rpt $(TOP_OPENROAD) flow/common/global_route.tcl)

@@ -21,13 +21,6 @@ constrain_to_tree
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# A level's own clock step on the global routes
-if {[info exists ::env(GRT_CLOCK_BALANCE)]} {
-  source $::env(GRT_CLOCK_BALANCE)
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-}
-
 # Electrical repair on the routed wires
 # The scan enable is constant under the functional constraints, so the repair would
 # leave its net alone; it is released for this step only. Its branches along the

@@ -1,5 +1,6 @@
-# Clock branches balanced again on the global routes, sourced by the global
-# route stage (GRT_CLOCK_BALANCE) once its parasitics are set.
+# Clock branches balanced again on the global routes, a stage of its own
+# between the clock tree and the global route stage.
+# Environment: as open_corners.tcl, plus OUTPUT (.odb) and TILE_LIB.
 # The clock tree stage balances on the placement estimate, which takes every
 # clock wire at M5's figures. The router puts the leaf nets on M2 and M3, and a
 # leaf buffer feeding clock gate copies 50 to 100 um apart then took 99 ps
@@ -8,10 +9,19 @@
 # a gate copy, an SRAM's buffer, or a tile's chain with the middle of the tile
 # view's clock tree path added) is moved toward the median branch at SS: one
 # that is early gets a BUFx4f ahead of its head, and one that is late gives up
-# one of the balance or delay buffers ahead of it, about 18 ps each. The
-# whole level is then routed again, as the stage's incremental route crashed
-# on the top before, and a second round follows if the first left branches
-# outside the band.
+# one of the balance or delay buffers ahead of it, about 18 ps each. One round
+# is made: in a session that had routed globally once, a second global route
+# left pins without routes, and the repair after it stopped (EST-0104).
+
+source [file dirname [info script]]/../common/open_corners.tcl
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.05
+global_route -congestion_iterations 30
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+constrain_to_tree
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 set block [ord::get_db_block]
 set balance_tolerance [expr {[info exists ::env(GRT_CLOCK_BALANCE_PS)] ? $::env(GRT_CLOCK_BALANCE_PS) : 12.0}]
@@ -100,55 +110,45 @@ proc padding_ahead {head} {
 
 set added 0
 set removed 0
-for {set round 0} {$round < 3} {incr round} {
-  set means [branch_arrivals]
-  set sorted [lsort -real [dict values $means]]
-  set target [lindex $sorted [expr {[llength $sorted] / 2}]]
-  set early [dict filter $means script {head mean} {expr {$target - $mean > $balance_tolerance}}]
-  set late [dict filter $means script {head mean} {expr {$mean - $target > $balance_tolerance}}]
-  puts [format "global route balance round %d: %d branches from %.1f to %.1f ps, median %.1f, %d early, %d late" \
-    $round [dict size $means] [lindex $sorted 0] [lindex $sorted end] $target [dict size $early] [dict size $late]]
-  if {(![dict size $early] && ![dict size $late]) || $round == 2} break
-
-  set changed 0
-  dict for {head mean} $late {
-    set count [expr {max(1, int(($mean - $target) / $balance_step))}]
-    for {set index 0} {$index < $count} {incr index} {
-      set buffer [padding_ahead $head]
-      if {$buffer eq ""} break
-      set input [[$buffer findITerm A] getNet]
-      set output [[$buffer findITerm Y] getNet]
-      $head disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      $head connect $input
-      incr removed
-      incr changed
-    }
+set means [branch_arrivals]
+set sorted [lsort -real [dict values $means]]
+set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+set early [dict filter $means script {head mean} {expr {$target - $mean > $balance_tolerance}}]
+set late [dict filter $means script {head mean} {expr {$mean - $target > $balance_tolerance}}]
+puts [format "clock branches on the global routes: %d from %.1f to %.1f ps, median %.1f, %d early, %d late" \
+  [dict size $means] [lindex $sorted 0] [lindex $sorted end] $target [dict size $early] [dict size $late]]
+dict for {head mean} $late {
+  set count [expr {max(1, int(($mean - $target) / $balance_step))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [padding_ahead $head]
+    if {$buffer eq ""} break
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    $head disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $head connect $input
+    incr removed
   }
-  dict for {head mean} $early {
-    set count [expr {max(1, int(($target - $mean) / $balance_step))}]
-    for {set index 0} {$index < $count} {incr index} {
-      incr added
-      set input [$head getNet]
-      set link [odb::dbNet_create $block clkbuf_grt_balance_${added}_net]
-      $link setSigType CLOCK
-      $head disconnect
-      $head connect $link
-      set box [$head getBBox]
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] clkbuf_grt_balance_$added]
-      $inst setLocation [$box xMin] [$box yMin]
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $input
-      [$inst findITerm Y] connect $link
-      incr changed
-    }
+}
+dict for {head mean} $early {
+  set count [expr {max(1, int(($target - $mean) / $balance_step))}]
+  for {set index 0} {$index < $count} {incr index} {
+    incr added
+    set input [$head getNet]
+    set link [odb::dbNet_create $block clkbuf_grt_balance_${added}_net]
+    $link setSigType CLOCK
+    $head disconnect
+    $head connect $link
+    set box [$head getBBox]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] clkbuf_grt_balance_$added]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $link
   }
-  if {!$changed} break
-  detailed_placement
-  global_route -congestion_iterations 30
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
-  constrain_to_tree
 }
 puts "clock balance on the global routes: $added buffers added, $removed removed"
+detailed_placement
+check_placement -verbose
+write_db $::env(OUTPUT)
