@@ -64,6 +64,14 @@ clean-3  dbb7663      top      ECO+route   -99.8     -2,189   -57.5  0         0
 clean-3  dbb7663      top      Vt swaps    +5.1      0        -57.5  n/a       n/a  78,059.5    no wire moved
 clean-3  dbb7663      top      signoff     +5.8      0        -57.5  0         0    78,059.5    FAIL: record only (25)
 clean-3  dbb7663      top      signoff     +5.8      0        -57.5  0         0    78,059.5    OPEN, with --record (26)
+top-t1   (27)         top      CTS         -8.5      -48.2    -52.7  n/a       n/a  77,893.8    branches balanced; skew 40.5 ps SS
+top-t2   (27)         top      CTS         -8.1      -39.0    -52.7  n/a       n/a  78,291.2    gate copies too; skew 31.8 ps SS
+top-t3   (27)         top      CTS         -10.4     -17.0    -41.7  n/a       n/a  78,276.9    SRAM buffers too; FIFO read enables
+top-p1   (28)         top      CTS         +0.9      0        +3.4   n/a       n/a  78,414.2    clock on west edge; 10,782 hold cells
+w1       f150289      top      CTS         +6.9      0        +3.3   n/a       n/a  77,814.5    chains by leaf; 3,957 hold cells (29)
+w1       f150289      top      global rt.  -142.2    -24,151  -58.9  0         n/a  78,243.5    skew 110.2 ps SS on the routes (29)
+w1       f150289      top      routed      n/a       n/a      n/a    n/a       n/a  n/a         stopped in the first pass (29)
+w2       79b07e2      top      balance     -269.2    n/a      -53.5  n/a       n/a  n/a         in the GRT stage: EST-0104, stopped (30)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -124,6 +132,15 @@ clean-3  dbb7663      top      signoff     +5.8      0        -57.5  0         0
 (26) ``signoff run --only slack --record``, then the full run with ``--record`` (``-j 13``): SIGNOFF OPEN, 26 passed;
      open: slack, clocks, electrical; every figure of the top written to ``signoff.csv``. Excerpt:
      ``clean-3.top.signoff-record.txt``.
+(27) ``flow/tsc_top/cts.tcl`` between 8203506 and 765375f, in scratch folders on clean-2's placement (clock on the
+     south edge), with the tile views' input slew limit; the clock tree report's placement estimate, hold at FF.
+     See ``2026-12-28-top-clock-tree.rst``.
+(28) A new placement with the clock on the west edge (``flow/tsc_top/pins.py`` of 765375f) on 6 threads, and the
+     clock tree stage of 765375f; its placement is the one that runs w1 and w2 start from.
+(29) ``make`` in the build folder on 14 threads; the detailed route was stopped at 80% of its first pass (10
+     threads), once the global routes had shown the clock skew. See ``2026-12-28-top-clock-tree.rst``.
+(30) The first global route stage with the balance inside it, on w1's clock tree; its figures are the global
+     routes' after two rounds, before the repair that stopped.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
@@ -138,4 +155,5 @@ Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-27-top-second-round.rst`` (the second ECO round and a copy select for each bank),
 ``2026-12-27-top-threshold-swaps.rst`` (threshold swaps on the routed top, its sign-off, and the clean rebuild),
 ``2026-12-27-top-held-wire-eco.rst`` (the clean rebuild's end, and routing only the changed nets),
-``2026-12-28-clean-rebuild.rst`` (the clean rebuild to its end, and the held-wire ECO's pin selection).
+``2026-12-28-clean-rebuild.rst`` (the clean rebuild to its end, and the held-wire ECO's pin selection),
+``2026-12-28-top-clock-tree.rst`` (the top's clock tree redesigned, the repair margins from the extraction, one detailed route).
