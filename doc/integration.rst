@@ -1,74 +1,273 @@
 Integration notes
 =================
 
-These notes are for the chip team that places the unit. The ports and their
-behaviour are in :doc:`interface`, and the plan and its derivations in
-:doc:`specification`.
+The chip places the unit as one hard block, ``tsc_top``: an L-shaped macro
+with one clock, one asynchronous reset, eight tower streams on its west edge,
+the output stream on its south edge and supply bumps on its top face. The
+tiles and SRAM macros inside it are not seen by the chip. The ports are
+defined in the interface, and the plan behind the numbers in the
+specification and the floorplan.
 
-Clock, reset and modes
+Every figure here comes from run clean-3, the clean rebuild, unless another
+run is named. Since then the clock pin has moved to the west edge at
+y = 187.0 um (the floorplan document's Clock tree section), and the tile's views
+carry an input slew limit of 150 ps; the pin table and the clock figures below
+are clean-3's until the next routed top replaces them. The top is not signed off at clean-3. Hold (-57.5 ps at FF, 60
+endpoints), slew (298 pins at SS) and clock pin slew (36 pins at TT, worst
+150.0 ps) are open, with their reasons in ``signoff/pending``. Closing them
+needs a routing change, so every timing figure, parasitic and view below may
+still move.
+
+Outline
+-------
+
+The bounding box is 344.736 x 507.060 um. Its northeast quarter belongs to
+the board-link controller, so the unit's outline is the L that remains:
+
+=======  ==========  ==========
+Vertex   x (um)      y (um)
+=======  ==========  ==========
+1        0           0
+2        344.736     0
+3        344.736     253.530
+4        172.368     253.530
+5        172.368     507.060
+6        0           507.060
+=======  ==========  ==========
+
+The floorplan blocks the quarter for placement and puts a routing obstruction
+over it on every layer from M1 to M9 and the pad layer. For these notes we
+read the final database and DEF, and found no cell, no signal or supply wire
+and no pin in it. The rows start 1.08 um inside the die edge. The picture is
+drawn by ``scripts/integration_outline.py`` from run clean-3's DEF, floorplan
+summary and bump report.
+
+.. image:: images/integration-outline.svg
+   :alt: The L outline with tiles, macros, pin groups and bumps
+
+Note that the LEF abstract does not show the L. It gives the full rectangle
+with an obstruction over all of it on every layer, the northeast quarter
+included, so a chip placer will not use the quarter until the abstract is cut
+to the L.
+
+Pins
+----
+
+Every signal pin is a 24 x 200 nm shape at the die edge, on every second
+routing track (96 nm apart). Buses run in bit order, the lowest bit at the
+lowest coordinate. Each tower stream stands level with its tile's tower pins,
+so streams 4 to 7 enter the corner's west edge although their tiles stand in
+the southeast leg. The scan pins go in pairs, ``scan_in[i]`` beside
+``scan_out[i]``, and the clock pin's centre is at x = 74.316 um.
+
+=====  ===================================================  =====  =====  ==================
+Edge   Ports                                                Pins   Layer  Span (um)
+=====  ===================================================  =====  =====  ==================
+West   ``tower3_et``, ``tower3_start``, ``tower3_valid``    98     M4     y 496.4 to 505.8
+West   ``tower2_*``                                         98     M4     y 432.7 to 442.0
+West   ``tower1_*``                                         98     M4     y 368.9 to 378.3
+West   ``tower0_*``, with ``tower0_orbit``                  99     M4     y 305.2 to 314.6
+West   ``tower7_*``                                         98     M4     y 241.2 to 250.6
+West   ``tower6_*``                                         98     M4     y 177.5 to 186.8
+West   ``tower5_*``                                         98     M4     y 113.8 to 123.1
+West   ``tower4_*``                                         98     M4     y 50.0 to 59.4
+South  ``scan_in``, ``scan_out`` of chains 0 to 19          40     M5     x 27.0 to 30.8
+South  ``out_data[127:0]``                                  128    M5     x 51.7 to 64.0
+South  ``out_valid``, ``out_last``, ``out_ready``,          6      M5     x 74.0 to 74.5
+       ``clk``, ``rst_n``, ``scan_en``, in this order
+South  ``out_data[255:128]``                                128    M5     x 84.5 to 96.7
+South  ``scan_in``, ``scan_out`` of chains 20 to 35         32     M5     x 129.9 to 132.9
+Top    ``VDD``, ``VSS``                                     195    M9     see Power
+=====  ===================================================  =====  =====  ==================
+
+Clock and port budgets
 ----------------------
 
-The unit has one clock, ``clk``, at 891 ps in functional mode and 10 ns in scan
-shift. ``rst_n`` is asynchronous at the pin and is synchronized inside. It must
-be held low for at least 8 clock cycles with the clock running, and it takes
-effect three rising edges after it is first sampled low. The receiver of the
-output stream must be reset together with the unit, because a reset cuts the
-record being sent.
+The unit runs in two modes, ``func`` at 891 ps with ``scan_en`` at 0 and
+``shift`` at 10 ns (100 MHz) with ``scan_en`` at 1. Budgets count from the
+mean clock arrival at the unit's own registers, which the sign-off
+constraints read from the layout at hand. An input budget is the time that
+the outside may take after that edge, and an output budget the time that the
+outside needs before the next one. The minimum delay of every budget is 0 ps.
+Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs loaded with 3 fF,
+and the uncertainty is 27 ps for setup and 8 ps for hold.
 
-=========  ========  =============================================================
-Mode       Period    Settings
-=========  ========  =============================================================
-``func``   891 ps    ``scan_en`` = 0
-``shift``  10 ns     ``scan_en`` = 1; 36 scan chains from ``scan_in[i]`` to
-                     ``scan_out[i]``
-=========  ========  =============================================================
+===========================================  =========  ==========  ==========
+Ports                                        Direction  ``func``    ``shift``
+===========================================  =========  ==========  ==========
+``tower*``                                   in         445 ps      3,000 ps
+``out_ready``                                in         355 ps      3,000 ps
+``out_data``, ``out_valid``, ``out_last``    out        355 ps      3,000 ps
+``scan_in``                                  in         100 ps      3,000 ps
+``scan_out``                                 out        100 ps      3,000 ps
+``rst_n``, to its first flop only            in         891 ps      891 ps
+===========================================  =========  ==========  ==========
 
-Chains 0 to 3 are the top's own flops and chain 4 + 4t + i is chain i of tile t.
-Every flop is a scan flop (``SDFH``), which has only an inverted output, so each
-chain inverts at every flop.
+``rst_n`` has no hold check, because it meets only the first flop of its
+synchronizer. The chip's clock tree should take the mean arrival below as the
+insertion delay of ``clk``, so that the unit's registers are clocked together
+with the chip's. The 1,101 port registers must stay within 44.55 ps (5% of
+the period) of that mean.
 
-Port budgets
-------------
+======  ============  ==============  =====================  =====================
+Corner  Mean arrival  Port registers  View's minimum clock   View's maximum clock
+        (sign-off)    (sign-off)      tree path, rise, fall  tree path, rise, fall
+======  ============  ==============  =====================  =====================
+SS      525.2 ps      within 42.4 ps  423.0, 452.5 ps        381.9, 413.9 ps
+TT      404.4 ps      within 36.1 ps  325.9, 341.3 ps        314.3, 341.4 ps
+FF      340.0 ps      within 33.8 ps  273.4, 281.6 ps        273.9, 454.6 ps
+======  ============  ==============  =====================  =====================
 
-==================================  =============  ================
-Ports                               Input delay    Output delay
-==================================  =============  ================
-``tower*`` (from the link layer)    445 ps
-``out_ready``                       355 ps
-``out_data``, ``out_valid``,                       355 ps
-``out_last``
-``scan_*``, ``tower*``, ``out_*``   3,000 ps       3,000 ps
-(shift mode)
-==================================  =============  ================
+The views' ``min_clock_tree_path`` and ``max_clock_tree_path`` must not be read
+as bounds. At SS and TT the minimum is the larger, and the flow's final report
+spreads the arrivals at its 12,228 registers over 350.6 to 602.2 ps at SS and
+226.2 to 432.6 ps at FF. An OpenSTA session on the final database with the
+views' constraints put the earliest of the top's own registers at 401.8 ps at
+SS, so the views' minimum is that arrival with the 5% early derate taken out
+(401.8 / 0.95 = 423.0).
 
-Budgets count from the mean clock arrival at the unit's registers. Every port
-is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 3 fF in the sign-off
-constraints.
+Two more results bear on the budgets. Output hold passes by only 9.8 ps at FF
+(``out_data[155]``). The flat timing, with every tile read as its routed
+netlist, misses setup by 37.5 ps at the tower input registers, since its mean
+arrival includes the tiles' registers and lies 43.5 ps later at SS than the
+top's. Sign-off's budgets pass there.
 
-Outline and pins
-----------------
-
-The top is an L: the northeast quarter of its bounding box is left to the
-board-link controller, and the unit places no cell, wire or pin there. Tower
-pins are on the west edge, each stream beside its input register; the output
-stream, clock, reset and scan pins are on the south edge. Signals route on M1
-to M7; M8 and M9 carry the power mesh, fed from the bump array given in
-:doc:`floorplan`.
-
-Views
+Reset
 -----
 
-The flow builds, for each level, the GDS, the LEF abstract, Liberty timing
-views at the slow, typical and fast corners (each written in a session with
-one corner loaded, from constraints without a driving cell), the final
-netlist, SPEF and the SDC. The SRAM macros are the kit's ``fakeram7_64x256``
-and ``fakeregfile_128x64``, whose views are typical-only, so every figure that
-rests on them is an estimate.
+``rst_n`` is asynchronous at the pin. Two flops synchronize it, and one more
+register drives the top's logic and the tiles' ``rst_n`` pins, where each tile
+registers it again. The reset must be held low for at least 8 cycles with
+``clk`` running and ``scan_en`` at 0, because the synchronizer is made of scan
+flops and shifts when ``scan_en`` is 1. It takes effect from the third rising edge after the one at which
+``rst_n`` is first sampled low, and ends three edges after it is first sampled
+high (the specification, section Clocking and reset).
 
-``make handoff`` copies them to ``build/handoff/tsc_tile`` and
-``build/handoff/tsc_top``. The kit ships no layout for the two SRAM macros, so
-the top's GDS holds them as empty cells of their names, to be replaced by the
-memory compiler's layouts. The SDC files source the sign-off command's
-port-budget helper (``/opt/signoff/sdc.tcl``), which sets each input and output
-delay against the mean clock arrival of the layout at hand, so that file must be
-present wherever the constraints are read.
+============================  =================  ================================================
+Port                          During reset       After reset
+============================  =================  ================================================
+``tower*``                    Ignored            Ignored until the first ``tower0_start`` with
+                                                 ``tower0_orbit`` (crossing 0 of orbit 0)
+``out_ready``                 Ignored            Read while ``out_valid`` is high
+``out_valid``, ``out_last``   Low                Low until the first record is ready
+``out_data``                  No defined value   Defined while ``out_valid`` is high
+``scan_in``, ``scan_out``     Not used           Not used in ``func``
+============================  =================  ================================================
+
+From power-up until reset takes effect, the flops hold random values, so
+``out_valid`` may be high. The receiver of the output stream must be reset
+with the unit, because a reset cuts any record being sent (the interface,
+section Reset). In ``shift`` every flop shifts, so ``out_valid`` and
+``out_data`` toggle with the scan data, and the unit must be reset again
+before it returns to ``func``.
+
+Scan
+----
+
+Chains 0 to 3 hold the top's own flops, and chain 4 + 4t + i is chain i of
+tile t, 36 chains in all. Every flop is an ``SDFH``, whose only output is
+inverted, so a chain with an odd number of flops returns its data inverted at
+``scan_out``. All 36 chains flushed on the final netlist (``make
+scan-flush-top``).
+
+===============  ======  =============  ===============
+Chains           Block   Flops a chain  ``scan_out``
+===============  ======  =============  ===============
+0 to 3           Top     3,052          As shifted in
+4 + 4t, 6 + 4t   Tile t  712            As shifted in
+5 + 4t, 7 + 4t   Tile t  713            Inverted
+===============  ======  =============  ===============
+
+The top's chains hold 12,208 flops and the tiles' 22,800. At 100 MHz the
+longest chain takes 3,052 cycles, 30.5 us, to load. On the south edge the
+chains lie in order, so the top's pins (x = 27.0 to 27.7 um) are followed by
+tile 0's up to tile 3's, and tiles 4 to 7 follow from x = 129.9 um. Hold in
+``shift`` misses on the same endpoints as in ``func``, so shift timing is not
+signed off either.
+
+Power
+-----
+
+The supply pins are the M9 straps under 95 VDD and 100 VSS bumps, each a 1.6 x
+16 um shape centred on a bump site. The bumps are 16 x 16 um pads on a 25 x
+50 um grid for each rail, the rails 12.5 um apart in x and 25 um in y, and
+none stands in the northeast quarter. The unit draws neither the pads nor the
+cuts from M9 up to them. Those belong to the chip's bump layer, at the sites
+listed in ``build/tsc_top/reports/bumps.json``.
+
+=====  =====  =====================  ===============  =============  ==========  ==========
+Rail   Bumps  Sites (um)             Current, TT      Current, SS    Drop, top   Drop, tile
+=====  =====  =====================  ===============  =============  ==========  ==========
+VDD    95     26.08 + 25i,           280 mA, 2.95 mA  Not analysed   1.17%       0.44%
+              37.5 + 50j             a bump
+VSS    100    13.58 + 25i,           280 mA, 2.80 mA  Not analysed   1.23%       0.38%
+              12.5 + 50j             a bump
+=====  =====  =====================  ===============  =============  ==========  ==========
+
+The drop is shared, at most 1% inside a tile from its M6 pins and 2% in the
+top from the bumps (the specification, section Power and IR drop), and the
+worst sum is 1.61% on each rail. The top's drops are sign-off's static
+analysis with every bump as an ideal source, and its current is sign-off's
+196.1 mW of the ``workload`` run at TT over 0.70 V. Sign-off runs power and
+IR drop at TT only, so the IR reports hold no current at SS, which has still
+to be estimated. The largest current in one grid segment was 4.57 mA on VDD
+and 4.21 mA on VSS. The grid is described in the floorplan, section Power
+grid.
+
+Routing layers
+--------------
+
+Signals route on M1 to M7. M1 is left to the cells' pins, and the routed wire
+lies on M2 (161 mm), M3 (309 mm), M4 (184 mm), M5 (196 mm), M6 (113 mm) and
+M7 (97 mm). M8 and M9 carry only the supply mesh. On M8 a VDD and a VSS
+strap, each 1.6 um wide, repeat every 5.4 um, which covers 59% of the layer
+and leaves gaps of 1.1 um. On M9 the pair repeats every 25 um with 10.9 um
+between the straps, so 21.8 um of every 25 um is free. The chip could route
+over the unit on M9 between the straps, but only once the abstract shows
+those gaps.
+
+Estimates
+---------
+
+The SRAM macros are the kit's ``fakeram7_64x256`` (eight banks) and
+``fakeregfile_128x64`` (four FIFO macros), whose timing and power views exist
+only at the typical corner. Every figure that rests on them is an estimate:
+
+- every path to or from an SRAM pin, at every corner, with the SRAM cells
+  derated by 10% instead of 5%, among them the top's worst setup path (+5.8
+  ps at SS, into bank 5's ``wd_in[122]``) and FIFO macro 3's hold misses
+  (-37.6 ps at FF at its read enable);
+- any arc of the top's slow and fast views whose path meets an SRAM, since
+  they were written with the typical SRAM views loaded;
+- the power (196.1 mW at TT, 173.3 mW of it in the tiles and SRAMs), the rail
+  currents and both drops of the top.
+
+The kit ships no layout for the SRAMs, so the top's GDS holds empty cells of
+their names, to be replaced by the memory compiler's layouts.
+
+Hand-off views
+--------------
+
+``make handoff`` copies each level's views to ``build/handoff/tsc_tile`` and
+``build/handoff/tsc_top``. The table compares the top's folder, as run
+clean-3 left it, with the list that the chip expects.
+
+==============================  ========================  ===================================================
+Expected                        Handed off                State
+==============================  ========================  ===================================================
+GDS                             ``tsc_top.gds``           Tiles merged in, SRAMs as empty cells
+LEF                             ``tsc_top.lef``           Blocks the whole box, northeast quarter included
+Liberty at SS, TT and FF        ``tsc_top_slow.lib``,     Each written in a session of its own corner from
+                                ``_typical``, ``_fast``   the ``func`` SDC without ``set_driving_cell``;
+                                                          no ``shift`` view
+Final netlist                   ``tsc_top.v``             Tiles as ``tsc_tile`` instances
+SPEF at each extraction corner  ``tsc_top.spef``          One file, from the kit's only set of RC rules
+SDC of each mode                ``tsc_top.func.sdc``,     Source the sign-off command's ``/opt/signoff/sdc.tcl``,
+                                ``tsc_top.shift.sdc``     which is not handed off
+Tile's column report            (none)                    Missing; ``reports/columns.6_final.txt`` of the
+                                                          tile (1,148 registers, worst 0.000 um) is not copied
+==============================  ========================  ===================================================
+
+Every view in the folder comes from a top that is not signed off. The SDC
+files need the port-budget helper wherever they are read, because it sets each
+budget against the mean clock arrival of the layout at hand.

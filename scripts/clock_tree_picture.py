@@ -1,4 +1,4 @@
-"""Draws the top's clock tree: trunk and tile branch, clock gates, leaf buffers.
+"""Draws the top's clock tree over its cells: trunk and tile branch, clock gates, leaf buffers.
 
 Two steps, since odb and klayout live in different Pythons:
   openroad -python scripts/clock_tree_picture.py ODB JSON
@@ -25,17 +25,20 @@ def dump(odb_file, json_file):
 
     die = block.getDieArea()
     macros = []
+    cells = []
     for inst in block.getInsts():
+        box = inst.getBBox()
+        corners = [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
         if inst.getMaster().isBlock():
-            box = inst.getBBox()
-            macros.append([inst.getMaster().getName(),
-                           box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu])
+            macros.append([inst.getMaster().getName()] + corners)
+        elif inst.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP"):
+            cells.append([round(value, 2) for value in corners])
 
     port = block.findBTerm("clk")
     start = middle(port.getBPins()[0].getBBox())
 
     wires = []
-    cells = []
+    tree_cells = []
     pending = [(port.getNet(), start, "trunk")]
     seen = set()
     while pending:
@@ -66,7 +69,7 @@ def dump(odb_file, json_file):
                 role = "leaf"
             else:
                 role = "tree"
-            cells.append([role, here])
+            tree_cells.append([role, here])
             if role in ("tile", "tree", "gate") or kind == "tile":
                 wires.append(["tile" if role == "tile" or kind == "tile" else kind, origin, here])
             next_kind = "tile" if role == "tile" else ("gated" if role == "gate" or kind == "gated" else "trunk")
@@ -74,8 +77,9 @@ def dump(odb_file, json_file):
 
     with open(json_file, "w") as target:
         json.dump({"die": [die.xMin() / dbu, die.yMin() / dbu, die.xMax() / dbu, die.yMax() / dbu],
-                   "port": start, "macros": macros, "wires": wires, "cells": cells}, target)
-    print(f"clock tree picture data: {len(cells)} cells, {len(wires)} wires, {len(macros)} macros")
+                   "port": start, "macros": macros, "cells": cells, "wires": wires, "tree": tree_cells}, target)
+    print(f"clock tree picture data: {len(tree_cells)} tree cells, {len(wires)} wires, {len(macros)} macros, "
+          f"{len(cells)} standard cells")
 
 
 def draw(json_file, png_file, width):
@@ -95,6 +99,7 @@ def draw(json_file, png_file, width):
         return index
 
     outline = layer("die", 1, 0x606060)
+    cell_layer = layer("cells", 11, 0xc8cedc, fill=True)
     macro_layer = layer("macros", 2, 0xb0b0b0, fill=True)
     tile_layer = layer("tiles", 3, 0xd8d8d8, fill=True)
     trunk_layer = layer("trunk", 4, 0x000000, line_width=2)
@@ -112,6 +117,8 @@ def draw(json_file, png_file, width):
         box(index, xy[0] - size, xy[1] - size, xy[0] + size, xy[1] + size)
 
     box(outline, *data["die"])
+    for corners in data["cells"]:
+        box(cell_layer, *corners)
     for name, x0, y0, x1, y1 in data["macros"]:
         box(tile_layer if name == "tsc_tile" else macro_layer, x0, y0, x1, y1)
     wire_layers = {"trunk": trunk_layer, "tile": tile_wire_layer, "gated": gated_layer}
@@ -121,7 +128,7 @@ def draw(json_file, png_file, width):
         top.shapes(wire_layers[kind]).insert(path)
     cell_layers = {"gate": (gate_layer, 1.2), "leaf": (leaf_layer, 0.8), "balance": (balance_layer, 0.5),
                    "tile": (tile_wire_layer, 1.2), "tree": (trunk_layer, 0.9)}
-    for role, xy in data["cells"]:
+    for role, xy in data["tree"]:
         index, size = cell_layers[role]
         dot(index, xy, size)
     dot(port_layer, data["port"], 3.0)
