@@ -48,9 +48,9 @@ own-checks: top-tile-views tile-views top-views
 	if [ $$status -ne 0 ]; then echo "own checks: at least one failed or could not run"; fi; \
 	exit $$status
 
-# Views for chip integration, one folder a level
+# Views for chip integration, one folder a level; a missing or empty view fails it
 handoff: top-tile-views tile-views top-views
-	@for level in tsc_tile tsc_top; do \
+	@set -e; for level in tsc_tile tsc_top; do \
 	  source=$(BUILD)/$$level; target=$(HANDOFF_DIR)/$$level; \
 	  rm -rf $$target; mkdir -p $$target; \
 	  cp $$source/6_final.gds $$target/$$level.gds; \
@@ -59,5 +59,7 @@ handoff: top-tile-views tile-views top-views
 	  cp $$source/6_final.v $$target/$$level.v; \
 	  cp $$source/6_final.spef $$target/$$level.spef; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$target/; \
+	  if [ $$level = tsc_tile ]; then cp $$source/reports/columns.6_final.txt $$target/tsc_tile.columns.txt; fi; \
+	  for file in $$target/*; do test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; done; \
 	  echo "$$target: $$(ls $$target | tr '\n' ' ')"; \
 	done
