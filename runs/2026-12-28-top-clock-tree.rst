@@ -85,3 +85,38 @@ global route stage now balances the branches again on its own routes
 (``flow/tsc_top/grt_balance.tcl``): on w1's global routes one round took the
 branches from 494 to 684 ps to 484 to 560 ps (42 early and 113 late against
 the median; 13 and 39 after it).
+
+Run w2: balance on the global routes, then one detailed route
+-------------------------------------------------------------
+
+Inside the global route stage, the balance's second global route left pins
+without routes, and ``repair_design`` then stopped (``EST-0104 inconsistent
+parasitics state``). On that try the branches went from 496 to 571 ps to 491
+to 556 ps over two rounds, with 24 buffers added and 100 removed. The balance
+became a stage of its own (``4_2_balance``, one round: 16 buffers added and 78
+removed), ahead of the global route stage, which routes again from scratch.
+
+The global route stage then read, after its repair (clock figures on the
+global routes, ps)::
+
+  slow  setup        WNS  -195.4 ps  TNS   -9310.6 ps
+  slow  hold         WNS   -15.3 ps  TNS     -17.2 ps
+  fast  hold         WNS   -47.9 ps  TNS    -325.3 ps
+  slow  mean  518.9  min  503.4  max  589.3  skew  85.9  port registers  -12.2 to  +15.4 of the mean
+  fast  mean  316.8  min  298.3  max  385.1  skew  86.8  port registers  -10.5 to  +33.8 of the mean
+
+Against w1's global routes, hold at FF went from -58.9 ps (TNS -30,576 ps) to
+-47.9 ps (TNS -325 ps), the skew from 110 to 86 ps and the port registers from
++81.7 to +15.4 ps of the mean at SS. Setup did not follow: the repair had met
+it with its 30 ps margin (+30.8 ps) on the stage's first global route, and
+the second one, made after the hold repair's 827 delay cells, read -195.4 ps.
+The worst paths are the banks' write data from ``u_bank_control.bank_copy_reg``
+through its 91-load select, the paths of clean-3's -138.7 ps: a ``NOR2x1``
+with 134 ps at its input took 211 ps, and the select register's leaf carries
+four balance buffers from the tree stage, which put it 43 ps after the mean on
+the global routes. The register tree's leaves still read up to 156 ps of slew
+on the global routes (the packet decoder's high words, behind a gate copy),
+where the tree stage's estimate gave 62 ps at most: the estimate takes clock
+wires at M5's figures, and the router puts leaf nets on M2 and M3, whose
+resistance with the vias is about twice that (43 ohm/um on clean-3's clock
+nets, ``excerpts/rc-calibration.txt``).
