@@ -34,7 +34,7 @@ clean-3's.
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
 | Outline | tile at most 6,810 um2, top at most 180,000 um2 | tile 116.64 x 58.32 um (6,802 um2), top 344.7 x 507.1 um (174,800 um2) | w2, clean-3 |
 | SLVT share | at most 35% at each level | tile 14.3%, top 9.5% | tile-r2, clean-3 |
-| Static IR drop | 1% tile, 2% top | tile 0.44%, top 1.17% VDD and 1.23% VSS (signoff) | w2, clean-3 |
+| Static IR drop | 1% tile, 2% top | tile 0.44% (the same layout passes ir in w2), top 1.17% VDD and 1.23% VSS (signoff) | tile-s1, clean-3 |
 | Clock pins | slew at TT at most 60 ps, port registers within 44.55 ps | tile pass; top 150.0 ps (36 pins over), port registers within 42.4 ps | w2, clean-3 |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20 (no survivor); top 27 of 30 and 19 of 20, the rest proved equivalent or unreachable (`formal/README.rst`) | w2, scratch run at `7e83410` |
 | Coverage | 90% lines and branches | 100% at both levels (signoff) | w2, clean-3 |
