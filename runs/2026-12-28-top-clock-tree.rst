@@ -120,3 +120,63 @@ where the tree stage's estimate gave 62 ps at most: the estimate takes clock
 wires at M5's figures, and the router puts leaf nets on M2 and M3, whose
 resistance with the vias is about twice that (43 ohm/um on clean-3's clock
 nets, ``excerpts/rc-calibration.txt``).
+
+The detailed route took 6,837 s on 14 threads (clean-3: 3,517 s), with 30,568
+violations after its first pass (clean-3: 25,588), and ended with none. On the
+extracted wires (``excerpts/w2.top.5_2_route.txt``)::
+
+  slow  setup        WNS  -276.3 ps  TNS  -64353.9 ps
+  slow  hold         WNS   -30.8 ps  TNS     -71.4 ps
+  fast  hold         WNS   -59.8 ps  TNS   -1306.4 ps
+  slow  mean  470.6  min  440.8  max  566.2  skew 125.4  port registers  -29.2 to  +19.5 of the mean
+  fast  mean  291.1  min  267.6  max  379.1  skew 111.5  port registers  -16.4 to  +38.7 of the mean
+  worst slew at a register clock pin 177.2 ps (slow corner), 44 pins over 45 ps
+
+Against clean-3's detailed route (-138.7 ps setup, -57.9 ps hold at FF, 309 ps
+of skew with the macros in it), the insertion delay fell by 80 ps and the
+port registers stay within 29 ps of the mean at SS, but the run is worse where
+it matters. Setup misses by 276 ps on the banks' write data (the copy select
+path of the global routes, 81 ps worse again once extracted), and the hold
+misses at FF are the packet decoder's high words, whose leaf reached 177 ps
+of clock slew. The extracted skew (125 ps) is larger than the global routes'
+(86 ps), so the balance on the global routes did not carry over to the wires.
+
+A placement estimate of w2's global route database with the clock wires at
+clean-3's fitted whole-net figures (43.3 ohm/um, 0.161 fF/um) read 87 ps of
+skew, but with a different pattern (banks 2 and 3 at +54 and +57 ps, 63 ps of
+worst slew), so one clock figure does not stand in for the router's layers.
+
+Not done, because the routed result was already worse than clean-3's on setup
+and skew: the threshold swaps, the final database, the views, the sign-off and
+the own checks of w2. The picture of w2's tree over its cells is
+``images/w2-clock-tree.png``.
+
+Stage times of w2 (14 threads): clock tree 600 s (w1), balance 360 s, global
+route 2,400 s, detailed route 6,837 s.
+
+What the next pass needs
+------------------------
+
+* Leaf nets that the tree stage sizes for M5 and the router takes on M2 and M3:
+  keep every leaf net short (a cluster diameter for the builder, and the gate
+  copies and SRAM buffers near the buffer that feeds them) rather than pad
+  around long ones, and judge the tree on the global routes before padding.
+* The hold repair runs on the placement estimate, then the whole level is
+  routed again, and the setup met on the first route (+30.8 ps) is lost on the
+  second (-195.4 ps). The repair and the route it is judged on must be the same.
+* The banks' write data: 91 loads on the copy select. A select register for
+  each bank, an RTL change after freeze, was tried twice and reverted before;
+  the flat timing and this run are its reason now.
+
+Checks of this session seen to fail on a bad input
+---------------------------------------------------
+
+* ``scripts/check_floorplan_top.py`` on clean-3's placement (south-edge clock):
+  ``FAIL pin clk is not on the corner's west edge``, 1 miss.
+* ``make handoff`` on a scratch folder: ``handoff: .../tsc_top.spef is empty``
+  with an empty SPEF, and ``cp: cannot stat .../columns.6_final.txt`` with the
+  column report gone; both stop the target.
+* ``scripts/rc_calibration.py`` with 1 fF added to every SPEF total: it
+  stopped on the totals that no longer add up.
+* ``runs/trials/held-wire/held_checks.py``, run once more at its move out of
+  the flow: every bad input raised its error (``excerpts/held-checks.txt``).

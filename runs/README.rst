@@ -72,6 +72,9 @@ w1       f150289      top      CTS         +6.9      0        +3.3   n/a       n
 w1       f150289      top      global rt.  -142.2    -24,151  -58.9  0         n/a  78,243.5    skew 110.2 ps SS on the routes (29)
 w1       f150289      top      routed      n/a       n/a      n/a    n/a       n/a  n/a         stopped in the first pass (29)
 w2       79b07e2      top      balance     -269.2    n/a      -53.5  n/a       n/a  n/a         in the GRT stage: EST-0104, stopped (30)
+w2       a316bf6      top      balance     -216.1    n/a      -24.2  n/a       n/a  n/a         16 added, 78 removed (31)
+w2       a316bf6      top      global rt.  -195.4    -9,311   -47.9  0         n/a  78,219.3    skew 85.9 ps SS on the routes (31)
+w2       a316bf6      top      routed      -276.3    -64,354  -59.8  0         0    78,219.3    extracted; skew 125.4 ps SS (31)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -141,6 +144,9 @@ w2       79b07e2      top      balance     -269.2    n/a      -53.5  n/a       n
      threads), once the global routes had shown the clock skew. See ``2026-12-28-top-clock-tree.rst``.
 (30) The first global route stage with the balance inside it, on w1's clock tree; its figures are the global
      routes' after two rounds, before the repair that stopped.
+(31) ``make`` in the build folder on 14 threads from w1's clock tree, the balance as a stage of its own (its row
+     gives the global routes before it); stopped after the detailed route, which was worse than clean-3's on
+     setup and skew. Excerpt: ``w2.top.5_2_route.txt``. See ``2026-12-28-top-clock-tree.rst``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),

@@ -20,10 +20,12 @@ the corridor and the corner. The northeast quarter is left out.*
 The tile is signed off: SIGNOFF PASS at this commit's bench and views (run w2,
 `runs/excerpts/w2.tile.signoff.txt`). The top is not: its last sign-off (run clean-3, at `dbb7663`, with the clock on the south
 edge and the whole-reroute ECO) read SIGNOFF OPEN, 26 checks passed, with
-slack, clocks and electrical open. The top's clock tree and routing have since
-been redesigned (`runs/2026-12-28-top-clock-tree.rst`); run w2, the first top
-built with them, is in detailed routing, so the top's figures below are still
-clean-3's.
+slack, clocks and electrical open, and the top's figures below are that run's.
+The top's clock tree and routing were then redesigned
+(`runs/2026-12-28-top-clock-tree.rst`). The first top built with them (run w2,
+commit `a316bf6`) routed clean but read worse on the extracted wires, setup
+-276.3 ps at SS and hold -59.8 ps at FF, with 125 ps of register skew, so it
+was not signed off. The committed flow now makes that top, not clean-3's.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -47,14 +49,17 @@ clean-3's.
   the bench, three proved equivalent, one visible only to an RTL assertion);
   the hand-off target (fails on a missing or empty view); the RC calibration of
   the global routes against the extraction.
-- Open: the top's sign-off (hold, clock pin slew and pin slew at clean-3; run
-  w2 in progress), flat timing across the levels, and `make signoff` in one
+- Open: the top's sign-off (hold, clock pin slew and pin slew at clean-3; the
+  redesigned flow's top, run w2, misses setup by 276 ps and hold by 60 ps),
+  flat timing across the levels (not run on w2), and `make signoff` in one
   command from an empty folder, which has not been run (runs clean-1 to clean-3
   were a resumed rebuild).
 - Known weaknesses: the clock tree stage balances on the placement estimate,
   which takes clock wires at M5's figures where the router puts leaf nets on M2
   and M3; the banks' write data from the copy select register misses setup on
-  the global routes (-195 ps on run w2); `duplicates` lists the formal
+  the global routes (-195 ps on run w2) and more on the extracted wires (-276
+  ps), after the global route stage routes the level again following its hold
+  repair; `duplicates` lists the formal
   harnesses, which repeat each other's port lists, and the tile view's figures
   parsed in both the clock tree and the balance stage.
 
@@ -71,9 +76,10 @@ three sizes, columns, SLVT share) and collects the hand-off views in
 `build/handoff` (see `doc/integration.rst`). The top's stages run on 14
 threads pinned to cores 0 to 13 (`TOP_THREADS`, `TOP_CPUS`), and its detailed
 route needs about 35 GB, so nothing large should run beside it on this machine
-(15 cores, 47 GB). Its steps have not run in one command from an empty folder; the
-top's stages from placement to the signed-off views take about four hours on
-this machine (run w2's stage times are in its record).
+(15 cores, 47 GB). Its steps have not run in one command from an empty folder.
+On run w2 the top's clock tree took 10 minutes, the balance 6, the global
+route stage 40 and the detailed route 114 on 14 threads; the sign-off of the
+top took about 50 minutes on clean-3.
 
 ## Test
 
