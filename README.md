@@ -92,7 +92,8 @@ generated cases, the threshold-swap stage's own checks on good and bad inputs,
 sign-off's lock, design, bench and mutant checks of both levels, and
 `signoff run --early` on the placed tile and the top's netlist (about 25
 minutes). `make mutant-proofs`, outside CI, runs the formal proofs of
-`formal/README.rst`.
+`formal/README.rst`; it fails by design on the three survivors that can change
+their module's outputs, two of which the bench now catches.
 
 ## Tools
 
