@@ -219,33 +219,43 @@ steps, each found by query in the placed database:
 2. The eight tiles and the twelve SRAMs (sixteen clock pins) are taken off
    the clock net, and the tree builder makes the register tree from BUFx12
    and BUFx16f with sink clustering.
-3. Each SRAM clock pin gets a BUFx16f of its own beside it, driven from the
+3. Every leaf net whose farthest load lies more than 20 um from its buffer
+   is split: its loads are grouped, each group within 20 um of its first load
+   (groups seeded nearest the buffer first), the buffer moves to the middle of
+   the group nearest it, and every other group gets a copy of the buffer in its
+   middle, fed from the buffer's own input net, so all stay at leaf level. The
+   builder's clusters were not always compact (run w2: a leaf of seven record
+   merge registers with two more 110 um away, 178 um of routed wire), and the
+   router takes leaf nets on M2 and M3, below the clock layers. At 20 um, 147
+   of 1,500 leaf nets were split (run w3's trial c20); at 12 um, 481, and the
+   skew on the estimate grew from 30 to 43 ps at SS (trial c12).
+4. Each SRAM clock pin gets a BUFx16f of its own beside it, driven from the
    net above the nearest leaf buffer, so it sits at the leaves' level. Hung on
    the leaf net itself, as before, the pin stretched that leaf to 46 um and its
    registers saw 109 ps of clock slew at SS.
-4. The tile branch is a chain of BUFx16f from a root beside the port to each
+5. The tile branch is a chain of BUFx16f from a root beside the port to each
    tile's clock pin, a buffer every 80 um or less. For tiles 0 to 3 it runs
    east to the channel between the banks and the tiles and up it; for tiles 4
    to 7 east to the west side of banks 4 to 7, along it to the gap between two
    banks, and through the gap to the channel beside the tiles. Delay buffers at
    the chains' heads bring every tile pin within 10 ps of the latest.
-5. Every branch of the register tree (a leaf buffer, a gate copy or an SRAM's
+6. Every branch of the register tree (a leaf buffer, a gate copy or an SRAM's
    buffer) whose registers' mean arrival at SS lies more than 15 ps before the
    latest branch gets BUFx4f ahead of its head, a round at a time with the
    estimate taken again after each.
-6. Buffers between the clock port and the register tree, or ahead of the
+7. Buffers between the clock port and the register tree, or ahead of the
    tile branch, bring the tiles' registers (pin arrival plus the middle of the
    view's clock tree path) within 10 ps of the top's registers' mean at SS.
-7. The scan chains keep their flops but take them a clock leaf at a time, so
+8. The scan chains keep their flops but take them a clock leaf at a time, so
    that only the hops between leaves see skew. Stitched by location alone, the
    chains hopped between leaves at almost every flop, and the hold repair put
    7,500 delay cells on scan inputs.
-8. The scan enable is rebuilt as a tree: every 24 nearby pins on a BUFx4f in
+9. The scan enable is rebuilt as a tree: every 24 nearby pins on a BUFx4f in
    their middle, and every 8 of those on a BUFx8 above them. The placement's
    repair had hung its 12,260 pins on a chain up to 45 buffers deep.
 
 Figures at the clock tree stage (placement estimate) and on the routed top
-are in the table of runs (run w1); the targets are 60 ps of skew across the
+are in the table of runs (runs w1 to w3); the targets are 60 ps of skew across the
 top's own registers at SS and FF, the tiles' registers within 10 ps of the
 top's mean, and 45 ps of slew at every register clock pin at SS on the
 estimate.

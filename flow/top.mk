@@ -172,7 +172,7 @@ TOP_CORNERS := flow/common/asap7.tcl flow/common/open_corners.tcl flow/common/st
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/tsc_top/cts.tcl flow/common/endpoint_hold.tcl $(TOP_CORNERS) \
     $(call top_newer,$(TILE_DIR)/tsc_tile_slow.lib,$(TOP_BUILD)/4_cts.odb)
 	$(call top_stage,4_cts,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) TILE_LIB=$(TILE_DIR)/tsc_tile_slow.lib \
-	  CTS_GATE_REGISTERS=32 CTS_BALANCE_PS=15 ECO_DELAY_CELLS_BESIDE=1 SCAN_NOT_LAST='rst_n_meta' \
+	  CTS_GATE_REGISTERS=32 CTS_LEAF_RADIUS=20 CTS_BALANCE_PS=15 ECO_DELAY_CELLS_BESIDE=1 SCAN_NOT_LAST='rst_n_meta' \
 	  REPORT=$(TOP_BUILD)/reports/4_cts.rpt $(TOP_OPENROAD) flow/tsc_top/cts.tcl)
 
 # Routing, with the last repair on the global routes

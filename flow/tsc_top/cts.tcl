@@ -192,6 +192,116 @@ foreach iterm [concat $sram_pins $tile_pins] {
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 
+# Leaf clusters
+# The builder's clusters are not always compact: on run w2 a leaf held seven
+# record merge registers and two others 110 um away (178 um of wire), and the
+# packet decoder's high gate fed four leaves that each took registers from both
+# of its groups 55 um apart (149 um of wire, 177 ps of slew at SS once routed).
+# The router takes leaf nets on M2 and M3 (the clock layers hold only for the
+# nets above the leaves), where a wire costs about twice what the estimate here
+# takes for it. So every leaf net whose loads lie more than CTS_LEAF_RADIUS um
+# from its buffer is split: its loads go into groups, each within that radius of
+# its first load, the group nearest the buffer keeps it (moved to the group's
+# middle) and every other group gets a copy of the buffer in its middle, driven
+# from the same net, so every group stays at the same level of the tree.
+set leaf_radius [expr {[info exists ::env(CTS_LEAF_RADIUS)] ? $::env(CTS_LEAF_RADIUS) * $microns : 0}]
+
+proc pin_middle {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc add_buffer {name master x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc add_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc manhattan {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+set split_nets 0
+set split_buffers 0
+if {$leaf_radius > 0} {
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$master isSequential] && [$master getType] ne "BLOCK"} {
+        lappend loads $iterm
+        set leaf 1
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {!$leaf || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set origin [$driver getLocation]
+    set farthest 0
+    foreach iterm $loads {
+      set farthest [expr {max($farthest, [manhattan [pin_middle $iterm] $origin])}]
+    }
+    if {$farthest > $leaf_radius} {
+      lappend candidates [list [$net getName] $driver $loads]
+    }
+  }
+  foreach candidate [lsort -index 0 $candidates] {
+    lassign $candidate name driver loads
+    set origin [$driver getLocation]
+    set keyed [lmap iterm $loads {list [manhattan [pin_middle $iterm] $origin] [[$iterm getInst] getName] $iterm}]
+    set left [lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {lindex $entry 2}]
+    set groups {}
+    while {[llength $left]} {
+      set seed [pin_middle [lindex $left 0]]
+      set group {}
+      set rest {}
+      foreach iterm $left {
+        if {[manhattan [pin_middle $iterm] $seed] <= $leaf_radius} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      lappend groups $group
+      set left $rest
+    }
+    lassign [sink_middle [lindex $groups 0]] x y
+    $driver setLocation $x $y
+    set input [[$driver findITerm A] getNet]
+    set number 0
+    foreach group [lrange $groups 1 end] {
+      incr number
+      incr split_buffers
+      set net [add_net split${number}_$name]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [sink_middle $group] x y
+      add_buffer clkbuf_split_$split_buffers [[$driver getMaster] getName] $x $y $input $net
+    }
+    incr split_nets
+    puts [format "leaf %s: %d loads in %d groups" $name [llength $loads] [llength $groups]]
+  }
+  detailed_placement
+}
+puts "leaf nets split: $split_nets, with $split_buffers buffers added"
+
 # SRAMs on the register tree
 # Each SRAM clock pin gets a buffer of its own beside it, driven from the net
 # above the nearest leaf buffer of the free tree, so that it sits at the leaves'
@@ -219,11 +329,6 @@ foreach net [$block getNets] {
 }
 if {![llength $leaves]} {
   error "no leaf clock nets found"
-}
-
-proc pin_middle {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set sram_buffers 0
@@ -267,21 +372,6 @@ detailed_placement
 # BUFx16f takes about 25 ps at SS on its own, and 75 to 80 um between buffers
 # took 33 to 37 ps a stage on the extracted wires of an earlier trunk (run
 # top-s1), where a buffer every 40 um made the chain slower.
-proc add_buffer {name master x y input output} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $inst
-}
-
-proc add_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
 set chain_step 80.0
 set tile_master BUFx12f_ASAP7_75t_L
 set chain_master BUFx16f_ASAP7_75t_L
