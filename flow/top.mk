@@ -190,7 +190,7 @@ $(TOP_BUILD)/4_2_balance.odb: $(TOP_BUILD)/4_cts.odb flow/tsc_top/grt_balance.tc
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_balance.odb flow/common/global_route.tcl flow/common/endpoint_hold.tcl \
     $(TOP_CORNERS)
-	$(call top_stage,5_1_grt,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) GRT_HOLD_ON_PLACEMENT=1 \
+	$(call top_stage,5_1_grt,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) GRT_SETUP_AFTER_HOLD=1 \
 	  GRT_ELECTRICAL_MARGIN=$(TOP_GRT_ELECTRICAL_MARGIN) GRT_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) \
 	  GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) GRT_ENDPOINT_HOLD=1 ECO_DELAY_CELLS_BESIDE=1 \
 	  REPORT=$(TOP_BUILD)/reports/5_1_grt.rpt $(TOP_OPENROAD) flow/common/global_route.tcl)

@@ -41,23 +41,17 @@ set_case_analysis 0 $enable
 set setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 15}]
 set hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN)] ? $::env(GRT_HOLD_MARGIN) : 10}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-if {[info exists ::env(GRT_HOLD_ON_PLACEMENT)]} {
-  # On the top, hold repair on global-route parasitics had not ended after an
-  # hour (1,849 endpoints), where on placement parasitics it took minutes after
-  # the clock tree. There it runs on placement parasitics, and the ECO stage
-  # repairs what is left on the extracted wires. An incremental route after it
-  # crashed in detailed placement (signal 11 in addDirtyNet), so the whole
-  # design is routed again.
-  estimate_parasitics -placement
-  repair_hold $hold_margin
-  detailed_placement
-  global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
-} else {
-  repair_hold $hold_margin
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
-}
+# Hold is repaired on these routes' parasitics, and only the changed nets are
+# routed again. On the top, hold repair on the placement estimate followed by a
+# second route of the whole level (run w2) lost the setup met here: +30.8 ps
+# after the repair, -195.4 ps on the second route. With the repair on the
+# routes' parasitics the top's stage took 62 minutes on 8 threads (trial G1),
+# and the incremental route after it, which had once crashed in detailed
+# placement on an earlier top (signal 11 in addDirtyNet), ran through.
+repair_hold $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 check_placement -verbose
 
 # Delay cells ahead of macro pins that the hold repair left short
@@ -68,6 +62,30 @@ if {[info exists ::env(GRT_ENDPOINT_HOLD)]} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_endpoints.rpt
+  check_placement -verbose
+}
+
+# Setup again on the routes of the hold cells
+# The delay cells go in on the estimate of the wires routed before them: a net
+# that a cell splits has no route until the incremental route, so its driver is
+# timed against the cell's pin alone. On run w3's trial of this stage (G1) setup
+# stood at +30.8 ps after its repair, and at -164.7 ps once the cells' nets were
+# routed: a delay cell beside a bank's write data pin took a 36 fF wire from an
+# AO21x1 (562 ps of slew at SS, 333 ps through the cell). With
+# GRT_SETUP_AFTER_HOLD=1 the electrical and setup repairs run once more on the
+# routed nets, without removing buffers, so the hold cells stay, and the changed
+# nets are routed again.
+if {[info exists ::env(GRT_SETUP_AFTER_HOLD)] && $::env(GRT_SETUP_AFTER_HOLD)} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  unset_case_analysis $enable
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+  set_case_analysis 0 $enable
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_setup.rpt
   check_placement -verbose
 }
 
