@@ -75,6 +75,15 @@ w2       79b07e2      top      balance     -269.2    n/a      -53.5  n/a       n
 w2       a316bf6      top      balance     -216.1    n/a      -24.2  n/a       n/a  n/a         16 added, 78 removed (31)
 w2       a316bf6      top      global rt.  -195.4    -9,311   -47.9  0         n/a  78,219.3    skew 85.9 ps SS on the routes (31)
 w2       a316bf6      top      routed      -276.3    -64,354  -59.8  0         0    78,219.3    extracted; skew 125.4 ps SS (31)
+c20      8ab68ea      top      CTS         +10.0     0        +0.9   n/a       n/a  77,943.6    leaf radius 20 um; 1,239 hold cells (32)
+c20      8ab68ea      top      balance     -251.9    n/a      -35.2  n/a       n/a  n/a         branches 477-569 ps on the routes (32)
+c12      8ab68ea      top      CTS         -52.1     -52.7    -24.0  n/a       n/a  78,134.2    leaf radius 12 um; 1,566 hold cells (32)
+c20s     8ab68ea      top      balance     -232.6    n/a      -45.5  n/a       n/a  n/a         and gate groups of 40 um; not kept (33)
+G1       f852479      top      global rt.  -164.7    -640.3   -24.8  0         n/a  78,257.3    hold on the routes; 204 macro cells (34)
+t1       scratch      top      global rt.  -30.4     -30.4    -55.4  n/a       n/a  n/a         setup again after the hold cells (35)
+w3       86304d9      top      CTS         +10.0     0        +0.9   n/a       n/a  77,943.6    as c20; 1,239 hold cells (36)
+w3       86304d9      top      balance     -270.1    n/a      -51.4  n/a       n/a  n/a         branches 480-594 ps on the routes (36)
+w3       86304d9      top      global rt.  +27.7     0        -31.3  0         n/a  78,397.8    skew 80.1 ps SS; 141 hold cells (36)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -147,6 +156,17 @@ w2       a316bf6      top      routed      -276.3    -64,354  -59.8  0         0
 (31) ``make`` in the build folder on 14 threads from w1's clock tree, the balance as a stage of its own (its row
      gives the global routes before it); stopped after the detailed route, which was worse than clean-3's on
      setup and skew. Excerpt: ``w2.top.5_2_route.txt``. See ``2026-12-28-top-clock-tree.rst``.
+(32) ``flow/tsc_top/cts.tcl`` as committed in 8ab68ea (c12 with ``CTS_LEAF_RADIUS=12``), run before that commit in
+     scratch folders on w2's placement, 8 threads; the balance row gives that stage's global routes before its
+     buffers. See ``2026-12-28-top-leaf-clusters.rst``.
+(33) c20 with a trial option that also split a gate's registers where their box was over 40 um long; the tree stage
+     read +6.6 ps setup, -5.0 ps hold at FF and 1,496 hold cells. The option was taken out again.
+(34) The global route stage of f852479 without ``GRT_HOLD_ON_PLACEMENT`` on w2's balance database, 8 threads:
+     hold repaired on the global routes' parasitics and an incremental route; overflow is the first route's.
+(35) A scratch script on G1's database, one thread: a global route from scratch, then the electrical and setup
+     repairs that ``GRT_SETUP_AFTER_HOLD`` adds, and an incremental route.
+(36) ``make`` in the build folder on 14 threads from w2's placement; hold at FF, the misses at the FIFO macros'
+     read enables. See ``2026-12-28-top-leaf-clusters.rst``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
