@@ -155,7 +155,9 @@ if {[dict size $arrivals]} {
     puts $report [format "  %6.1f ps  %s" {*}$entry]
   }
 
-  # Leaf nets: the farthest load from the leaf buffer, and the routed wire where there is one
+  # Leaf nets: the farthest load from the leaf buffer, along the axes. The routed
+  # wire's length is not given: dbWire's getLength returns a pointer in Tcl, and
+  # the report stopped on it on run w3's detailed route.
   set leaf_block [ord::get_db_block]
   set leaf_microns [expr {double([$leaf_block getDbUnitsPerMicron])}]
   set leaf_rows {}
@@ -178,18 +180,13 @@ if {[dict size $arrivals]} {
       set box [$iterm getBBox]
       set farthest [expr {max($farthest, abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin]))}]
     }
-    set wire [$net getWire]
-    set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / $leaf_microns}]
-    lappend leaf_rows [list [expr {$farthest / $leaf_microns}] $length [$net getName]]
+    lappend leaf_rows [list [expr {$farthest / $leaf_microns}] [$net getName]]
   }
   if {[llength $leaf_rows]} {
     set by_distance [lsort -real -decreasing -index 0 $leaf_rows]
-    set by_wire [lsort -real -decreasing -index 1 $leaf_rows]
     set far [llength [lmap row $leaf_rows {expr {[lindex $row 0] > 40.0 ? 1 : [continue]}}]]
-    set long [llength [lmap row $leaf_rows {expr {[lindex $row 1] > 60.0 ? 1 : [continue]}}]]
-    puts $report [format "leaf clock nets %d: farthest load %.1f um from its buffer (%s), %d over 40 um; longest wire %.1f um (%s), %d over 60 um" \
-      [llength $leaf_rows] [lindex $by_distance 0 0] [lindex $by_distance 0 2] $far \
-      [lindex $by_wire 0 1] [lindex $by_wire 0 2] $long]
+    puts $report [format "leaf clock nets %d: farthest load %.1f um from its buffer (%s), %d over 40 um" \
+      [llength $leaf_rows] [lindex $by_distance 0 0] [lindex $by_distance 0 1] $far]
   }
 }
 puts $report ""
