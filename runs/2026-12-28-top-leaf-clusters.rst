@@ -177,3 +177,34 @@ that the five-hour build has to carry.
 
 The detailed route was started on this database: no overflow, setup met with
 its margin nearly kept, hold short only at the FIFO read enables.
+
+Detailed route (``make build/tsc_top/5_3_vt.odb``, 14 threads): 24,966
+violations after the first pass (w2: 25,588 on clean-3's count, see its
+record), none at the end; the database was written after 108 minutes. The
+stage then stopped in its report, on a line of this session's stage report
+that read the routed wire's length through dbWire's ``getLength``, which
+returns a pointer in Tcl (``Error: detail_route.tcl, 20 can't use non-numeric
+string as operand``). That line was taken out (``2597aee``), the build folder
+was restamped so that make took the written database, and the report was
+made in a scratch session from the stage's own SPEF with the fixed script.
+On the extracted wires (``excerpts/w3.top.5_2_route.txt``)::
+
+  slow  setup        WNS   -83.2 ps  TNS   -3778.6 ps
+  slow  hold         WNS    -2.9 ps  TNS      -4.4 ps
+  fast  hold         WNS   -28.1 ps  TNS    -117.0 ps
+  slow  mean  455.9  min  412.3  max  493.5  skew  81.3  port registers  -43.6 to   +5.5 of the mean
+  fast  mean  283.2  min  263.6  max  315.9  skew  52.3  port registers  -16.6 to  +25.1 of the mean
+  worst slew at a register clock pin 31.0 ps (slow corner), 0 pins over 45 ps
+
+Against w2's detailed route (-276.3 ps setup, -59.8 ps hold, 125.4 ps of
+skew, 177.2 ps of clock slew) and clean-3's (-138.7 and -57.9 ps), this is
+the best routed top so far on every one of these figures. Setup misses on
+bank 3's write data (the copy select's paths, 113 ps worse than on the global
+routes); hold misses at FF on the four FIFO read enables (-28.1 to -25.6 ps)
+and by less than 4 ps at five other pins, two of them tile 3's tower inputs.
+Tile 3's registers arrive 99.5 ps after the top's mean at SS, the other tiles
+11 to 25 ps after it: tile 3's branch is the skew.
+
+Pictures: ``images/w3-clock-tree.png`` (w3's clock tree stage) and the
+README's picture (w3's detailed route), both drawn by
+``scripts/clock_tree_picture.py``.

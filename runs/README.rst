@@ -84,6 +84,7 @@ t1       scratch      top      global rt.  -30.4     -30.4    -55.4  n/a       n
 w3       86304d9      top      CTS         +10.0     0        +0.9   n/a       n/a  77,943.6    as c20; 1,239 hold cells (36)
 w3       86304d9      top      balance     -270.1    n/a      -51.4  n/a       n/a  n/a         branches 480-594 ps on the routes (36)
 w3       86304d9      top      global rt.  +27.7     0        -31.3  0         n/a  78,397.8    skew 80.1 ps SS; 141 hold cells (36)
+w3       86304d9      top      routed      -83.2     -3,779   -28.1  0         0    78,397.8    extracted; skew 81.3 ps SS (36)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.

@@ -10,27 +10,35 @@ SRAM macros: eight calibration banks and four FIFO register files.
 
 ![Routed top](doc/images/tsc_top_routed.png)
 
-*The routed top of run clean-3 (the last routed top), 344.7 x 507.1 um, cell
-outlines: the eight tiles in two legs of four, each with its calibration bank
-to the west, the four FIFO macros by the south edge, and the top's own cells in
-the corridor and the corner. The northeast quarter is left out.*
+*The routed top of run w3 (commit `86304d9`'s flow), 344.7 x 507.1 um, drawn
+by `scripts/clock_tree_picture.py` from its detailed route: the eight SRAM
+banks (dark grey) beside the eight tiles (light grey) in two legs, the four
+FIFO macros by the south edge, the top's standard cells (blue-grey), the clock
+port and the tile branch (red), the register tree (black), clock gate copies
+(blue), leaf buffers (green) and balance buffers (orange); tree lines run
+straight from driver to load, not along the routed wires. The northeast
+quarter is left out.*
 
 ## Results
 
 The tile is signed off: SIGNOFF PASS at this commit's bench and views (run w2,
-`runs/excerpts/w2.tile.signoff.txt`). The top is not: its last sign-off (run clean-3, at `dbb7663`, with the clock on the south
-edge and the whole-reroute ECO) read SIGNOFF OPEN, 26 checks passed, with
-slack, clocks and electrical open, and the top's figures below are that run's.
-The top's clock tree and routing were then redesigned
-(`runs/2026-12-28-top-clock-tree.rst`). The first top built with them (run w2,
-commit `a316bf6`) routed clean but read worse on the extracted wires, setup
--276.3 ps at SS and hold -59.8 ps at FF, with 125 ps of register skew, so it
-was not signed off. The committed flow now makes that top, not clean-3's.
+`runs/excerpts/w2.tile.signoff.txt`). The top is not: its last sign-off (run
+clean-3, at `dbb7663`, with the clock on the south edge and the whole-reroute
+ECO) read SIGNOFF OPEN, 26 checks passed, with slack, clocks and electrical
+open, and the top's figures below are that run's. The top's clock tree and
+routing were then redesigned (`runs/2026-12-28-top-clock-tree.rst`,
+`runs/2026-12-28-top-leaf-clusters.rst`). The committed flow makes run w3's
+top (commit `86304d9`, built from the clock tree stage on): on its detailed
+route's extracted wires setup -83.2 ps at SS on bank 3's write data, hold
+-28.1 ps at FF at the FIFO read enables, 81 ps of register skew (tile 3's
+branch) and 31 ps of clock pin slew at most, the best routed top so far, but
+it has not been through the sign-off command.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 891 ps at SS, setup and hold >= 0 | setup +11.3 ps SS, hold +10.3 ps FF (signoff) | w2 |
 | Clock, top | 891 ps at SS, setup and hold >= 0 | setup +5.8 ps SS, hold -57.5 ps FF at 60 endpoints (signoff) | clean-3 |
+| Clock, top, current flow | as above | setup -83.2 ps SS, hold -28.1 ps FF, skew 81.3 ps SS (flow report on the extracted detailed route, not sign-off) | w3 |
 | Flat timing | slack >= 0 across the levels | setup -97.7 ps SS into tiles 4 and 5, -37.5 ps at the tower input registers (`make flat-timing`) | clean-3 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
@@ -50,22 +58,24 @@ was not signed off. The committed flow now makes that top, not clean-3's.
   the hand-off target (fails on a missing or empty view); the RC calibration of
   the global routes against the extraction.
 - Open: the top's sign-off (hold, clock pin slew and pin slew at clean-3; the
-  redesigned flow's top, run w2, misses setup by 276 ps and hold by 60 ps),
-  flat timing across the levels (not run on w2), and `make signoff` in one
-  command from an empty folder, which has not been run (runs clean-1 to clean-3
-  were a resumed rebuild).
-- Known weaknesses: the clock tree stage balances on the placement estimate,
-  which takes clock wires at M5's figures where the router puts leaf nets on M2
-  and M3; the banks' write data from the copy select register misses setup on
-  the global routes (-195 ps on run w2) and more on the extracted wires (-276
-  ps), after the global route stage routes the level again following its hold
-  repair; `duplicates` lists the formal
-  harnesses, which repeat each other's port lists, and the tile view's figures
-  parsed in both the clock tree and the balance stage.
+  current flow's top, run w3, misses setup by 83 ps and hold by 28 ps on its
+  extracted detailed route and was not signed off), flat timing across the
+  levels (not run on w2 or w3), and `make signoff` in one command from an
+  empty folder, which has not been run (runs clean-1 to clean-3 were a
+  resumed rebuild).
+- Known weaknesses: the banks' write data from the one copy select register
+  (91 loads) miss setup on the extracted wires (bank 3, -83 ps on w3), where
+  the global routes met it; the FIFO macros' read enables miss hold at FF
+  (-28 ps on w3) and have no setup room for a delay cell; tile 3's clock
+  branch arrives 99 ps after the top's registers' mean; the top's hold repair
+  on the global routes takes about 90 of that stage's 123 minutes (w3);
+  `duplicates` lists the formal harnesses, which repeat each other's port
+  lists, and the tile view's figures parsed in both the clock tree and the
+  balance stage.
 
 Each open item, with its figure and cause, is in `signoff/pending`. Every run
 that decided something has a row in `runs/README.rst` and a record beside it;
-this session's is `runs/2026-12-28-top-clock-tree.rst`.
+this session's is `runs/2026-12-28-top-leaf-clusters.rst`.
 
 ## Build
 
@@ -77,8 +87,8 @@ three sizes, columns, SLVT share) and collects the hand-off views in
 threads pinned to cores 0 to 13 (`TOP_THREADS`, `TOP_CPUS`), and its detailed
 route needs about 35 GB, so nothing large should run beside it on this machine
 (15 cores, 47 GB). Its steps have not run in one command from an empty folder.
-On run w2 the top's clock tree took 10 minutes, the balance 6, the global
-route stage 40 and the detailed route 114 on 14 threads; the sign-off of the
+On run w3 the top's clock tree took 6 minutes, the balance 5, the global
+route stage 123 and the detailed route 108 on 14 threads; the sign-off of the
 top took about 50 minutes on clean-3.
 
 ## Test
