@@ -205,6 +205,24 @@ and by less than 4 ps at five other pins, two of them tile 3's tower inputs.
 Tile 3's registers arrive 99.5 ps after the top's mean at SS, the other tiles
 11 to 25 ps after it: tile 3's branch is the skew.
 
+Threshold swaps (stage ``5_3_vt``, 428 s, report 99 s; excerpt
+``excerpts/w3.top.5_3_vt.txt``): 221 cells one flavour faster on setup paths,
+30 one flavour slower on hold paths, 8 clock buffers ahead of the capture of
+hold misses, 1 ahead of a launch and 4 ahead of the capture of setup misses;
+pins over the slew limit went from 48 to 62. On the extracted wires::
+
+  slow  setup        WNS     6.4 ps  TNS       0.0 ps
+  slow  hold         WNS    -7.8 ps  TNS     -18.5 ps
+  fast  hold         WNS    -9.6 ps  TNS     -35.9 ps
+  slow  mean  456.0  min  412.2  max  493.5  skew  81.3  port registers  -43.8 to  +22.7 of the mean
+  fast  mean  283.3  min  263.6  max  322.5  skew  59.0  port registers  -16.7 to  +31.6 of the mean
+
+Setup is met at SS. Hold misses at FF are the four FIFO read enables (-9.6 to
+-7.1 ps) and one scan input (``out_data[178]_reg/SI``, -3.6 ps). On the same
+stage, clean-3 (with its whole-reroute ECO before it) signed off at setup
++5.8 ps and hold -57.5 ps. The sign-off command was started on this database
+(``make signoff-top``, clean-3's run kept aside in the build folder).
+
 Pictures: ``images/w3-clock-tree.png`` (w3's clock tree stage) and the
 README's picture (w3's detailed route), both drawn by
 ``scripts/clock_tree_picture.py``.

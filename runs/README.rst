@@ -85,6 +85,7 @@ w3       86304d9      top      CTS         +10.0     0        +0.9   n/a       n
 w3       86304d9      top      balance     -270.1    n/a      -51.4  n/a       n/a  n/a         branches 480-594 ps on the routes (36)
 w3       86304d9      top      global rt.  +27.7     0        -31.3  0         n/a  78,397.8    skew 80.1 ps SS; 141 hold cells (36)
 w3       86304d9      top      routed      -83.2     -3,779   -28.1  0         0    78,397.8    extracted; skew 81.3 ps SS (36)
+w3       2597aee      top      vt swaps    +6.4      0        -9.6   0         0    78,397.8    extracted; FIFO read enables (37)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -168,6 +169,8 @@ w3       86304d9      top      routed      -83.2     -3,779   -28.1  0         0
      repairs that ``GRT_SETUP_AFTER_HOLD`` adds, and an incremental route.
 (36) ``make`` in the build folder on 14 threads from w2's placement; hold at FF, the misses at the FIFO macros'
      read enables. See ``2026-12-28-top-leaf-clusters.rst``.
+(37) The threshold-swap stage of ``make`` on w3's detailed route (the flow of 86304d9 with the stage report
+     of 2597aee); hold at FF.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),

@@ -28,17 +28,17 @@ ECO) read SIGNOFF OPEN, 26 checks passed, with slack, clocks and electrical
 open, and the top's figures below are that run's. The top's clock tree and
 routing were then redesigned (`runs/2026-12-28-top-clock-tree.rst`,
 `runs/2026-12-28-top-leaf-clusters.rst`). The committed flow makes run w3's
-top (commit `86304d9`, built from the clock tree stage on): on its detailed
-route's extracted wires setup -83.2 ps at SS on bank 3's write data, hold
--28.1 ps at FF at the FIFO read enables, 81 ps of register skew (tile 3's
-branch) and 31 ps of clock pin slew at most, the best routed top so far, but
-it has not been through the sign-off command.
+top (commit `86304d9`, built from the clock tree stage on): after its
+threshold swaps, on the extracted wires, setup +6.4 ps at SS and hold -9.6 ps
+at FF at the four FIFO read enables, with 81 ps of register skew (tile 3's
+branch) and 31 ps of clock pin slew at most, the best routed top so far; its
+sign-off run had not ended at this commit.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 891 ps at SS, setup and hold >= 0 | setup +11.3 ps SS, hold +10.3 ps FF (signoff) | w2 |
 | Clock, top | 891 ps at SS, setup and hold >= 0 | setup +5.8 ps SS, hold -57.5 ps FF at 60 endpoints (signoff) | clean-3 |
-| Clock, top, current flow | as above | setup -83.2 ps SS, hold -28.1 ps FF, skew 81.3 ps SS (flow report on the extracted detailed route, not sign-off) | w3 |
+| Clock, top, current flow | as above | setup +6.4 ps SS, hold -9.6 ps FF at 4 FIFO read enables and 1 scan input, skew 81.3 ps SS (flow report after the threshold swaps, extracted; not sign-off) | w3 |
 | Flat timing | slack >= 0 across the levels | setup -97.7 ps SS into tiles 4 and 5, -37.5 ps at the tower input registers (`make flat-timing`) | clean-3 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
@@ -58,15 +58,16 @@ it has not been through the sign-off command.
   the hand-off target (fails on a missing or empty view); the RC calibration of
   the global routes against the extraction.
 - Open: the top's sign-off (hold, clock pin slew and pin slew at clean-3; the
-  current flow's top, run w3, misses setup by 83 ps and hold by 28 ps on its
-  extracted detailed route and was not signed off), flat timing across the
+  current flow's top, run w3, meets setup and misses hold by 9.6 ps at FF
+  after its threshold swaps, on the flow's own report), flat timing across the
   levels (not run on w2 or w3), and `make signoff` in one command from an
   empty folder, which has not been run (runs clean-1 to clean-3 were a
   resumed rebuild).
 - Known weaknesses: the banks' write data from the one copy select register
-  (91 loads) miss setup on the extracted wires (bank 3, -83 ps on w3), where
-  the global routes met it; the FIFO macros' read enables miss hold at FF
-  (-28 ps on w3) and have no setup room for a delay cell; tile 3's clock
+  (91 loads) miss setup on the detailed route's extracted wires (bank 3, -83
+  ps on w3) where the global routes met it, and only the threshold swaps
+  close it; the FIFO macros' read enables miss hold at FF (-9.6 ps on w3
+  after the swaps) and have no setup room for a delay cell; tile 3's clock
   branch arrives 99 ps after the top's registers' mean; the top's hold repair
   on the global routes takes about 90 of that stage's 123 minutes (w3);
   `duplicates` lists the formal harnesses, which repeat each other's port
