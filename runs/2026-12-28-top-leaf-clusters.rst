@@ -223,6 +223,19 @@ stage, clean-3 (with its whole-reroute ECO before it) signed off at setup
 +5.8 ps and hold -57.5 ps. The sign-off command was started on this database
 (``make signoff-top``, clean-3's run kept aside in the build folder).
 
+The FIFO read enables, read on ``5_3_vt.odb`` with its SPEF in a scratch
+session: the hold path at FF starts at the input port ``out_ready``, whose
+budget counts from the port register nearest the mean arrival (262.8 ps at
+FF), and runs through five cells to ``u_output.u_fifo_ram.u_ram2/ren_in``
+(358.9 ps); the macro's clock comes through two balance buffers and its own
+BUFx16f at 310.5 ps, and the macro asks 50 ps of hold. The same pin has
++121.3 ps of setup at SS, so the records' earlier reading (no setup room for
+a delay cell) does not hold here: the macro-pin step of the global route stage
+tried its one delay cell, HB3xp67, at each of the four pins and took it out
+again because it left less than 5 ps of setup at SS. A smaller delay cell, or
+two small buffers, would fit; that step offers none. Not tried in this
+session.
+
 Pictures: ``images/w3-clock-tree.png`` (w3's clock tree stage) and the
 README's picture (w3's detailed route), both drawn by
 ``scripts/clock_tree_picture.py``.

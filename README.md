@@ -67,7 +67,8 @@ sign-off run had not ended at this commit.
   (91 loads) miss setup on the detailed route's extracted wires (bank 3, -83
   ps on w3) where the global routes met it, and only the threshold swaps
   close it; the FIFO macros' read enables miss hold at FF (-9.6 ps on w3
-  after the swaps) and have no setup room for a delay cell; tile 3's clock
+  after the swaps) with +121 ps of setup at SS, where the macro-pin step's
+  one delay cell (HB3xp67) took too much; tile 3's clock
   branch arrives 99 ps after the top's registers' mean; the top's hold repair
   on the global routes takes about 90 of that stage's 123 minutes (w3);
   `duplicates` lists the formal harnesses, which repeat each other's port
