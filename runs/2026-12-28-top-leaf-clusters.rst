@@ -236,6 +236,52 @@ again because it left less than 5 ps of setup at SS. A smaller delay cell, or
 two small buffers, would fit; that step offers none. Not tried in this
 session.
 
+Sign-off and own checks of w3
+-----------------------------
+
+``make signoff-top`` (the final database, GDS, abstract and timing views of
+the flow, then ``signoff run`` with 8 jobs; clean-3's run moved aside in the
+build folder), started on the threshold-swap database. Results as the command
+printed them, before its DRC ended:
+
+* PASS: lock, size, design, equiv, bench, structure, placement, crossings,
+  coverage, grid, gatesim, rtl, mutants, parasitics, corners, power, macros,
+  ir, lvs, exceptions, constrained, sdc.
+* clocks: 10 of 11 items passed, and the one that failed is the pending row
+  ``tsc_top:clocks``, under which nothing fails any more: the register clock
+  pins' slew and the port registers' skew pass at every corner. Flat timing
+  read 56.4 ps of clock pin slew at TT at most (limit 60 ps).
+* slack, OPEN: setup passes at every corner in both modes. Hold: -9.3 ps at
+  FF (5 endpoints, 34.5 ps in all; the FIFO read enables and one scan input),
+  -7.8 ps at SS (3 endpoints, scan inputs of the write queue), -1.5 ps at TT
+  (1 endpoint, ``out_data[178]_reg/SI``). clean-3: -57.5 ps at 60 endpoints.
+* electrical, OPEN: 30 pins over their slew limit at SS and TT, 62 at FF. 24
+  of them are the tiles' ``cfg_tile`` inputs (limit 150 ps from the tile's
+  view, up to 4.17 ns): the top's netlist holds one TIEHI and one TIELO cell,
+  which drive every constant pin of the level, the eight tiles' index pins
+  included, across the die. The flow never splits tie cells by load
+  (``repair_tie_fanout``), and before the tile views carried an input limit
+  these nets were not checked. The other six are within 6 ps of the 320 ps
+  limit.
+
+``make flat-timing`` (own check, 5 sessions of 1 thread): FLAT FAIL, setup
+-10.0 ps at SS (``u_tower_input.tile_et[422]_reg/D``, where the port budget
+counts from a tile register rather than the top's), hold -7.8 ps at SS, -3.6
+ps at FF, -1.5 ps at TT; clean-3: setup -97.7 ps into tiles 4 and 5.
+
+``make scan-flush-top`` (own check): SCAN FLUSH FAIL, 35 of 36 chains pass;
+chain 0 (3,052 flops, ``u_tower_input.tile_et[246]_reg`` to
+``start_seen[4]_reg``) shows its scan input after 3,051 cycles, one flop
+short. The simulation has no cell delays, so one flop that takes its clock
+through more buffers than its neighbour could capture the new value in the
+same edge; which hop does it was not found, so the miss stands as a fail of
+this run.
+
+What the next pass needs: tie cells split per load and placed by the pins
+(the placement stage), a smaller delay cell for the macro-pin hold step, the
+hop of chain 0 found and its cause fixed, and tile 3's clock branch (99 ps
+after the mean) brought in.
+
 Pictures: ``images/w3-clock-tree.png`` (w3's clock tree stage) and the
 README's picture (w3's detailed route), both drawn by
 ``scripts/clock_tree_picture.py``.

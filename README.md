@@ -22,33 +22,29 @@ quarter is left out.*
 ## Results
 
 The tile is signed off: SIGNOFF PASS at this commit's bench and views (run w2,
-`runs/excerpts/w2.tile.signoff.txt`). The top is not: its last sign-off (run
-clean-3, at `dbb7663`, with the clock on the south edge and the whole-reroute
-ECO) read SIGNOFF OPEN, 26 checks passed, with slack, clocks and electrical
-open, and the top's figures below are that run's. The top's clock tree and
-routing were then redesigned (`runs/2026-12-28-top-clock-tree.rst`,
-`runs/2026-12-28-top-leaf-clusters.rst`). The committed flow makes run w3's
-top (commit `86304d9`, built from the clock tree stage on): after its
-threshold swaps, on the extracted wires, setup +6.4 ps at SS and hold -9.6 ps
-at FF at the four FIFO read enables, with 81 ps of register skew (tile 3's
-branch) and 31 ps of clock pin slew at most, the best routed top so far; its
-sign-off run had not ended at this commit.
+`runs/excerpts/w2.tile.signoff.txt`). The top is not. The committed flow's
+top, run w3 (flow of `86304d9`, the stage report of `2597aee`; built from the
+clock tree stage on, `runs/2026-12-28-top-leaf-clusters.rst`), went through
+the sign-off command: setup passes at every corner and mode, clocks pass,
+hold misses by 9.3 ps at FF (5 endpoints) and 7.8 ps at SS, and 24 tile index
+pins tied across the die miss their slew limit. The DRC and the last checks
+of that run had not ended at this commit. The earlier flow's top, run clean-3
+(at `dbb7663`), read SIGNOFF OPEN with hold -57.5 ps at 60 endpoints.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 891 ps at SS, setup and hold >= 0 | setup +11.3 ps SS, hold +10.3 ps FF (signoff) | w2 |
-| Clock, top | 891 ps at SS, setup and hold >= 0 | setup +5.8 ps SS, hold -57.5 ps FF at 60 endpoints (signoff) | clean-3 |
-| Clock, top, current flow | as above | setup +6.4 ps SS, hold -9.6 ps FF at 4 FIFO read enables and 1 scan input, skew 81.3 ps SS (flow report after the threshold swaps, extracted; not sign-off) | w3 |
-| Flat timing | slack >= 0 across the levels | setup -97.7 ps SS into tiles 4 and 5, -37.5 ps at the tower input registers (`make flat-timing`) | clean-3 |
+| Clock, top | 891 ps at SS, setup and hold >= 0 | setup met at every corner; hold -9.3 ps FF (5 endpoints), -7.8 ps SS (3), -1.5 ps TT (1) (signoff) | w3 |
+| Flat timing | slack >= 0 across the levels | setup -10.0 ps SS at a tower input register, hold -7.8 ps SS, -3.6 ps FF (`make flat-timing`) | w3 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
 | Outline | tile at most 6,810 um2, top at most 180,000 um2 | tile 116.64 x 58.32 um (6,802 um2), top 344.7 x 507.1 um (174,800 um2) | w2, clean-3 |
 | SLVT share | at most 35% at each level | tile 14.3%, top 9.5% | tile-r2, clean-3 |
-| Static IR drop | 1% tile, 2% top | tile 0.44% (the same layout passes ir in w2), top 1.17% VDD and 1.23% VSS (signoff) | tile-s1, clean-3 |
-| Clock pins | slew at TT at most 60 ps, port registers within 44.55 ps | tile pass; top 150.0 ps (36 pins over), port registers within 42.4 ps | w2, clean-3 |
+| Static IR drop | 1% tile, 2% top | tile 0.44% (the same layout passes ir in w2), top 1.17% VDD and 1.23% VSS (signoff; w3's top passes ir too) | tile-s1, clean-3 |
+| Clock pins | slew at TT at most 60 ps, port registers within 44.55 ps | tile pass; top pass (signoff clocks; 56.4 ps at TT at most in flat timing) | w2, w3 |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20 (no survivor); top 27 of 30 and 19 of 20, the rest proved equivalent or unreachable (`formal/README.rst`) | w2, scratch run at `7e83410` |
 | Coverage | 90% lines and branches | 100% at both levels (signoff) | w2, clean-3 |
-| Scan | every chain flushed | tile 4 chains, top 36 chains (`make scan-flush-*`) | clean-3 |
+| Scan | every chain flushed | tile 4 chains; top 36 chains on clean-3, 35 of 36 on w3 (chain 0 one flop short in simulation, cause not found) (`make scan-flush-*`) | clean-3, w3 |
 
 ## Closed and open
 
@@ -57,12 +53,12 @@ sign-off run had not ended at this commit.
   the bench, three proved equivalent, one visible only to an RTL assertion);
   the hand-off target (fails on a missing or empty view); the RC calibration of
   the global routes against the extraction.
-- Open: the top's sign-off (hold, clock pin slew and pin slew at clean-3; the
-  current flow's top, run w3, meets setup and misses hold by 9.6 ps at FF
-  after its threshold swaps, on the flow's own report), flat timing across the
-  levels (not run on w2 or w3), and `make signoff` in one command from an
-  empty folder, which has not been run (runs clean-1 to clean-3 were a
-  resumed rebuild).
+- Open: the top's sign-off (run w3: hold at FF, SS and TT by at most 9.3 ps,
+  and the slew of the tiles' index pins, which one tie cell drives across the
+  die), flat timing across the levels (w3: -10.0 ps setup, -7.8 ps hold), the
+  top's scan flush (w3: chain 0 one flop short), and `make signoff` in one
+  command from an empty folder, which has not been run (runs clean-1 to
+  clean-3 were a resumed rebuild, w3 a rebuild from the clock tree stage).
 - Known weaknesses: the banks' write data from the one copy select register
   (91 loads) miss setup on the detailed route's extracted wires (bank 3, -83
   ps on w3) where the global routes met it, and only the threshold swaps
