@@ -241,12 +241,18 @@ Sign-off and own checks of w3
 
 ``make signoff-top`` (the final database, GDS, abstract and timing views of
 the flow, then ``signoff run`` with 8 jobs; clean-3's run moved aside in the
-build folder), started on the threshold-swap database. Results as the command
-printed them, before its DRC ended:
+build folder), started on the threshold-swap database; 58 minutes. Verdict:
+``SIGNOFF FAIL tsc_top (not signed off): 26 passed; failed: clocks, record;
+open: slack, electrical`` (``excerpts/w3.top.signoff.txt``).
 
 * PASS: lock, size, design, equiv, bench, structure, placement, crossings,
   coverage, grid, gatesim, rtl, mutants, parasitics, corners, power, macros,
-  ir, lvs, exceptions, constrained, sdc.
+  ir, lvs, exceptions, constrained, sdc, routing, drc, levels, goals.
+* record: the figures differ from those recorded for clean-3 in
+  ``signoff.csv``: cell area 10,406 against 10,068 um2 (the top's own cells
+  as the command counts them), power 206.1 against 196.1 mW, wire length
+  1.124 against 1.060 m, hold -9.3 against -57.5 ps. A run with ``--record``
+  was started after it to write w3's figures.
 * clocks: 10 of 11 items passed, and the one that failed is the pending row
   ``tsc_top:clocks``, under which nothing fails any more: the register clock
   pins' slew and the port registers' skew pass at every corner. Flat timing

@@ -86,6 +86,8 @@ w3       86304d9      top      balance     -270.1    n/a      -51.4  n/a       n
 w3       86304d9      top      global rt.  +27.7     0        -31.3  0         n/a  78,397.8    skew 80.1 ps SS; 141 hold cells (36)
 w3       86304d9      top      routed      -83.2     -3,779   -28.1  0         0    78,397.8    extracted; skew 81.3 ps SS (36)
 w3       2597aee      top      vt swaps    +6.4      0        -9.6   0         0    78,397.8    extracted; FIFO read enables (37)
+w3       2597aee      top      signoff     +6.4      0        -9.3   0         0    78,397.8    FAIL: clocks (row stale), record (38)
+w3       2597aee      top      flat        -10.0     -10.0    -7.8   n/a       n/a  n/a         own check; scan flush 35 of 36 (38)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -171,6 +173,9 @@ w3       2597aee      top      vt swaps    +6.4      0        -9.6   0         0
      read enables. See ``2026-12-28-top-leaf-clusters.rst``.
 (37) The threshold-swap stage of ``make`` on w3's detailed route (the flow of 86304d9 with the stage report
      of 2597aee); hold at FF.
+(38) ``make signoff-top``, ``make flat-timing`` and ``make scan-flush-top`` on w3's final database; sign-off's hold
+     is at FF (-7.8 ps at SS); open also: electrical (24 tile index pins on one tie cell). Excerpts:
+     ``w3.top.signoff.txt``, ``w3.flat_timing.txt``, ``w3.scan_flush.txt``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),

@@ -27,8 +27,10 @@ top, run w3 (flow of `86304d9`, the stage report of `2597aee`; built from the
 clock tree stage on, `runs/2026-12-28-top-leaf-clusters.rst`), went through
 the sign-off command: setup passes at every corner and mode, clocks pass,
 hold misses by 9.3 ps at FF (5 endpoints) and 7.8 ps at SS, and 24 tile index
-pins tied across the die miss their slew limit. The DRC and the last checks
-of that run had not ended at this commit. The earlier flow's top, run clean-3
+pins tied across the die miss their slew limit; DRC, LVS, routing and IR
+pass (`runs/excerpts/w3.top.signoff.txt`). Its verdict was SIGNOFF FAIL, since
+the pending row for clocks no longer had anything under it (now removed) and
+its figures differed from those recorded for clean-3. The earlier flow's top, run clean-3
 (at `dbb7663`), read SIGNOFF OPEN with hold -57.5 ps at 60 endpoints.
 
 | Target | Required | Measured | Run |
