@@ -12,11 +12,13 @@ Every figure here comes from run clean-3, the clean rebuild, unless another
 run is named. Since then the clock pin has moved to the west edge at
 y = 187.0 um (the floorplan document's Clock tree section), and the tile's views
 carry an input slew limit of 150 ps; the pin table and the clock figures below
-are clean-3's until the next routed top replaces them. The top is not signed off at clean-3. Hold (-57.5 ps at FF, 60
-endpoints), slew (298 pins at SS) and clock pin slew (36 pins at TT, worst
-150.0 ps) are open, with their reasons in ``signoff/pending``. Closing them
-needs a routing change, so every timing figure, parasitic and view below may
-still move.
+are clean-3's until a signed-off top replaces them. The top is not signed
+off. The committed flow's latest top, run w3, read hold -9.3 ps at FF (5
+endpoints) and 30 pins over their slew limit, 24 of them the tiles' index
+pins on one tie cell, with setup met and the clock checks passing; the reasons
+are in ``signoff/pending``. Every timing figure, parasitic and view below may
+still move, and the views in ``build/handoff`` are those of the last top
+built, not of clean-3.
 
 Outline
 -------
