@@ -265,9 +265,10 @@ open: slack, electrical`` (``excerpts/w3.top.signoff.txt``).
   of them are the tiles' ``cfg_tile`` inputs (limit 150 ps from the tile's
   view, up to 4.17 ns): the top's netlist holds one TIEHI and one TIELO cell,
   which drive every constant pin of the level, the eight tiles' index pins
-  included, across the die. The flow never splits tie cells by load
-  (``repair_tie_fanout``), and before the tile views carried an input limit
-  these nets were not checked. The other six are within 6 ps of the 320 ps
+  included, across the die: synthesis maps constants with ``hilomap
+  -singleton`` (``flow/common/synth.tcl``) and no later stage splits tie
+  cells by load (``repair_tie_fanout``). Before the tile views carried an
+  input limit these nets were not checked. The other six are within 6 ps of the 320 ps
   limit.
 
 ``make flat-timing`` (own check, 5 sessions of 1 thread): FLAT FAIL, setup
