@@ -251,8 +251,13 @@ open: slack, electrical`` (``excerpts/w3.top.signoff.txt``).
 * record: the figures differ from those recorded for clean-3 in
   ``signoff.csv``: cell area 10,406 against 10,068 um2 (the top's own cells
   as the command counts them), power 206.1 against 196.1 mW, wire length
-  1.124 against 1.060 m, hold -9.3 against -57.5 ps. A run with ``--record``
-  was started after it to write w3's figures.
+  1.124 against 1.060 m, hold -9.3 against -57.5 ps.
+
+With the pending row ``tsc_top:clocks`` removed, ``signoff run
+signoff/tsc_top.toml -j 8 --record`` on the same build (58 minutes) wrote
+w3's figures to ``signoff.csv`` and read ``SIGNOFF OPEN tsc_top (not signed
+off): 27 passed; open: slack, electrical``
+(``excerpts/w3.top.signoff-record.txt``).
 * clocks: 10 of 11 items passed, and the one that failed is the pending row
   ``tsc_top:clocks``, under which nothing fails any more: the register clock
   pins' slew and the port registers' skew pass at every corner. Flat timing

@@ -88,6 +88,7 @@ w3       86304d9      top      routed      -83.2     -3,779   -28.1  0         0
 w3       2597aee      top      vt swaps    +6.4      0        -9.6   0         0    78,397.8    extracted; FIFO read enables (37)
 w3       2597aee      top      signoff     +6.4      0        -9.3   0         0    78,397.8    FAIL: clocks (row stale), record (38)
 w3       2597aee      top      flat        -10.0     -10.0    -7.8   n/a       n/a  n/a         own check; scan flush 35 of 36 (38)
+w3       e86c968      top      signoff     +6.4      0        -9.3   0         0    78,397.8    OPEN: slack, electrical; --record (38)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.

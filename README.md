@@ -28,9 +28,9 @@ clock tree stage on, `runs/2026-12-28-top-leaf-clusters.rst`), went through
 the sign-off command: setup passes at every corner and mode, clocks pass,
 hold misses by 9.3 ps at FF (5 endpoints) and 7.8 ps at SS, and 24 tile index
 pins tied across the die miss their slew limit; DRC, LVS, routing and IR
-pass (`runs/excerpts/w3.top.signoff.txt`). Its verdict was SIGNOFF FAIL, since
-the pending row for clocks no longer had anything under it (now removed) and
-its figures differed from those recorded for clean-3. The earlier flow's top, run clean-3
+pass. With the stale pending row for clocks removed, a second run that wrote
+its figures (`--record`, `runs/signoff.csv`) read SIGNOFF OPEN: 27 checks
+passed, slack and electrical open (`runs/excerpts/w3.top.signoff-record.txt`). The earlier flow's top, run clean-3
 (at `dbb7663`), read SIGNOFF OPEN with hold -57.5 ps at 60 endpoints.
 
 | Target | Required | Measured | Run |
