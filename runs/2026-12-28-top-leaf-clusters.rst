@@ -252,12 +252,6 @@ open: slack, electrical`` (``excerpts/w3.top.signoff.txt``).
   ``signoff.csv``: cell area 10,406 against 10,068 um2 (the top's own cells
   as the command counts them), power 206.1 against 196.1 mW, wire length
   1.124 against 1.060 m, hold -9.3 against -57.5 ps.
-
-With the pending row ``tsc_top:clocks`` removed, ``signoff run
-signoff/tsc_top.toml -j 8 --record`` on the same build (58 minutes) wrote
-w3's figures to ``signoff.csv`` and read ``SIGNOFF OPEN tsc_top (not signed
-off): 27 passed; open: slack, electrical``
-(``excerpts/w3.top.signoff-record.txt``).
 * clocks: 10 of 11 items passed, and the one that failed is the pending row
   ``tsc_top:clocks``, under which nothing fails any more: the register clock
   pins' slew and the port registers' skew pass at every corner. Flat timing
@@ -275,6 +269,12 @@ off): 27 passed; open: slack, electrical``
   cells by load (``repair_tie_fanout``). Before the tile views carried an
   input limit these nets were not checked. The other six are within 6 ps of the 320 ps
   limit.
+
+With the pending row ``tsc_top:clocks`` removed, ``signoff run
+signoff/tsc_top.toml -j 8 --record`` on the same build (58 minutes) wrote
+w3's figures to ``signoff.csv`` and read ``SIGNOFF OPEN tsc_top (not signed
+off): 27 passed; open: slack, electrical``
+(``excerpts/w3.top.signoff-record.txt``).
 
 ``make flat-timing`` (own check, 5 sessions of 1 thread): FLAT FAIL, setup
 -10.0 ps at SS (``u_tower_input.tile_et[422]_reg/D``, where the port budget
