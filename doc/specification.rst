@@ -433,7 +433,10 @@ reset synchronizer can pulse ``reset`` for one cycle before ``rst_n`` acts.
 ``make scan-flush-tile`` and ``make scan-flush-top`` shift a 0110 pattern and a
 pseudo-random one through every scan chain of the final netlists in Icarus with
 the kit's cell models, and check each ``scan_out`` from the chain's traced
-length on. ``make flat-timing`` times the top with every tile read as its routed
+length on. The kit's models have no delay, so every flop and latch output is
+delayed by 10 ps in this simulation. Without that, a flop whose clock passes
+more cells than its chain predecessor's can take the predecessor's new value
+in the same edge (chain 0 of run w3 came out one flop short so). ``make flat-timing`` times the top with every tile read as its routed
 netlist and parasitics, one session per corner and mode.
 
 Reset

@@ -19,6 +19,12 @@ MACROS = [ROOT / "macros" / "fakeram7_64x256.v", ROOT / "macros" / "fakeregfile_
 KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
               "asap7sc7p5t_SEQ_RVT_TT_220101.v", "empty.v"]
+SEQUENTIAL_MODELS = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
+
+# The kit's models have no delay, so a flop whose clock passes more buffers or clock gates
+# than its chain predecessor's can take the predecessor's new value in the same edge. Every
+# flop and latch output is delayed by this much in simulation to avoid that race.
+CLOCK_TO_Q_NS = 0.01
 
 SCAN_FLOP = re.compile(r"SDFH\w*_ASAP7_75t_\w+$")
 OTHER_FLOP = re.compile(r"(DFF|SDF|DHL|DLL|ASYNC)\w*_ASAP7_75t_\w+$")
@@ -542,6 +548,33 @@ def write_cells(path, masters, pins):
     Path(path).write_text("\n".join(lines))
 
 
+def write_sequential(path, source, pins):
+    # The kit's flops and latches are renamed, and a wrapper under each original name delays the outputs
+    text = Path(source).read_text()
+    names = [name for name in re.findall(r"^module\s+(\w+)", text, re.M) if not CLOCK_GATE.match(name)]
+    if not names:
+        raise NetlistError(f"{source}: no flop or latch model")
+    text = re.sub(r"^(module\s+)(\w+)",
+                  lambda match: match.group(0) + ("_undelayed" if match.group(2) in names else ""), text, flags=re.M)
+    lines = [f"// Flops and latches of {Path(source).name} with {CLOCK_TO_Q_NS} ns on their outputs, "
+             "written by scripts/scan_flush.py", "", text, "`timescale 1ns/1ps", ""]
+    for name in names:
+        ports = pins[name]
+        outputs = [port for port, (direction, _) in ports.items() if direction == "output"]
+        lines.append(f"module {name} ({', '.join(ports)});")
+        for port, (direction, span) in ports.items():
+            lines.append(f"  {direction} {port};")
+        for port in outputs:
+            lines.append(f"  wire model_{port};")
+        connections = ", ".join(f".{port}(model_{port})" if port in outputs else f".{port}({port})" for port in ports)
+        lines.append(f"  {name}_undelayed model ({connections});")
+        for port in outputs:
+            lines.append(f"  assign #{CLOCK_TO_Q_NS} {port} = model_{port};")
+        lines.append("endmodule")
+        lines.append("")
+    Path(path).write_text("\n".join(lines))
+
+
 def write_dut(path, module):
     for name in ("clk", "scan_en", "scan_in", "scan_out"):
         if name not in module.ports:
@@ -654,10 +687,16 @@ def simulate(args, out, module, netlists, expected, pins, masters, log_lines):
                      f"each for 64 cycles more than the chain's length, then zeros")
 
     kit = Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "asap7" / "verilog" / "stdcell"
+    sequential = out / "cells_sequential.v"
     sources = [kit / name for name in KIT_MODELS] + [cells] + MACROS + [dut] + [Path(path) for path in netlists] + [BENCH]
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:
         return None, [f"missing file {path}" for path in missing]
+    try:
+        write_sequential(sequential, kit / SEQUENTIAL_MODELS, pins)
+    except NetlistError as error:
+        return None, [str(error)]
+    sources[KIT_MODELS.index(SEQUENTIAL_MODELS)] = sequential
 
     simulator = out / "scan_flush.vvp"
     compile_command = ["iverilog", "-g2012", "-o", str(simulator), "-s", "scan_flush_tb",
