@@ -58,7 +58,7 @@ top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/checks.func.txt $(TOP_B
            $(TOP_BUILD)/reports/3_place.rpt $(TOP_BUILD)/reports/corridor.txt $(TOP_BUILD)/reports/floorplan.txt
 top-check: $(TOP_BUILD)/reports/floorplan.txt
 top-cts: top-place $(TOP_BUILD)/4_cts.odb
-top-route: top-cts $(TOP_BUILD)/4_2_balance.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/$(TOP_FINAL_FROM).odb
+top-route: top-cts $(TOP_BUILD)/4_2_balance.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_1_fix.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/$(TOP_FINAL_FROM).odb
 top-final: top-route $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/vt_share.$(TOP_FINAL_FROM).txt
 top-views: top-final $(TOP_BUILD)/tsc_top.lef $(foreach role,slow typical fast,$(TOP_BUILD)/tsc_top_$(role).lib)
 
@@ -195,7 +195,15 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_balance.odb flow/common/global_route.
 	  GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) GRT_ENDPOINT_HOLD=1 ECO_DELAY_CELLS_BESIDE=1 \
 	  REPORT=$(TOP_BUILD)/reports/5_1_grt.rpt $(TOP_OPENROAD) flow/common/global_route.tcl)
 
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/common/detail_route.tcl flow/common/extract.tcl $(TOP_CORNERS)
+# Tie cells for each tile, hold again after the global route stage's last setup
+# repair, and smaller delay cells at macro pins (flow/tsc_top/grt_fix.tcl)
+$(TOP_BUILD)/5_1_fix.odb: $(TOP_BUILD)/5_1_grt.odb flow/tsc_top/grt_fix.tcl flow/common/endpoint_hold.tcl $(TOP_CORNERS)
+	$(call top_stage,5_1_fix,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  GRT_ELECTRICAL_MARGIN=$(TOP_GRT_ELECTRICAL_MARGIN) GRT_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) \
+	  GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) ECO_DELAY_CELLS_BESIDE=1 ECO_DELAY_CELLS="HB3xp67 HB2xp67 HB1xp67" \
+	  REPORT=$(TOP_BUILD)/reports/5_1_fix.rpt $(TOP_OPENROAD) flow/tsc_top/grt_fix.tcl)
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_fix.odb flow/common/detail_route.tcl flow/common/extract.tcl $(TOP_CORNERS)
 	$(call top_stage,5_2_route,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
 	  REPORT=$(TOP_BUILD)/reports/5_2_route.rpt $(TOP_OPENROAD) flow/common/detail_route.tcl)
 

@@ -40,10 +40,25 @@ proc endpoint_pins {block} {
   return $pins
 }
 set endpoint_hold_cells 0
+# ECO_DELAY_CELLS lists the delay cells to try, largest delay first (default
+# HB3xp67 alone). A cell that leaves the pin under 5 ps of setup is swapped for
+# the next one in the list before it is taken out: at the top's FIFO read
+# enables, HB3xp67 cost more than the 116 ps of setup at SS that they had
+# (run w3), where a smaller cell would hold them.
 proc repair_endpoint_hold {block margin rounds} {
-  unset_dont_use [get_lib_cells */HB3xp67_ASAP7_75t_R]
+  set names [expr {[info exists ::env(ECO_DELAY_CELLS)] ? $::env(ECO_DELAY_CELLS) : "HB3xp67"}]
+  set smaller {}
+  foreach name $names {
+    unset_dont_use [get_lib_cells */${name}_ASAP7_75t_R]
+    set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+    if {$master eq "NULL"} {
+      error "delay cell ${name}_ASAP7_75t_R is not in the libraries"
+    }
+    lappend smaller $master
+  }
+  set smaller [lrange $smaller 1 end]
   # The cell is in each corner's library; insert_buffer takes one of them.
-  set cell [lindex [get_lib_cells */HB3xp67_ASAP7_75t_R] 0]
+  set cell [lindex [get_lib_cells */[lindex $names 0]_ASAP7_75t_R] 0]
   set pins [endpoint_pins $block]
   set microns [$block getDbUnitsPerMicron]
   set beside [expr {[info exists ::env(ECO_DELAY_CELLS_BESIDE)] && $::env(ECO_DELAY_CELLS_BESIDE)}]
@@ -54,6 +69,7 @@ proc repair_endpoint_hold {block margin rounds} {
     set inserted 0
     set held 0
     set undone 0
+    set resized 0
     set short {}
     foreach pin $pins {
       set hold [get_property $pin slack_min]
@@ -86,6 +102,29 @@ proc repair_endpoint_hold {block margin rounds} {
       # is found as the driver of the pin's new net; remove_buffers with no
       # instance would strip every buffer, so it is checked first.
       if {[get_property $pin slack_max] < 5.0} {
+        set swapped 0
+        foreach master $smaller {
+          set driver ""
+          foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set driver [$iterm getInst]
+            }
+          }
+          if {$driver eq "" || ![string match $name* [$driver getName]]} {
+            error "delay cell $name not found ahead of [get_full_name $pin] after its insertion"
+          }
+          $driver swapMaster $master
+          if {[get_property $pin slack_max] >= 5.0} {
+            set swapped 1
+            break
+          }
+        }
+        if {$swapped} {
+          incr total
+          incr inserted
+          incr resized
+          continue
+        }
         set added ""
         foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
           if {[$iterm isOutputSignal]} {
@@ -107,7 +146,8 @@ proc repair_endpoint_hold {block margin rounds} {
       incr total
       incr inserted
     }
-    puts "endpoint hold, round $round: [llength $short] pins short, $inserted delay cells,\
+    puts "endpoint hold, round $round: [llength $short] pins short, $inserted delay cells\
+      ([expr {$resized ? "$resized of them smaller than [lindex $names 0]" : "all [lindex $names 0]"}]),\
       $held pins without setup slack for one ($undone of them after a try)"
     if {!$inserted} break
   }
