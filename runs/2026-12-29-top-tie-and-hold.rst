@@ -44,3 +44,100 @@ again with the delayed models. A simulation without cell delays says nothing
 about hold between the two branches; that is sign-off's. The top's run needs
 about 9.5 GB (most of it the 991,636 filler instances of the top netlist) and
 now takes 56 minutes on one core, against 34 before.
+
+Stage ``5_1_fix`` on w3's global routes (run w4)
+------------------------------------------------
+
+Sign-off's two open classes on w3 had causes that only new cells mend, and
+on this flow every change of cells costs a whole detailed route, so they are
+mended ahead of it, in a stage of its own between the global route stage and
+the detailed route (``flow/tsc_top/grt_fix.tcl``), run by ``make`` in the build
+folder on w3's ``5_1_grt.odb`` (14 threads):
+
+- Tie cells. The top's netlist had one TIEHI (12 tile pins and 256 pins of the
+  FIFO register files) and one TIELO (12 tile pins), from synthesis's
+  ``hilomap -singleton``. Each tile now gets its own tie cell for each value
+  that its ``cfg_tile`` pins take, placed at their middle and legalised: 14
+  cells, 24 pins moved, and the TIELO with no load left was removed. The
+  register files' pins, which carry no slew limit, stay on the old TIEHI.
+- Hold after setup. The global route stage ends with a setup repair on the hold
+  cells' routes, which took w3's hold at FF from -3.7 to -31.3 ps. The stage
+  routes every net again, repairs slew and setup (margins 25 and 30 ps), and
+  repairs hold last (15 ps), so that no setup move follows it.
+- Smaller delay cells at macro pins. ``endpoint_hold.tcl`` takes a list of
+  delay cells (``ECO_DELAY_CELLS``, HB3xp67, HB2xp67, HB1xp67 here) and swaps a
+  cell that leaves its pin under 5 ps of setup for the next smaller one before
+  taking it out. The other stages call it as before, with HB3xp67 alone.
+
+Three tries were needed to get the stage through:
+
+=====  ==============================================================  ==========================================
+Try    Change                                                          Result
+=====  ==============================================================  ==========================================
+1      tie cells inside an incremental route on the routes read back   EST-0104 at the hold repair: the routes
+       from ``5_1_grt.odb``                                            read back left no parasitics to repair on
+2      a new global route; hold repaired on its own parasitics         setup -55.9 ps on the new route (+27.7 on
+                                                                       w3's), then stopped: 299 endpoints, and
+                                                                       after 2 h the repair had legalised the
+                                                                       whole top 27 times, once for each of its
+                                                                       passes, with no end in sight
+3      the routes' parasitics written to SPEF and read back; nets      signal 11 in ``addDirtyNet`` at the
+       that the repair changes estimated from placement                placer's first move: the incremental
+                                                                       route was opened after the repair
+4      the incremental route opened ahead of the repair                ran through in 527 s
+=====  ==============================================================  ==========================================
+
+Try 4, the committed stage (c83a9f2), step by step:
+
+==================================  =========  =========  ===============================================
+Step                                Setup SS   Hold       Notes
+==================================  =========  =========  ===============================================
+w3's global routes (as read)        +27.7      -36.6
+a new global route                  -55.9      -28.5      the same netlist, 14 tie cells added
+slew and setup repair               +34.7      -29.2      215 buffers for 156 slew misses; 66 resized
+hold repair, delay cells            n/a        -1.9       388 hold cells; 4 delay cells at the FIFO read
+                                                          enables, each swapped down from HB3xp67
+incremental route of the changes    -42.0      -1.1 FF    6 endpoints under 0: three banks' ``wd_in[212]``
+                                                          and three of the packer's ``ram_write_data``
+==================================  =========  =========  ===============================================
+
+The last row's figures are the stage report's (``build/tsc_top/reports/5_1_fix.rpt``);
+hold at SS is +5.2 ps. The hold cells' own routes cost the six write-data
+endpoints their setup, as in trial t1, and the stage does not repair setup
+after hold, so that the threshold swaps after the detailed route, which met
+w3's bank write data from -83.2 ps, have them. The new route also moved the
+tiles' clock branches: tile 3 is +105.5 ps on the registers' mean at SS (w3's
+global routes +82.5), tile 2 +30.4.
+
+Why flat timing misses setup, and why tile 3 is late (read, not yet fixed)
+--------------------------------------------------------------------------
+
+Flat timing's setup miss on w3 (-10.0 ps at ``u_tower_input.tile_et[422]_reg``
+from the input ``tower4_et[38]``) is a port budget, not a slow path. The flat
+check counts the input budgets from the register nearest the mean clock
+arrival of every register of both levels, and the tiles' registers, the
+greater number, arrive later than the top's: that register was
+``u_tile2/u_calibrate.g_lane[4].u_lane.cal_q[10]_reg`` at 515.4 ps, where the
+top's own registers' mean on the extracted wires is 456.0 ps. Counted from a
+register near the top's own mean, as sign-off counts them on the top, the
+budget starts about 59 ps earlier, and sign-off's top passes the path. The tiles are late for two reasons, both in the extracted
+figures of w3's final report:
+
+- The top's register tree came out 44 ps faster extracted than on the global
+  routes (mean 500.3 to 456.0 ps at SS), the tiles' branches only about 25 ps
+  faster, so every tile that the balance stage had set within a few
+  picoseconds of the mean on the global routes was 11 to 25 ps late
+  extracted.
+- Tile 3's branch is 90 ps late. Its four chain buffers stand in a straight
+  line at x = 50.4 um, 67 um apart, in the west channel beside the tower
+  inputs, and their routed nets are 83, 113, 96 and 171 um long, against 65 to
+  68 um for tile 4's chain of the same length (routed lengths from w3's DEF;
+  the last net has 91 um on M4). With 82 fF against 49 fF on the chain, the
+  branch is slower than the balance stage allowed for, and tile 3's chain has
+  no delay buffer that the balance could take out.
+
+Not tried this session, since each needs the top again from the clock tree
+stage (about five hours): balancing the tiles to the register tree with the
+measured difference between the global routes and the extraction allowed
+for, and keeping the tile chains out of the west channel or off its crowded
+layers.
