@@ -141,3 +141,37 @@ stage (about five hours): balancing the tiles to the register tree with the
 measured difference between the global routes and the extraction allowed
 for, and keeping the tile chains out of the west channel or off its crowded
 layers.
+
+Run w4 through the detailed route and the threshold swaps
+---------------------------------------------------------
+
+``make`` went on from the new stage through the detailed route (5,885 s, 31,114
+violations after the first pass, none after the last), the threshold swaps
+(232 s), the final database and the views. Extracted figures, with w3's:
+
+=======================  =================  ====================  ===========================================
+Figure                   w3                 w4                    Where w4's worst lies
+=======================  =================  ====================  ===========================================
+Setup SS, routed         -83.2              -98.9 (TNS -7,833)
+Hold FF, routed          -28.1              -34.7
+Setup SS, after swaps    +6.4               -12.6 (TNS -51.6)     ``u_bank3.u_ram/wd_in[193]``, six bank 3
+                                                                  write-data pins from the copy select
+Hold FF, after swaps     -9.6               -10.1 (TNS -42.4)     ``u_tile3/tw_et[82]`` and seven more of tile
+                                                                  3's tower inputs
+Hold SS, after swaps     -7.8               -1.4                  a write-queue scan input
+FIFO read enables, FF    -9.6               met                   (the smaller delay cells)
+Pins over 320 ps         6 (+24 tie pins)   4, worst 327.9        ``place15567/A``
+Register skew SS         81.3               75.6
+Tile 3's registers, SS   +90.4              +101.7                on the registers' mean
+=======================  =================  ====================  ===========================================
+
+The tie cells and the smaller delay cells did what they were for: no tile
+index pin and no FIFO read enable is among the misses. The new global route
+of the stage put tile 3's chain on longer wires still (its last three nets at
+37.7, 26.7 and 33.6 fF, with the chain's buffers already swapped to SLVT by
+the threshold stage), and tile 3's registers now capture 100 to 120 ps after
+the top's, so the short paths from the tower input registers into tile 3 miss
+hold at FF. Bank 3's write data are the copy select's nets again. Both are
+w3's known weaknesses; this run did not reach them. Excerpts:
+``excerpts/w4.top.5_1_fix.txt``, ``w4.top.5_2_route.txt``,
+``w4.top.6_final.txt``; picture: ``images/w4-clock-tree.png``.

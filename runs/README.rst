@@ -89,6 +89,9 @@ w3       2597aee      top      vt swaps    +6.4      0        -9.6   0         0
 w3       2597aee      top      signoff     +6.4      0        -9.3   0         0    78,397.8    FAIL: clocks (row stale), record (38)
 w3       2597aee      top      flat        -10.0     -10.0    -7.8   n/a       n/a  n/a         own check; scan flush 35 of 36 (38)
 w3       e86c968      top      signoff     +6.4      0        -9.3   0         0    78,397.8    OPEN: slack, electrical; --record (38)
+w4       c83a9f2      top      GRT fix     -42.0     -95.9    -1.1   0         n/a  78,478.1    tie cells per tile; 388 hold cells (39)
+w4       c83a9f2      top      routed      -98.9     -7,833   -34.7  0         0    78,478.1    extracted; skew 72.3 ps SS (39)
+w4       c83a9f2      top      vt swaps    -12.6     -51.6    -10.1  0         0    78,478.1    extracted; tile 3's inputs at FF (39)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -177,6 +180,9 @@ w3       e86c968      top      signoff     +6.4      0        -9.3   0         0
 (38) ``make signoff-top``, ``make flat-timing`` and ``make scan-flush-top`` on w3's final database; sign-off's hold
      is at FF (-7.8 ps at SS); open also: electrical (24 tile index pins on one tie cell). Excerpts:
      ``w3.top.signoff.txt``, ``w3.flat_timing.txt``, ``w3.scan_flush.txt``.
+(39) ``make top-views`` in the build folder on 14 threads from w3's global routes, through the new stage
+     ``5_1_fix``; hold at FF. The overflow column gives the stage's new global route. See
+     ``2026-12-29-top-tie-and-hold.rst``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
@@ -192,4 +198,6 @@ Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-27-top-threshold-swaps.rst`` (threshold swaps on the routed top, its sign-off, and the clean rebuild),
 ``2026-12-27-top-held-wire-eco.rst`` (the clean rebuild's end, and routing only the changed nets),
 ``2026-12-28-clean-rebuild.rst`` (the clean rebuild to its end, and the held-wire ECO's pin selection),
-``2026-12-28-top-clock-tree.rst`` (the top's clock tree redesigned, the repair margins from the extraction, one detailed route).
+``2026-12-28-top-clock-tree.rst`` (the top's clock tree redesigned, the repair margins from the extraction, one detailed route),
+``2026-12-28-top-leaf-clusters.rst`` (compact clock leaves, hold on the global routes, run w3 to sign-off),
+``2026-12-29-top-tie-and-hold.rst`` (the scan flush's race, tie cells for each tile and hold after setup, run w4).
