@@ -175,3 +175,40 @@ hold at FF. Bank 3's write data are the copy select's nets again. Both are
 w3's known weaknesses; this run did not reach them. Excerpts:
 ``excerpts/w4.top.5_1_fix.txt``, ``w4.top.5_2_route.txt``,
 ``w4.top.6_final.txt``; picture: ``images/w4-clock-tree.png``.
+
+Sign-off and flat timing of w4
+------------------------------
+
+``signoff run signoff/tsc_top.toml -j 8 --out build/signoff/tsc_top --record``
+on w4's final database read SIGNOFF OPEN: 27 checks pass (DRC, LVS, routing,
+IR, clocks and macros among them), slack and electrical are open, and the
+figures are in ``signoff.csv``. From the command's lines:
+
+- setup/func/SS: -12.6 ps, ``u_bank_control.bank_copy_reg/QN`` to
+  ``u_bank3.u_ram/wd_in[193]``, 6 of 30,439 endpoints;
+- hold/func/FF: -10.1 ps, ``u_tower_input.tile_et[370]_reg/QN`` to
+  ``u_tile3/tw_et[82]``, 10 endpoints; hold at SS -1.4 ps at one write-queue
+  scan input; TT passes;
+- slew: ``place15567/A`` 327.9 ps at SS, three pins at most 0.2 ps over 320 ps
+  at FF; none of the tile index pins.
+
+Flat timing (``make flat-timing``, FLAT FAIL) reads the same setup miss
+(-12.6 ps at bank 3) and hold -17.9 ps at FF at
+``u_tile3/u_input.pin_et[82]_reg/D``, the register behind the tile pin that
+sign-off's top misses by 10.1 ps; the tower input registers' budget miss of
+w3 is gone. The tiles' registers arrive 27.3 ps (SS) and 35.6 ps (FF) after the
+top's on average. Excerpts: ``excerpts/w4.top.signoff-record.txt``,
+``excerpts/w4.flat_timing.txt``.
+
+What w4 leaves, each for the top again from the clock tree stage:
+
+- Tile 3's branch (hold into tile 3, flat timing's hold): keep the tile
+  chains' nets out of the west channel, or give the balance stage a way to
+  speed a late tile branch up, and balance the tiles with the measured
+  difference between the global routes' and the extraction's clock arrival.
+- Bank 3's write data: the copy select's 91 loads again; a copy of the select
+  register for each bank, an RTL change after the freeze, was tried and
+  reverted once (``2026-12-26-top-second-pass.rst``).
+- The global route stage's own hold repair could read the routes'
+  parasitics back from SPEF as ``5_1_fix`` does, which would take most of its
+  123 minutes off the build; ``5_1_fix`` could then move into it.

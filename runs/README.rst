@@ -92,6 +92,8 @@ w3       e86c968      top      signoff     +6.4      0        -9.3   0         0
 w4       c83a9f2      top      GRT fix     -42.0     -95.9    -1.1   0         n/a  78,478.1    tie cells per tile; 388 hold cells (39)
 w4       c83a9f2      top      routed      -98.9     -7,833   -34.7  0         0    78,478.1    extracted; skew 72.3 ps SS (39)
 w4       c83a9f2      top      vt swaps    -12.6     -51.6    -10.1  0         0    78,478.1    extracted; tile 3's inputs at FF (39)
+w4       396494b      top      signoff     -12.6     -51.6    -10.1  0         0    78,478.1    OPEN: slack, electrical; --record (40)
+w4       396494b      top      flat        -12.6     -106.8   -17.9  n/a       n/a  n/a         own check; hold inside tile 3 at FF (40)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -183,6 +185,9 @@ w4       c83a9f2      top      vt swaps    -12.6     -51.6    -10.1  0         0
 (39) ``make top-views`` in the build folder on 14 threads from w3's global routes, through the new stage
      ``5_1_fix``; hold at FF. The overflow column gives the stage's new global route. See
      ``2026-12-29-top-tie-and-hold.rst``.
+(40) ``signoff run ... --record`` (50 minutes, ``-j 8``) and ``make flat-timing`` on w4's final database;
+     sign-off's electrical: 1 pin over 320 ps at SS, 3 at FF. Excerpts: ``w4.top.signoff-record.txt``,
+     ``w4.flat_timing.txt``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
