@@ -212,3 +212,8 @@ What w4 leaves, each for the top again from the clock tree stage:
 - The global route stage's own hold repair could read the routes'
   parasitics back from SPEF as ``5_1_fix`` does, which would take most of its
   123 minutes off the build; ``5_1_fix`` could then move into it.
+- ``scripts/rc_calibration.py`` compares ``5_1_grt.odb``'s routes with the
+  detailed route's extraction. The detailed route now follows ``5_1_fix``'s
+  own global route, so on a build of this flow that comparison is between two
+  different global routes; it was not run again, and its figures stay those of
+  clean-3.
