@@ -197,7 +197,9 @@ Flat timing (``make flat-timing``, FLAT FAIL) reads the same setup miss
 ``u_tile3/u_input.pin_et[82]_reg/D``, the register behind the tile pin that
 sign-off's top misses by 10.1 ps; the tower input registers' budget miss of
 w3 is gone. The tiles' registers arrive 27.3 ps (SS) and 35.6 ps (FF) after the
-top's on average. Excerpts: ``excerpts/w4.top.signoff-record.txt``,
+top's on average. ``make scan-flush-top`` on w4's netlist passed all 36
+chains (``excerpts/w4.scan_flush.txt``). CI (``.ci/run``, empty HOME) passed at
+48f80de. Excerpts: ``excerpts/w4.top.signoff-record.txt``,
 ``excerpts/w4.flat_timing.txt``.
 
 What w4 leaves, each for the top again from the clock tree stage:

@@ -46,7 +46,7 @@ and 24 tied tile pins over their slew limit.
 | Clock pins | slew at TT at most 60 ps, port registers within 44.55 ps | tile pass; top pass (signoff clocks) | w2, w4 |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20 (no survivor); top 27 of 30 and 19 of 20, the rest proved equivalent or unreachable (`formal/README.rst`) | w2, scratch run at `7e83410` |
 | Coverage | 90% lines and branches | 100% at both levels (signoff) | w2, clean-3 |
-| Scan | every chain flushed | tile 4 chains; top 36 of 36 on w3's netlist, with flop outputs delayed 10 ps in the simulation (without the delay, chain 0 lost a flop to a race between clock branches) (`make scan-flush-*`) | w3 |
+| Scan | every chain flushed | tile 4 chains; top 36 of 36 on w3's and on w4's netlist, with flop outputs delayed 10 ps in the simulation (without the delay, chain 0 of w3 lost a flop to a race between clock branches) (`make scan-flush-*`) | w3, w4 |
 
 ## Closed and open
 
@@ -55,7 +55,7 @@ and 24 tied tile pins over their slew limit.
   the bench, three proved equivalent, one visible only to an RTL assertion);
   the hand-off target (fails on a missing or empty view); the RC calibration of
   the global routes against the extraction; the top's scan flush (w3's
-  netlist); the tiles' tied index pins and the FIFO read enables' hold (w4).
+  and w4's netlists); the tiles' tied index pins and the FIFO read enables' hold (w4).
 - Open: the top's sign-off (w4: setup at bank 3's write data, hold into tile
   3, four pins within 8 ps of the slew limit), flat timing across the levels
   (w4: -12.6 ps setup, -17.9 ps hold), and `make signoff` in one command from
