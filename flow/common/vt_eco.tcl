@@ -91,8 +91,9 @@ vt_rounds min $hold_margin $setup_margin
 # than before the swap where one already did (sign-off allows 44.55; top-e12's
 # latest was 41.7 ps at FF, and any faster buffer moves the mean earlier). Candidates are the buffers on the way to the clock pin of each
 # endpoint that misses, nearest first: faster ahead of a capture that misses
-# hold, slower ahead of one that misses setup; then slower ahead of the
-# launching register of a path that misses hold. Bank 0's clock reached it 135 ps
+# hold, slower ahead of one that misses setup; slower ahead of the launching
+# register of a path that misses hold, and faster ahead of the launching
+# register of one that misses setup. Bank 0's clock reached it 135 ps
 # after the launching registers' at FF on top-e12, and its write data missed
 # hold by 38.3 ps there.
 proc clock_buffers_above {iterm} {
@@ -178,7 +179,7 @@ proc launch_clock_pin {block path_end} {
   set found ""
   foreach pin [lreverse [[$path_end path] pins]] {
     if {[$pin is_top_level_port] || ![$pin is_driver]} continue
-    set inst [$block findInst [get_full_name [$pin instance]]]
+    set inst [vt_db_inst $pin]
     if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
       set found [get_full_name $pin]
     }
@@ -243,7 +244,7 @@ proc vt_clock_step {block kind side levels} {
     $side [expr {$kind eq "min" ? "hold" : "setup"}] $tried $kept [port_register_lateness]]
   return $kept
 }
-foreach {kind side} {min capture min launch max capture} {
+foreach {kind side} {min capture min launch max capture max launch} {
   for {set round 1} {$round <= 3} {incr round} {
     if {![vt_clock_step $block $kind $side 6]} break
   }
@@ -298,8 +299,69 @@ proc vt_net_slew {net_name} {
   }
   return $worst
 }
+# Where the driver has no faster flavour, the net's loads one flavour slower:
+# on ASAP7 the slower flavours have the smaller input pins (an AO21x1's A1 is
+# 0.52 to 0.68 fF in SL at FF, 0.46 to 0.62 in R), so the net's load and its
+# slew fall. Each load is kept if the net's worst slew falls and the slacks
+# through the load's cell hold as in the swap rounds; a net stops once it is
+# under its limit.
+proc vt_slew_load_step {block setup_margin hold_margin} {
+  set nets [dict create]
+  foreach name [vt_slew_violation_pins] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set nets [$net getName] $net
+  }
+  set clock_cells [vt_clock_cells $block]
+  set kept 0
+  dict for {net_name net} $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [dict exists $clock_cells [$inst getName]]} continue
+      lappend loads [$inst getName]
+    }
+    foreach name $loads {
+      if {![vt_net_over_limit $net_name]} break
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      set next [vt_neighbour $master -1]
+      if {$next eq ""} continue
+      set pin [vt_output_pin $inst]
+      if {$pin eq ""} continue
+      set slew [vt_net_slew $net_name]
+      set setup [vt_pin_slack $pin max]
+      set hold [vt_pin_slack $pin min]
+      $inst swapMaster $next
+      if {[vt_net_slew $net_name] < $slew - 0.001 && [vt_pin_slack $pin max] >= min($setup, $setup_margin) \
+          && [vt_pin_slack $pin min] >= min($hold, $hold_margin)} {
+        incr kept
+      } else {
+        $inst swapMaster $master
+      }
+    }
+  }
+  puts "slew: loads of [dict size $nets] nets over the limit, $kept one flavour slower"
+  return $kept
+}
+# Whether any pin of a net is over its slew limit, by STA's own check
+proc vt_net_over_limit {net_name} {
+  set over [vt_slew_violation_pins]
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    if {[lsearch -exact $over [get_full_name $pin]] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
 for {set round 1} {$round <= 3} {incr round} {
   if {![vt_slew_step $block $setup_margin $hold_margin]} break
+}
+for {set round 1} {$round <= 3} {incr round} {
+  if {![vt_slew_load_step $block $setup_margin $hold_margin]} break
 }
 puts "slew violations after: [vt_slew_violations]"
 

@@ -52,6 +52,16 @@ proc vt_clock_cells {block} {
   return $cells
 }
 
+# The database instance of an STA pin's cell, or NULL. Looked up through STA's own
+# link to the database: the database keeps a bus register's name escaped
+# (tile_et\[370\]_reg) where STA gives it plain, so a lookup by STA's name
+# missed every register with a bus index in its name (up to the flow of run w4,
+# these were never tried for a swap, nor their clock buffers).
+proc vt_db_inst {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  return [expr {$inst eq "" ? "NULL" : $inst}]
+}
+
 # The names of the standard cells of a path's data part, from its startpoint on,
 # the launching register included, the capturing cell, ports and any macro or
 # block left out. Read through STA's own objects only: a path end does not
@@ -62,7 +72,7 @@ proc vt_data_cells {block path_end clock_cells} {
   for {set i 0} {$i < [llength $pins]} {incr i} {
     set pin [lindex $pins $i]
     if {[$pin is_top_level_port] || ![$pin is_driver]} continue
-    set inst [$block findInst [get_full_name [$pin instance]]]
+    set inst [vt_db_inst $pin]
     if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
       set start $i
     }
@@ -70,9 +80,10 @@ proc vt_data_cells {block path_end clock_cells} {
   set cells {}
   foreach pin [lrange $pins $start end-1] {
     if {[$pin is_top_level_port]} continue
-    set name [get_full_name [$pin instance]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $clock_cells $name]} continue
+    set inst [vt_db_inst $pin]
+    if {$inst eq "NULL"} continue
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [dict exists $clock_cells $name]} continue
     if {[lsearch -exact $cells $name] < 0} {
       lappend cells $name
     }
