@@ -208,27 +208,33 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_fix.odb flow/common/detail_route.tc
 	  REPORT=$(TOP_BUILD)/reports/5_2_route.rpt $(TOP_OPENROAD) flow/common/detail_route.tcl)
 
 # Threshold swaps on the detailed route's extracted result: cells on failing
-# paths one flavour faster (setup) or slower (hold), clock buffers ahead of
-# macros with hold misses, drivers of nets over the slew limit. No cell moves
-# and no wire changes, so the slacks read here on the extracted wires are the
-# final layout's. The whole-reroute ECO rounds that once stood between the
+# paths one flavour faster (setup) or slower (hold), clock buffers ahead of the
+# capturing and the launching registers of failing paths, drivers of nets over
+# the slew limit one flavour faster and their loads one flavour slower. No cell
+# moves and no wire changes, so the slacks read here on the extracted wires are
+# the final layout's. The whole-reroute ECO rounds that once stood between the
 # route and this stage made hold and slew worse and left the flow (run clean-3).
 TOP_VT_INPUTS := flow/common/vt_eco.tcl flow/common/vt_swap.tcl flow/common/routed_report.tcl $(TOP_CORNERS)
+# The tiles' input pins aim for TOP_TILE_HOLD_MARGIN_PS of hold: flat timing
+# reads hold inside a tile about 8 ps worse than the top reads it at the tile's
+# pin (run w5: -1.3 ps inside tile 3 where the top read +6.6 ps).
+TOP_TILE_HOLD_MARGIN_PS ?= 10
+define top_vt_stage
+	$(call top_stage,$(1),$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  VT_MARGIN_BLOCKS=tsc_tile VT_BLOCK_HOLD_MARGIN_PS=$(TOP_TILE_HOLD_MARGIN_PS) \
+	  REPORT=$(TOP_BUILD)/reports/$(1).rpt $(TOP_OPENROAD) flow/common/vt_eco.tcl)
+	$(call top_stage,$(1)_report,$(TOP_CORNER_ENV) OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  REPORT=$(TOP_BUILD)/reports/$(1).rpt $(TOP_OPENROAD) flow/common/routed_report.tcl)
+endef
 $(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_VT_INPUTS)
-	$(call top_stage,5_3_vt,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
-	  REPORT=$(TOP_BUILD)/reports/5_3_vt.rpt $(TOP_OPENROAD) flow/common/vt_eco.tcl)
-	$(call top_stage,5_3_vt_report,$(TOP_CORNER_ENV) OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
-	  REPORT=$(TOP_BUILD)/reports/5_3_vt.rpt $(TOP_OPENROAD) flow/common/routed_report.tcl)
+	$(call top_vt_stage,5_3_vt)
 
-# Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout
-# The final database comes from the threshold swaps on the first ECO round
-# (5_4_vt on top-e12). The second ECO round stopped itself before its detailed
-# route (run top-e15), so nothing takes it by default: TOP_FINAL_FROM=5_4_eco
-# would, 5_3_eco takes the first round without the swaps, and 5_2_route
-# detailed routing's database without any ECO, and 5_6_vt the held-wire ECO
-# with the swaps after it, whose route left 5 violations after five rounds
-# (run top-h5). TOP_FINAL_FROM is set at the head of this file, since
-# top-route and top-final name it.
+# Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout.
+# The final database comes from the threshold swaps (5_3_vt). A held-wire ECO
+# after them, for the last slew pin and delay cells at tile 3's inputs, did not
+# route clean in five rounds (run w5h; scripts under runs/trials/held-wire).
+# TOP_FINAL_FROM is set at the head of this file, since top-route and top-final
+# name it.
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb flow/common/finish.tcl flow/common/extract.tcl $(TOP_CORNERS)
 	$(call top_stage,6_final,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
 	  REPORT=$(TOP_BUILD)/reports/6_final.rpt $(TOP_OPENROAD) flow/common/finish.tcl)

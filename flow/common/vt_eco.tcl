@@ -24,6 +24,15 @@ constrain_to_tree
 
 set setup_margin [expr {[info exists ::env(VT_SETUP_MARGIN_PS)] ? $::env(VT_SETUP_MARGIN_PS) : 5.0}]
 set hold_margin [expr {[info exists ::env(VT_HOLD_MARGIN_PS)] ? $::env(VT_HOLD_MARGIN_PS) : 5.0}]
+# VT_MARGIN_BLOCKS (masters) and VT_BLOCK_HOLD_MARGIN_PS: a hold margin of its own
+# at those blocks' input pins (vt_set_block_margin in flow/common/vt_swap.tcl)
+if {[info exists ::env(VT_MARGIN_BLOCKS)] && [info exists ::env(VT_BLOCK_HOLD_MARGIN_PS)]} {
+  set count [vt_set_block_margin $block $::env(VT_MARGIN_BLOCKS) $::env(VT_BLOCK_HOLD_MARGIN_PS)]
+  if {!$count} {
+    error "no input pin of $::env(VT_MARGIN_BLOCKS) found for VT_BLOCK_HOLD_MARGIN_PS"
+  }
+  puts "hold margin of $::env(VT_BLOCK_HOLD_MARGIN_PS) ps at $count input pins of $::env(VT_MARGIN_BLOCKS)"
+}
 
 # Worst slacks and total negative slacks, in ps, with the required times found
 # again in full: after a swap the incremental worst slack can be stale (it read
@@ -84,17 +93,22 @@ vt_rounds min $hold_margin $setup_margin
 
 # Clock buffers
 # A clock buffer's swap moves the clock of every register and macro under it,
-# so each one is judged on the whole level: kept only if the total negative
-# slack that it aims at (hold for a faster buffer, setup for a slower one)
-# improves, both worst slacks and the other total stay, and no port register
-# comes later than 43 ps after the mean clock arrival at either corner, or later
-# than before the swap where one already did (sign-off allows 44.55; top-e12's
-# latest was 41.7 ps at FF, and any faster buffer moves the mean earlier). Candidates are the buffers on the way to the clock pin of each
-# endpoint that misses, nearest first: faster ahead of a capture that misses
-# hold, slower ahead of one that misses setup; slower ahead of the launching
-# register of a path that misses hold, and faster ahead of the launching
-# register of one that misses setup. Bank 0's clock reached it 135 ps
-# after the launching registers' at FF on top-e12, and its write data missed
+# so each one is judged on the whole level: kept only if the shortfall that it
+# aims at (what the slacks lack of their margins, summed over the endpoints:
+# hold for a faster capture or a slower launch, setup for the others) falls,
+# both worst slacks stay, the other check's shortfall and total negative slack
+# stay, and no port register comes later than 43 ps after the mean clock arrival
+# at either corner, or later than before the swap where one already did
+# (sign-off allows 44.55; top-e12's latest was 41.7 ps at FF, and any faster
+# buffer moves the mean earlier). The margins, not zero, set what counts as
+# short: sign-off picks the register that the port budgets count from on its own
+# extraction, and on run w5 it read -0.2 ps of hold at a tower input register
+# where this stage had read +0.6 ps. Candidates are the buffers on the way to
+# the clock pin of each endpoint short of its margin, nearest first: faster
+# ahead of a capture short of hold, slower ahead of one short of setup; slower
+# ahead of the launching register of a path short of hold, and faster ahead of
+# the launching register of one short of setup. Bank 0's clock reached it 135
+# ps after the launching registers' at FF on top-e12, and its write data missed
 # hold by 38.3 ps there.
 proc clock_buffers_above {iterm} {
   set path {}
@@ -189,7 +203,16 @@ proc launch_clock_pin {block path_end} {
 # side: capture (the endpoint's clock) or launch (the startpoint's clock)
 proc vt_clock_step {block kind side levels} {
   set direction [expr {($kind eq "min") == ($side eq "capture") ? 1 : -1}]
-  set ends [find_timing_paths -path_delay $kind -group_path_count 400 -endpoint_path_count 1 -slack_max 0]
+  if {$kind eq "min"} {
+    set margin $::hold_margin
+    set other max
+    set other_margin $::setup_margin
+  } else {
+    set margin $::setup_margin
+    set other min
+    set other_margin $::hold_margin
+  }
+  set ends [vt_failing_ends $kind $margin 400]
   if {$side eq "capture"} {
     set names [lmap path_end $ends {get_full_name [$path_end pin]}]
   } else {
@@ -219,14 +242,19 @@ proc vt_clock_step {block kind side levels} {
     incr tried
     lassign [vt_worst min] hold hold_tns
     lassign [vt_worst max] setup setup_tns
+    set short [vt_shortfall $kind $margin]
+    set other_short [vt_shortfall $other $other_margin]
     $buffer swapMaster $next
     lassign [vt_worst min] new_hold new_hold_tns
     lassign [vt_worst max] new_setup new_setup_tns
-    set keep [expr {$new_hold >= $hold - 0.05 && $new_setup >= $setup - 0.05}]
+    set new_short [vt_shortfall $kind $margin]
+    set new_other_short [vt_shortfall $other $other_margin]
+    set keep [expr {$new_hold >= $hold - 0.05 && $new_setup >= $setup - 0.05
+      && $new_short < $short - 0.1 && $new_other_short <= $other_short + 0.1}]
     if {$kind eq "min"} {
-      set keep [expr {$keep && $new_hold_tns > $hold_tns + 0.1 && $new_setup_tns >= $setup_tns - 0.1}]
+      set keep [expr {$keep && $new_setup_tns >= $setup_tns - 0.1}]
     } else {
-      set keep [expr {$keep && $new_setup_tns > $setup_tns + 0.1 && $new_hold_tns >= $hold_tns - 0.1}]
+      set keep [expr {$keep && $new_hold_tns >= $hold_tns - 0.1}]
     }
     if {$keep} {
       set new_lateness [port_register_lateness]
@@ -240,8 +268,9 @@ proc vt_clock_step {block kind side levels} {
       $buffer swapMaster $master
     }
   }
-  puts [format "clock buffers ahead of the %s of %s misses: %d tried, %d kept; port registers up to %.1f ps after the mean" \
-    $side [expr {$kind eq "min" ? "hold" : "setup"}] $tried $kept [port_register_lateness]]
+  puts [format "clock buffers ahead of the %s of %s short of the margin: %d tried, %d kept; %s shortfall %.1f ps; port registers up to %.1f ps after the mean" \
+    $side [expr {$kind eq "min" ? "hold" : "setup"}] $tried $kept [expr {$kind eq "min" ? "hold" : "setup"}] \
+    [vt_shortfall $kind $margin] [port_register_lateness]]
   return $kept
 }
 foreach {kind side} {min capture min launch max capture max launch} {

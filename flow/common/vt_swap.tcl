@@ -101,6 +101,53 @@ proc vt_pin_slack {pin_name kind} {
   return $slack
 }
 
+# Hold margins of their own at the input pins of some blocks: the top's flat
+# timing reads hold inside a tile about 8 ps worse than the top reads it at the
+# tile's pin from the tile's view (run w5: -1.3 ps at u_tile3/u_input.pin_et[72]_reg/D
+# where the top read +6.6 ps at u_tile3/tw_et[72]). Set by vt_set_block_margin.
+set ::vt_block_pins [dict create]
+set ::vt_block_hold_margin 0.0
+proc vt_set_block_margin {block masters margin} {
+  set ::vt_block_hold_margin $margin
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict set ::vt_block_pins [$inst getName]/[[$iterm getMTerm] getName] 1
+      }
+    }
+  }
+  return [dict size $::vt_block_pins]
+}
+# The margin that an endpoint aims for, in ps
+proc vt_endpoint_margin {kind name margin} {
+  if {$kind eq "min" && [dict exists $::vt_block_pins $name]} {
+    return [expr {max($margin, $::vt_block_hold_margin)}]
+  }
+  return $margin
+}
+# Path ends, worst first, whose slack is under their endpoint's margin
+proc vt_failing_ends {kind margin max_paths} {
+  set search [expr {$kind eq "min" ? max($margin, $::vt_block_hold_margin) : $margin}]
+  set found {}
+  foreach path_end [find_timing_paths -path_delay $kind -group_path_count $max_paths \
+      -endpoint_path_count 1 -slack_max $search -sort_by_slack] {
+    if {[sta::time_sta_ui [$path_end slack]] < [vt_endpoint_margin $kind [get_full_name [$path_end pin]] $margin]} {
+      lappend found $path_end
+    }
+  }
+  return $found
+}
+# The sum over endpoints of what their slack lacks of their margin, in ps
+proc vt_shortfall {kind margin} {
+  set sum 0.0
+  foreach path_end [vt_failing_ends $kind $margin 5000] {
+    set sum [expr {$sum + [vt_endpoint_margin $kind [get_full_name [$path_end pin]] $margin] \
+      - [sta::time_sta_ui [$path_end slack]]}]
+  }
+  return $sum
+}
+
 # One round: every cell on the data part of each path that misses the check by
 # more than its margin is tried one flavour step away (faster for setup, slower
 # for hold), worst path first. Returns the number of swaps kept.
@@ -113,8 +160,7 @@ proc vt_swap_round {block kind margin other_margin max_paths} {
     set direction -1
     set other max
   }
-  set path_ends [find_timing_paths -path_delay $kind -group_path_count $max_paths \
-    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  set path_ends [vt_failing_ends $kind $margin $max_paths]
   set names {}
   foreach path_end $path_ends {
     lappend names {*}[vt_data_cells $block $path_end $clock_cells]

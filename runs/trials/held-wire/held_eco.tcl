@@ -10,7 +10,11 @@
 # (the slew at SS over which the tiles' input pins are counted; default 150),
 # HELD_DELAY_OFFSET_UM (a delay cell for a macro's pin goes this far outside the
 # macro's nearest edge; default 0, at the pin), HELD_ELECTRICAL (0 leaves the
-# electrical repair out; default 1).
+# electrical repair out; default 1), HELD_TILE_HOLD_MARGIN_PS (the hold margin at
+# the tiles' input pins; default HELD_HOLD_MARGIN_PS). Flat timing reads hold inside
+# a tile worse than the top reads it at the tile's pin from the tile's view (run
+# w4: -17.9 ps at u_tile3/u_input.pin_et[82]_reg/D, -10.1 ps at u_tile3/tw_et[82]),
+# so the tiles' pins get a margin of their own.
 #
 # Why: every detailed route on this flow reroutes every net, however small the
 # change, and the top's rounds that rerouted it did not converge (runs top-e12 to
@@ -25,6 +29,7 @@ file mkdir $out_dir
 set stage [file tail $out_dir]
 set clock_slew [expr {[info exists ::env(HELD_CLOCK_SLEW_PS)] ? $::env(HELD_CLOCK_SLEW_PS) : 52.0}]
 set hold_margin [expr {[info exists ::env(HELD_HOLD_MARGIN_PS)] ? $::env(HELD_HOLD_MARGIN_PS) : 5.0}]
+set tile_hold_margin [expr {[info exists ::env(HELD_TILE_HOLD_MARGIN_PS)] ? $::env(HELD_TILE_HOLD_MARGIN_PS) : $hold_margin}]
 set setup_room [expr {[info exists ::env(HELD_SETUP_ROOM_PS)] ? $::env(HELD_SETUP_ROOM_PS) : 60.0}]
 set tile_slew [expr {[info exists ::env(HELD_TILE_SLEW_PS)] ? $::env(HELD_TILE_SLEW_PS) : 150.0}]
 set delay_offset [expr {[info exists ::env(HELD_DELAY_OFFSET_UM)] ? $::env(HELD_DELAY_OFFSET_UM) : 0.0}]
@@ -41,6 +46,12 @@ foreach name {layout_name net_pins clock_buffers_above split_slow_leaves reread_
     error "procedure $name not found in flow/common/eco.tcl"
   }
   eval $definition
+}
+
+source [file dirname [info script]]/vt_swap.tcl
+proc vt_slew_violation_pins {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  return [vt_parse_slew_violations $text [sta::max_slew_violation_count]]
 }
 
 estimate_parasitics -placement
@@ -171,7 +182,8 @@ for {set round 1} {$round <= 4} {incr round} {
     set pin [get_pins $name]
     set hold [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
-    if {$hold eq "" || $hold >= $hold_margin || $setup eq "" || $setup < $setup_room} continue
+    set margin [expr {[[[$iterm getInst] getMaster] getName] eq "tsc_tile" ? $tile_hold_margin : $hold_margin}]
+    if {$hold eq "" || $hold >= $margin || $setup eq "" || $setup < $setup_room} continue
     incr delay_cells
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
@@ -256,6 +268,33 @@ if {$electrical} {
   reread
 } else {
   note "electrical repair left out (HELD_ELECTRICAL=0)"
+}
+# A pin that the repair left over its limit gets a buffer of its own, half way
+# from its net's driver. The repair estimates the wires that it would change from
+# their placement: on run w5's route it found place15567/A at 327.1 ps at SS on
+# the extracted wires, read its net's estimate as under the limit and left it.
+if {$electrical} {
+  set buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
+  set slew_buffers 0
+  foreach name [vt_slew_violation_pins] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] ok x0 y0
+    lassign [$iterm getAvgXY] ok x1 y1
+    set x [expr {($x0 + $x1) / 2.0 / $microns}]
+    set y [expr {($y0 + $y1) / 2.0 / $microns}]
+    incr slew_buffers
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -load_pins [list [get_pins $name]] \
+      -location [list $x $y] -buffer_name held_slew_$slew_buffers -net_name held_slew_net_$slew_buffers
+    note [format "slew: %s on its own buffer at (%.1f, %.1f) um" $name $x $y]
+  }
+  reread
 }
 set slow_tile_pins 0
 foreach pin $tile_pins {
