@@ -94,6 +94,11 @@ w4       c83a9f2      top      routed      -98.9     -7,833   -34.7  0         0
 w4       c83a9f2      top      vt swaps    -12.6     -51.6    -10.1  0         0    78,478.1    extracted; tile 3's inputs at FF (39)
 w4       396494b      top      signoff     -12.6     -51.6    -10.1  0         0    78,478.1    OPEN: slack, electrical; --record (40)
 w4       396494b      top      flat        -12.6     -106.8   -17.9  n/a       n/a  n/a         own check; hold inside tile 3 at FF (40)
+w5       39d14b2      top      vt swaps    +2.7      0        +0.6   0         0    78,478.1    bus registers now swapped (41)
+w5       39d14b2      top      signoff     +2.7      0        -0.2   0         0    78,478.1    OPEN: slack, electrical; --record (41)
+w5       39d14b2      top      flat        -17.3     -107.1   -1.3   n/a       n/a  n/a         own check; port budgets, tile 3 (41)
+w5h      scratch      top      held route  n/a       n/a      n/a    n/a       4    n/a         8 cells, 16 nets; stopped (42)
+w6       b5fc60f      top      vt swaps    +5.7      0        +5.0   0         0    78,478.1    margins in the clock steps (43)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -189,6 +194,16 @@ w4       396494b      top      flat        -12.6     -106.8   -17.9  n/a       n
      sign-off's electrical: 1 pin over 320 ps at SS, 3 at FF. Excerpts: ``w4.top.signoff-record.txt``,
      ``w4.flat_timing.txt``.
 
+(41) ``make top-views`` in the build folder (7 threads) from w4's detailed route, through the threshold-swap
+     stage of 39d14b2 (407 s); then ``signoff run ... --record`` (``-j 8``) and ``make flat-timing`` (one core)
+     on its final database. Hold at FF; sign-off's -0.2 ps is -0.19 ps at a tower input register. Excerpts:
+     ``w5.top.signoff-record.txt``, ``w5.flat_timing.txt``. See ``2026-12-29-top-swaps.rst``.
+(42) The held-wire scripts (``trials/held-wire``) with two options added, on w5's swaps, in a scratch folder on 6
+     threads: 7 delay cells and one buffer; DRC is the violations at the eighth of the fifth round's 20 passes,
+     when it was stopped.
+(43) ``make top-views`` in the build folder (7 threads for the swaps, 14 for the rest) from w4's detailed route,
+     through the threshold-swap stage of b5fc60f (512 s); hold at FF.
+
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
 ``2026-12-25-top-placement.rst`` (top placed on the L floorplan),
@@ -205,4 +220,6 @@ Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-28-clean-rebuild.rst`` (the clean rebuild to its end, and the held-wire ECO's pin selection),
 ``2026-12-28-top-clock-tree.rst`` (the top's clock tree redesigned, the repair margins from the extraction, one detailed route),
 ``2026-12-28-top-leaf-clusters.rst`` (compact clock leaves, hold on the global routes, run w3 to sign-off),
-``2026-12-29-top-tie-and-hold.rst`` (the scan flush's race, tie cells for each tile and hold after setup, run w4).
+``2026-12-29-top-tie-and-hold.rst`` (the scan flush's race, tie cells for each tile and hold after setup, run w4),
+``2026-12-29-top-swaps.rst`` (threshold swaps that reach every register, margins in the clock steps, the held-wire ECO
+once more, runs w5, w5h and w6).
