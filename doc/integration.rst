@@ -11,14 +11,13 @@ specification and the floorplan.
 Every figure here comes from run clean-3, the clean rebuild, unless another
 run is named. Since then the clock pin has moved to the west edge at
 y = 187.0 um (the floorplan document's Clock tree section), and the tile's views
-carry an input slew limit of 150 ps; the pin table and the clock figures below
-are clean-3's until a signed-off top replaces them. The top is not signed
-off. The committed flow's latest top, run w3, read hold -9.3 ps at FF (5
-endpoints) and 30 pins over their slew limit, 24 of them the tiles' index
-pins on one tie cell, with setup met and the clock checks passing; the reasons
-are in ``signoff/pending``. Every timing figure, parasitic and view below may
-still move, and the views in ``build/handoff`` are those of the last top
-built, not of clean-3.
+carry an input slew limit of 150 ps; the pin table below is clean-3's, and the
+clock figures are run w6's. The top is not signed off. Run w6, the committed
+flow's latest top, passes every sign-off check but electrical, where one pin
+(``place15567/A``) is 7.1 ps over the 320 ps slew limit at SS, and flat
+timing across the levels fails; the reasons are in ``signoff/pending`` and
+the run's record. The views in ``build/handoff`` are those of the last top
+built.
 
 Outline
 -------
@@ -115,24 +114,26 @@ the period) of that mean.
 Corner  Mean arrival  Port registers  View's minimum clock   View's maximum clock
         (sign-off)    (sign-off)      tree path, rise, fall  tree path, rise, fall
 ======  ============  ==============  =====================  =====================
-SS      525.2 ps      within 42.4 ps  423.0, 452.5 ps        381.9, 413.9 ps
-TT      404.4 ps      within 36.1 ps  325.9, 341.3 ps        314.3, 341.4 ps
-FF      340.0 ps      within 33.8 ps  273.4, 281.6 ps        273.9, 454.6 ps
+SS      455.7 ps      within 37.2 ps  374.8, 401.8 ps        325.3, 364.2 ps
+TT      344.6 ps      within 28.2 ps  297.8, 312.2 ps        285.0, 322.9 ps
+FF      283.3 ps      within 26.6 ps  245.5, 252.7 ps        264.5, 300.1 ps
 ======  ============  ==============  =====================  =====================
 
+These are run w6's (sign-off's clocks check and the views of ``make
+top-views``).
 The views' ``min_clock_tree_path`` and ``max_clock_tree_path`` must not be read
-as bounds. At SS and TT the minimum is the larger, and the flow's final report
-spreads the arrivals at its 12,228 registers over 350.6 to 602.2 ps at SS and
-226.2 to 432.6 ps at FF. An OpenSTA session on the final database with the
-views' constraints put the earliest of the top's own registers at 401.8 ps at
-SS, so the views' minimum is that arrival with the 5% early derate taken out
-(401.8 / 0.95 = 423.0).
+as bounds: at SS and TT the minimum is the larger. On clean-3 an OpenSTA
+session on the final database with the views' constraints put the earliest of
+the top's own registers at 401.8 ps at SS, so the views' minimum was that
+arrival with the 5% early derate taken out (401.8 / 0.95 = 423.0); this was
+not read again on w6.
 
-Two more results bear on the budgets. Output hold passes by only 9.8 ps at FF
-(``out_data[155]``). The flat timing, with every tile read as its routed
-netlist, misses setup by 37.5 ps at the tower input registers, since its mean
-arrival includes the tiles' registers and lies 43.5 ps later at SS than the
-top's. Sign-off's budgets pass there.
+Two more results bear on the budgets. Output hold passes by 28.8 ps at FF
+(``out_data[49]``, run w6). The flat timing, with every tile read as its
+routed netlist, misses setup by 17.6 ps at SS at the FIFO macros' read
+enables and the tower input registers (run w6), since its budgets count from
+a register near the mean of both levels' registers, and the tiles' registers
+arrive 34.0 ps after the top's on average at SS. Sign-off's budgets pass there.
 
 Reset
 -----
@@ -236,9 +237,8 @@ The SRAM macros are the kit's ``fakeram7_64x256`` (eight banks) and
 only at the typical corner. Every figure that rests on them is an estimate:
 
 - every path to or from an SRAM pin, at every corner, with the SRAM cells
-  derated by 10% instead of 5%, among them the top's worst setup path (+5.8
-  ps at SS, into bank 5's ``wd_in[122]``) and FIFO macro 3's hold misses
-  (-37.6 ps at FF at its read enable);
+  derated by 10% instead of 5%, among them bank 3's write data (+104.6 ps of
+  setup at TT, run w6) and the FIFO macros' read enables;
 - any arc of the top's slow and fast views whose path meets an SRAM, since
   they were written with the typical SRAM views loaded;
 - the power (196.1 mW at TT, 173.3 mW of it in the tiles and SRAMs), the rail

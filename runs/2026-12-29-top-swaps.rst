@@ -119,7 +119,15 @@ VT_BLOCK_HOLD_MARGIN_PS".
 Sign-off of w6: the first full run with ``--record`` failed ``slack`` on its
 pending row alone ("nothing fails under the pending row tsc_top:slack: remove
 the row"), 17 minutes in; every slack item passed at every corner and mode.
-The row was removed and the run started again. A mistake of this session's
+The row was removed and the run started again (53 minutes): SIGNOFF OPEN,
+28 passed, electrical open on ``place15567/A`` alone (327.1 ps at SS, both
+modes). Setup +5.7 ps at SS (``u_bank_control.active_settings[18]_reg`` to
+``u_tile4/cfg_edge1[6]``), hold +4.7 ps at FF (port ``tower3_valid`` to
+``u_tower_input.valid_raw[3]_reg``), +13.1 ps at SS and +15.2 ps at TT;
+port registers within 37.2 ps of the mean at SS (44.55 allowed); IR drop
+1.08% on VDD and 1.25% on VSS; clock pin slew 29.7 ps at TT. Excerpt:
+``excerpts/w6.top.signoff-record.txt``; the figures are in ``signoff.csv``.
+A mistake of this session's
 own: the first run was stopped by its process group, which the flat timing
 and the scan flush, started from the same shell line, shared, so both were
 stopped too and started again, each in a group of its own.

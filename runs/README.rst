@@ -99,6 +99,8 @@ w5       39d14b2      top      signoff     +2.7      0        -0.2   0         0
 w5       39d14b2      top      flat        -17.3     -107.1   -1.3   n/a       n/a  n/a         own check; port budgets, tile 3 (41)
 w5h      scratch      top      held route  n/a       n/a      n/a    n/a       4    n/a         8 cells, 16 nets; stopped (42)
 w6       b5fc60f      top      vt swaps    +5.7      0        +5.0   0         0    78,478.1    margins in the clock steps (43)
+w6       23d18a0      top      signoff     +5.7      0        +4.7   0         0    78,478.1    OPEN: electrical; --record (44)
+w6       b5fc60f      top      flat        -17.6     -102.5   -0.6   n/a       n/a  n/a         own check; port budgets, tile 3 (44)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -203,6 +205,10 @@ w6       b5fc60f      top      vt swaps    +5.7      0        +5.0   0         0
      when it was stopped.
 (43) ``make top-views`` in the build folder (7 threads for the swaps, 14 for the rest) from w4's detailed route,
      through the threshold-swap stage of b5fc60f (512 s); hold at FF.
+(44) ``signoff run ... --record`` (``-j 8``, 53 minutes) with the pending rows of 23d18a0 (the slack row removed
+     after a first run had found nothing failing under it), and ``make flat-timing`` (one core, 21 minutes), on
+     w6's final database; SIGNOFF OPEN, 28 passed. Excerpts: ``w6.top.signoff-record.txt``,
+     ``w6.flat_timing.txt``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
