@@ -146,7 +146,11 @@ Flat timing on w6 (``make flat-timing``, one core, 21 minutes): FLAT FAIL.
   log), and this pin's path is among those short of it. Why no further swap
   was kept there was not read.
 
-Both come from the late tile branches, which only the top's clock tree stage
+The scan flush on w6's netlist (``make scan-flush-top``, one core, vvp
+4,406 s) passed all 36 chains (``excerpts/w6.scan_flush.txt``); the swaps
+change no function, and the chains are w4's.
+
+Both flat misses come from the late tile branches, which only the top's clock tree stage
 can move: tile 3's chain nets routed up to 2.6 times their length in the
 channel west of the tiles (run w4), and tile 2's branch.
 

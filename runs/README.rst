@@ -207,8 +207,8 @@ w6       b5fc60f      top      flat        -17.6     -102.5   -0.6   n/a       n
      through the threshold-swap stage of b5fc60f (512 s); hold at FF.
 (44) ``signoff run ... --record`` (``-j 8``, 53 minutes) with the pending rows of 23d18a0 (the slack row removed
      after a first run had found nothing failing under it), and ``make flat-timing`` (one core, 21 minutes), on
-     w6's final database; SIGNOFF OPEN, 28 passed. Excerpts: ``w6.top.signoff-record.txt``,
-     ``w6.flat_timing.txt``.
+     w6's final database; SIGNOFF OPEN, 28 passed; ``make scan-flush-top`` passed all 36 chains. Excerpts:
+     ``w6.top.signoff-record.txt``, ``w6.flat_timing.txt``, ``w6.scan_flush.txt``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
