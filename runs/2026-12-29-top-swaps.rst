@@ -154,6 +154,24 @@ Both flat misses come from the late tile branches, which only the top's clock tr
 can move: tile 3's chain nets routed up to 2.6 times their length in the
 channel west of the tiles (run w4), and tile 2's branch.
 
+The last slew pin rerouted alone (run w6r, trial)
+--------------------------------------------------
+
+``net15569`` is routed 238.5 um long in w6's DEF (112.0 um on M4, 93.7 on M5,
+17.5 on M6, 6.7 on M7, 8.7 on M2 and M3) for a span of 138 um from its driver
+at (40, 329) um to ``place15567`` at (100, 251) um: the detour is what puts
+its far pin over the limit. In a scratch folder, its wires were taken out of
+w6's swapped database (no cell changed) and it was routed alone with every
+other net held, by the held-wire route script of ``runs/trials/held-wire``
+(8 threads, 20 passes a round): round 1 left 1 violation, against the held
+copy select net ``net18266``; round 2, with that net released, left 4, against
+another held net (``_18246_``). It was stopped there; nothing was kept.
+
+That is the third try at the class (the swaps of its driver and loads, a
+repeater by the held-wire ECO in run w5h, and this reroute), each stopped by
+the crowding of the channel between the west banks and the tiles, where the
+copy select's buffer tree stands. The pin stays open in ``signoff/pending``.
+
 Left open
 ---------
 

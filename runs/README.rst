@@ -101,6 +101,7 @@ w5h      scratch      top      held route  n/a       n/a      n/a    n/a       4
 w6       b5fc60f      top      vt swaps    +5.7      0        +5.0   0         0    78,478.1    margins in the clock steps (43)
 w6       23d18a0      top      signoff     +5.7      0        +4.7   0         0    78,478.1    OPEN: electrical; --record (44)
 w6       b5fc60f      top      flat        -17.6     -102.5   -0.6   n/a       n/a  n/a         own check; port budgets, tile 3 (44)
+w6r      scratch      top      held route  n/a       n/a      n/a    n/a       4    n/a         net15569 alone; stopped (45)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -209,6 +210,8 @@ w6       b5fc60f      top      flat        -17.6     -102.5   -0.6   n/a       n
      after a first run had found nothing failing under it), and ``make flat-timing`` (one core, 21 minutes), on
      w6's final database; SIGNOFF OPEN, 28 passed; ``make scan-flush-top`` passed all 36 chains. Excerpts:
      ``w6.top.signoff-record.txt``, ``w6.flat_timing.txt``, ``w6.scan_flush.txt``.
+(45) The held-wire route script (``trials/held-wire/held_route.py``) on w6's swapped database with only the wires
+     of ``net15569`` taken out, 8 threads, two rounds of 20 passes; DRC is the violations after round 2.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
