@@ -298,25 +298,35 @@ proc vt_slew_step {block setup_margin hold_margin} {
   }
   set kept 0
   dict for {name net_name} $drivers {
-    set inst [$block findInst $name]
-    set master [$inst getMaster]
-    set next [vt_neighbour $master 1]
-    if {$next eq ""} continue
-    set pin [vt_output_pin $inst]
-    if {$pin eq ""} continue
-    set slew [vt_net_slew $net_name]
-    set setup [vt_pin_slack $pin max]
-    set hold [vt_pin_slack $pin min]
-    $inst swapMaster $next
-    if {[vt_net_slew $net_name] < $slew - 0.1 && [vt_pin_slack $pin max] >= min($setup, $setup_margin) \
-        && [vt_pin_slack $pin min] >= min($hold, $hold_margin)} {
-      incr kept
-    } else {
-      $inst swapMaster $master
-    }
+    incr kept [vt_try_slew_swap $block $name $net_name 1 0.1 $setup_margin $hold_margin]
   }
   puts "slew: [dict size $drivers] drivers of nets over the limit, $kept one flavour faster"
   return $kept
+}
+# One cell one flavour step away (+1 faster, -1 slower), kept if the net's worst
+# slew falls by more than min_drop ps and the slacks through the cell stay at or
+# above the lower of their value before and their margin. Returns 1 if kept.
+proc vt_try_slew_swap {block name net_name direction min_drop setup_margin hold_margin} {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set next [vt_neighbour $master $direction]
+  if {$next eq ""} {
+    return 0
+  }
+  set pin [vt_output_pin $inst]
+  if {$pin eq ""} {
+    return 0
+  }
+  set slew [vt_net_slew $net_name]
+  set setup [vt_pin_slack $pin max]
+  set hold [vt_pin_slack $pin min]
+  $inst swapMaster $next
+  if {[vt_net_slew $net_name] < $slew - $min_drop && [vt_pin_slack $pin max] >= min($setup, $setup_margin) \
+      && [vt_pin_slack $pin min] >= min($hold, $hold_margin)} {
+    return 1
+  }
+  $inst swapMaster $master
+  return 0
 }
 proc vt_net_slew {net_name} {
   set worst 0.0
@@ -355,22 +365,7 @@ proc vt_slew_load_step {block setup_margin hold_margin} {
     }
     foreach name $loads {
       if {![vt_net_over_limit $net_name]} break
-      set inst [$block findInst $name]
-      set master [$inst getMaster]
-      set next [vt_neighbour $master -1]
-      if {$next eq ""} continue
-      set pin [vt_output_pin $inst]
-      if {$pin eq ""} continue
-      set slew [vt_net_slew $net_name]
-      set setup [vt_pin_slack $pin max]
-      set hold [vt_pin_slack $pin min]
-      $inst swapMaster $next
-      if {[vt_net_slew $net_name] < $slew - 0.001 && [vt_pin_slack $pin max] >= min($setup, $setup_margin) \
-          && [vt_pin_slack $pin min] >= min($hold, $hold_margin)} {
-        incr kept
-      } else {
-        $inst swapMaster $master
-      }
+      incr kept [vt_try_slew_swap $block $name $net_name -1 0.001 $setup_margin $hold_margin]
     }
   }
   puts "slew: loads of [dict size $nets] nets over the limit, $kept one flavour slower"
