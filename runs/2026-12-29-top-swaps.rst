@@ -172,6 +172,11 @@ repeater by the held-wire ECO in run w5h, and this reroute), each stopped by
 the crowding of the channel between the west banks and the tiles, where the
 copy select's buffer tree stands. The pin stays open in ``signoff/pending``.
 
+After run w6 the slew steps' try-and-keep was made one procedure (9d0bc4b).
+The stage run again with it on w4's route, in a scratch folder on 8 threads,
+gave every one of the 77,634 instances the same master as w6's database, so
+w6's figures stand for the flow of that commit.
+
 Left open
 ---------
 
