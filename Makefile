@@ -14,12 +14,13 @@ include tb/bench.mk
 include tb/scan.mk
 include formal/formal.mk
 
-.PHONY: help ci model-test vt-checks function early
+.PHONY: help ci model-test vt-checks lef-checks function early
 
 help:
 	@echo "bench bench-tile sim-x    testbench runs (Verilator, Icarus)"
 	@echo "model-test                reference model tests and the generated cases"
 	@echo "vt-checks                 the threshold-swap stage's own checks on bad inputs"
+	@echo "lef-checks                the top LEF's L-outline check on good and bad inputs"
 	@echo "tile-place top-place      flow of each level through placement"
 	@echo "function                  signoff's function checks of both levels"
 	@echo "early                     signoff --early of both levels"
@@ -33,6 +34,10 @@ model-test:
 # The threshold-swap stage's own checks, on good and bad inputs
 vt-checks:
 	tclsh tests/vt_checks.tcl
+
+# The top LEF's L-outline check, on good and bad inputs
+lef-checks:
+	python3 tests/lef_outline_checks.py
 
 # Sign-off function checks on the sources: lock, design, bench and mutants
 function:
@@ -48,4 +53,4 @@ early: tile-gpl top-synth
 	signoff run signoff/tsc_top.toml --early $(BUILD)/tsc_top/1_synth.v -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/tsc_top.early
 
-ci: model-test vt-checks function early
+ci: model-test vt-checks lef-checks function early

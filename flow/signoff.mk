@@ -48,7 +48,8 @@ own-checks: top-tile-views tile-views top-views
 	if [ $$status -ne 0 ]; then echo "own checks: at least one failed or could not run"; fi; \
 	exit $$status
 
-# Views for chip integration, one folder a level; a missing or empty view fails it
+# Views for chip integration, one folder a level; a missing or empty view fails it, and
+# so does a top LEF that does not describe the floorplan's L (scripts/lef_outline.py)
 handoff: top-tile-views tile-views top-views
 	@set -e; for level in tsc_tile tsc_top; do \
 	  source=$(BUILD)/$$level; target=$(HANDOFF_DIR)/$$level; \
@@ -60,6 +61,7 @@ handoff: top-tile-views tile-views top-views
 	  cp $$source/6_final.spef $$target/$$level.spef; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$target/; \
 	  if [ $$level = tsc_tile ]; then cp $$source/reports/columns.6_final.txt $$target/tsc_tile.columns.txt; fi; \
+	  if [ $$level = tsc_top ]; then python3 scripts/lef_outline.py check $$target/tsc_top.lef $$source/floorplan.json; fi; \
 	  for file in $$target/*; do test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; done; \
 	  echo "$$target: $$(ls $$target | tr '\n' ' ')"; \
 	done

@@ -248,8 +248,14 @@ $(TOP_BUILD)/reports/vt_share.%.txt: $(TOP_BUILD)/%.odb scripts/vt_share.py
 	$(call top_stage,vt_share_$*,INPUT=$< REPORT=$@ $(TOP_PYTHON) scripts/vt_share.py)
 
 # Views for chip integration: abstract, and a timing model for each corner in a session of its own
-$(TOP_BUILD)/tsc_top.lef: $(TOP_BUILD)/6_final.odb flow/common/abstract.tcl
-	$(call top_stage,abstract,INPUT=$< OUTPUT=$@ $(TOP_OPENROAD) flow/common/abstract.tcl)
+# The abstract as OpenROAD writes it has an obstruction over the whole box, the
+# northeast quarter included; each obstruction is cut to the floorplan's L, and
+# the result must describe the L (scripts/lef_outline.py).
+$(TOP_BUILD)/tsc_top.lef: $(TOP_BUILD)/6_final.odb flow/common/abstract.tcl scripts/lef_outline.py
+	$(call top_stage,abstract,INPUT=$< OUTPUT=$(TOP_BUILD)/tsc_top.box.lef $(TOP_OPENROAD) flow/common/abstract.tcl)
+	python3 scripts/lef_outline.py cut $(TOP_BUILD)/tsc_top.box.lef $(TOP_BUILD)/floorplan.json $@.tmp
+	python3 scripts/lef_outline.py check $@.tmp $(TOP_BUILD)/floorplan.json
+	mv $@.tmp $@
 
 TOP_CORNER_slow := SS
 TOP_CORNER_typical := TT
