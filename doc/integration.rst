@@ -17,7 +17,7 @@ flow's latest top, passes every sign-off check but electrical, where one pin
 (``place15567/A``) is 7.1 ps over the 320 ps slew limit at SS, and flat
 timing across the levels fails; the reasons are in ``signoff/pending`` and
 the run's record. The views in ``build/handoff`` are those of the last top
-built.
+built; on the machine of run rb1 none has been built yet.
 
 Outline
 -------
@@ -46,10 +46,23 @@ summary and bump report.
 .. image:: images/integration-outline.svg
    :alt: The L outline with tiles, macros, pin groups and bumps
 
-Note that the LEF abstract does not show the L. It gives the full rectangle
-with an obstruction over all of it on every layer, the northeast quarter
-included, so a chip placer will not use the quarter until the abstract is cut
-to the L.
+The LEF abstract shows the L. Its ``SIZE`` is the bounding box, since a LEF
+macro's size is always a rectangle, and its obstructions, on every layer that
+it names (M1 to M9, the pad layer and the six threshold-voltage layers), are
+the L's two rectangles: (0, 0) to (344.736, 253.530) and (0, 253.530) to
+(172.368, 507.060) um. The northeast quarter has no obstruction and no pin.
+The view stage writes the abstract with OpenROAD, which puts one obstruction
+over the whole box, and ``scripts/lef_outline.py`` cuts each obstruction to
+the floorplan's L; the stage and ``make handoff`` fail unless the LEF
+describes that L (its size is the box, no shape lies in the quarter, and the
+obstructions cover the L on M1 to M9). The kit's technology LEF defines no
+``OVERLAP`` layer, and OpenROAD drops every obstruction of a macro that names
+one, so the L is not drawn on ``OVERLAP``. A chip placer that keeps macros
+apart by their ``SIZE`` alone still sees the whole box: placing the
+board-link controller in the quarter needs a placer, or a placement by hand,
+that reads the obstructions. The cut and the check ran on the abstract of run
+rb1's floorplan database, whose box and quarter are the final layout's; no
+final database's LEF has been written with them yet (``runs/2026-12-29-rebuild.rst``).
 
 Pins
 ----

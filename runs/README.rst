@@ -102,6 +102,12 @@ w6       b5fc60f      top      vt swaps    +5.7      0        +5.0   0         0
 w6       23d18a0      top      signoff     +5.7      0        +4.7   0         0    78,478.1    OPEN: electrical; --record (44)
 w6       b5fc60f      top      flat        -17.6     -102.5   -0.6   n/a       n/a  n/a         own check; port budgets, tile 3 (44)
 w6r      scratch      top      held route  n/a       n/a      n/a    n/a       4    n/a         net15569 alone; stopped (45)
+rb1      5b66d02      tile     signoff     +10.2     0        +10.1  0         0    3,672.1     SIGNOFF PASS, new machine (46)
+rb1      5b66d02      top      CTS         -0.3      -0.3     +1.7   n/a       n/a  78,054.6    placement estimate (47)
+rb1      5b66d02      top      global rt.  -14.1     -33.1    -35.3  0         n/a  78,483.0    stage 12,914 s (47)
+rb1      5b66d02      top      GRT fix     -18.7     -152.9   -4.9   n/a       n/a  78,583.7    detailed route running (47)
+g1       scratch      top      global rt.  +25.6     0        -35.0  0         n/a  78,491.9    hold on written-out routes (48)
+g1       scratch      top      GRT fix     -14.7     -53.9    +7.2   n/a       n/a  78,588.2    5_1_fix on g1's routes (48)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -212,6 +218,13 @@ w6r      scratch      top      held route  n/a       n/a      n/a    n/a       4
      ``w6.top.signoff-record.txt``, ``w6.flat_timing.txt``, ``w6.scan_flush.txt``.
 (45) The held-wire route script (``trials/held-wire/held_route.py``) on w6's swapped database with only the wires
      of ``net15569`` taken out, 8 threads, two rounds of 20 passes; DRC is the violations after round 2.
+(46) ``make tile-views`` (8 threads, 85 minutes) and ``signoff run signoff/tsc_tile.toml -j 8`` (20 minutes) on a
+     new machine with an empty build folder; hold at FF. Excerpt: ``rb1.tile.signoff.txt``. See
+     ``2026-12-29-rebuild.rst``.
+(47) ``make top-views`` in the build folder on 14 threads after the tile's views; hold at FF, on each stage's own
+     estimate. The session landed during the detailed route. Excerpt: ``rb1.top.grt-g1.txt``.
+(48) ``runs/trials/grt-g1.sh`` on rb1's ``4_2_balance.odb``, 6 threads on cores 9 to 14 (2,651 s, then 1,415 s
+     for ``5_1_fix``); hold at FF.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
@@ -231,4 +244,6 @@ Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-28-top-leaf-clusters.rst`` (compact clock leaves, hold on the global routes, run w3 to sign-off),
 ``2026-12-29-top-tie-and-hold.rst`` (the scan flush's race, tie cells for each tile and hold after setup, run w4),
 ``2026-12-29-top-swaps.rst`` (threshold swaps that reach every register, margins in the clock steps, the held-wire ECO
-once more, runs w5, w5h and w6).
+once more, runs w5, w5h and w6),
+``2026-12-29-rebuild.rst`` (both levels built again on a new machine, run rb1, the hold repair of the global route
+stage on written-out routes, trial g1, and the top's LEF cut to the L).
