@@ -6,22 +6,22 @@ not use. They are not run by the flow, by ``make`` or by CI, and are kept as
 they last ran. Each runs at the commit given here, from the project's root,
 with the build folder of its run; the record named holds its result.
 
-==========================  ========================  =========  ==========================================
-File                        Run                       Commit     Record
-==========================  ========================  =========  ==========================================
-``top-c4-sram-leaf.patch``  top-c4                    aa8de8a    ``2026-12-28-clean-rebuild.rst``
-                                                      (applied
-                                                      to it)
-``top-x1.tcl``              top-x1                    f11a7a7    ``2026-12-27-top-threshold-swaps.rst``
-``top-h5-round5.sh``        top-h5                    4840cc8    ``2026-12-27-top-held-wire-eco.rst``
-``top-h5-round8.sh``,       top-h5                    e74745d    ``2026-12-27-top-held-wire-eco.rst``
+============================  ========================  =========  ==========================================
+File                          Run                       Commit     Record
+============================  ========================  =========  ==========================================
+``top-c4-sram-leaf.patch``    top-c4                    aa8de8a    ``2026-12-28-clean-rebuild.rst``
+                                                        (applied
+                                                        to it)
+``top-x1.tcl``                top-x1                    f11a7a7    ``2026-12-27-top-threshold-swaps.rst``
+``top-h5-round5.sh``          top-h5                    4840cc8    ``2026-12-27-top-held-wire-eco.rst``
+``top-h5-round8.sh``,         top-h5                    e74745d    ``2026-12-27-top-held-wire-eco.rst``
 ``top-h5-window.py``
-``held-wire/``              w5h (the held-wire ECO),  b5fc60f    ``2026-12-29-top-swaps.rst``
-                            w6r (``held_route.py``
-                            alone)
-``grt-g1.sh``,              g1                        5b66d02    ``2026-12-29-rebuild.rst``
+``held-wire/``                w5h (the held-wire ECO),  b5fc60f    ``2026-12-29-top-swaps.rst``
+                              w6r (``held_route.py``
+                              alone)
+``grt-g1.sh``,                g1                        5b66d02    ``2026-12-29-rebuild.rst``
 ``grt-g1-global_route.tcl``
-==========================  ========================  =========  ==========================================
+============================  ========================  =========  ==========================================
 
 ``held-wire/README.rst`` says how those scripts are set up to run.
 ``grt-g1-global_route.tcl`` is ``flow/common/global_route.tcl`` of 5b66d02
