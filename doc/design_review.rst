@@ -90,7 +90,8 @@ First review
        header late until the gap, and a full FIFO stays full.
      - serious
      - No record for gap crossings, so the FIFO drains there; the bound is
-       stated for ``out_ready`` high since reset or the last gap; a crossing
+       stated for ``out_ready`` high since reset, or since the start of the
+       last abort gap that ran to crossing 3563; a crossing
        with no free slot is dropped whole and counted.
      - ``stalls``: a short stall, and ``out_ready`` low until the FIFO is full,
        with drop counts and recovery after the gap
@@ -103,7 +104,9 @@ First review
      - A reset in mid-record leaves a short record that a receiver joins to
        the next one.
      - moderate
-     - A fixed marker in the header; the receiver is reset with the block.
+     - The receiver is reset with the block; one that was not finds the next
+       header after the next ``out_last`` (the header's fixed marker can also
+       stand in a region word).
      - ``resets``: reset at each word position of a record
    * - R12
      - The tile outline had no margin at 0.12 um2 a cell, and the platform bars

@@ -54,9 +54,10 @@ Crossing and orbit numbers
 --------------------------
 
 After reset the unit is not synchronized. It takes no tower and no packet and
-makes no record until the first ``tower0_start`` with ``tower0_orbit``. That
-crossing is crossing 0 of orbit 0. From then on every start that the unit takes
-gives the next crossing number:
+makes no record until the first ``tower0_start`` with ``tower0_orbit``. Phase
+errors are counted from the cycle after that start. That crossing is crossing 0
+of orbit 0. From then on every start that the unit takes gives the next
+crossing number:
 
 * A start with ``tower0_orbit`` begins crossing 0 and adds one to the orbit
   number (except the very first, which is orbit 0).
@@ -170,7 +171,8 @@ Bits         Field               Meaning
 [255:224]    marker              32'h7C5A_E1B3
 ===========  ==================  ==========================================================
 
-The three counts saturate at 255, and each adds at most one per cycle. The
+The three counts saturate at 255. ``phase_errors`` and ``packet_errors`` add at
+most one per cycle, and ``dropped`` adds one for every crossing lost. The
 header of crossing N takes every event whose cause was at the pins in or
 before N's phase-27 cycle and after the previous header's phase-27 cycle, and
 the count then starts again from zero. The cause of each event is at these
@@ -203,15 +205,17 @@ Once ``out_valid`` is high, it and ``out_data`` and ``out_last`` hold until the
 transfer. ``out_last`` is high with word 27 of every record. Records follow each
 other in crossing order, with no other words between them.
 
-Latency. While ``out_ready`` has been high since reset or since the end of the
-last abort gap, the header of a crossing is on ``out_data`` with ``out_valid``
-high at most 40 cycles after the crossing's phase-27 cycle at the pins. A stall
-(``out_ready`` low) inside an orbit delays every later header by up to its length
-until the next gap, in which no record is made and the FIFO drains.
+Latency. While ``out_ready`` has been high since reset, or since the start of
+the last abort gap that ran to crossing 3563, the header of a crossing is on
+``out_data`` with ``out_valid`` high at most 40 cycles after the crossing's
+phase-27 cycle at the pins. A stall (``out_ready`` low) inside an orbit delays
+every later header by up to its length until the next gap, in which no record
+is made and the FIFO drains while ``out_ready`` is high.
 
-FIFO. The unit holds four records. A crossing that finds no free record slot
-when its first cycle of records reaches the packer is dropped whole, and
-counted in the next header. A record is never sent part-written.
+FIFO. The unit holds four records. A crossing that finds all four record slots
+held 10 cycles after its start at the pins is dropped whole, and counted in the
+next header. A slot is free again from the cycle after its word 27 is
+transferred. A record is never sent part-written.
 
 Configuration packets
 ---------------------
@@ -242,19 +246,20 @@ Bits         Meaning
 * Type 3, arm: the shadow set and settings become active at the next orbit
   start.
 
-A header word with another start code, another type, or a word number above 27
-is malformed: it counts as one packet error and the decoder takes the next
-valid word as a header.
+A header word with another start code, another type, or in type 1 a word
+number above 27, is malformed: it counts as one packet error and the decoder
+takes the next valid word as a header.
 
 Window. A packet is accepted when its header word arrives in crossings 3446 to
-3562, after the gap's bank copy has finished, and its last word arrives by the
-end of crossing 3562. The window closes at the first start after crossing 3562
-began, whatever that start's number, or at an earlier start of crossing 0. A
-packet that is unfinished when the window closes is dropped then. Any other
-packet outside the window is parsed as usual and dropped when its last word
-arrives, or at the next start of crossing 0 if it is still unfinished. Each
-dropped packet counts one packet error. A dropped packet is never completed in
-a later gap.
+3562, after the gap's bank copy has finished (before the first swap, from the
+start of crossing 3446), and its last word arrives by the end of crossing 3562.
+The window closes at the first start after crossing 3562 began, whatever that
+start's number, or at an earlier start of crossing 0. A packet that is
+unfinished when the window closes is dropped then, and a word in the cycle of
+that start is read as a header. Any other packet outside the window is parsed
+as usual and dropped when its last word arrives, or at the next start of
+crossing 0 if it is still unfinished. Each dropped packet counts one packet
+error. A dropped packet is never completed in a later gap.
 
 Written bits and arming. From reset until the first swap, the unit tracks which
 of the 224 calibration words and whether the settings have been written. An arm
@@ -304,14 +309,16 @@ taken from the third rising edge after the one at which ``rst_n`` is first
 sampled high.
 
 A reset in the middle of a record cuts the record short. The receiver must be
-reset with the unit. The header marker lets a receiver that was not reset find
-the start of the next record.
+reset with the unit. A receiver that was not reset finds the next header in the
+word after the next ``out_last``. A region word can hold the marker's 32 bits, so
+the marker alone does not find a header.
 
 Tile ports (``tsc_tile``)
 -------------------------
 
 The tile is hardened once and placed eight times. Every port is registered
-inside the tile next to its pin. ``rst_n`` of the tile is synchronous.
+inside the tile next to its pin. ``rst_n`` of the tile is synchronous. A
+``tw_start`` sampled at the first edge that samples ``rst_n`` high is taken.
 
 ===================  =====  =====  ===============================================================
 Port                 Dir    Width  Meaning
@@ -343,6 +350,9 @@ Port                 Dir    Width  Meaning
 ``lead_data``        out    23     Leader {index[10:0], et[11:0]}, zero for an empty position
 ===================  =====  =====  ===============================================================
 
+``rec_data`` is zero above record ``rec_count`` - 1. While ``rec_valid`` is low,
+``rec_count`` and ``rec_data`` keep their last values, zero after a reset.
+
 Tile timing. A tower word at the ``tw_`` pins in cycle P takes its calibration
 word from ``coef_data`` and its settings from ``cfg_`` in cycle P+2.
 ``rec_``, ``sum_`` and ``lead_`` follow their inputs by fixed numbers of cycles,
@@ -354,6 +364,7 @@ Tile behaviour. ``tw_start`` begins a crossing at phase 0. A start at phase 1 to
 sums and records already sent are left to the top to discard. After phase 27
 the tile waits for the next start. In every cycle of a crossing the tile sends
 one ``rec_`` word, with ``rec_first`` in cycle 0, and after every second cycle one
-region sum. After phase 27 it sends exactly ``LEADERS_K`` leaders, highest first.
+region sum. After phase 27 it sends exactly ``LEADERS_K`` leaders, highest first,
+in consecutive cycles.
 With ``cfg_calibrated`` low no tower passes and no output bit is unknown, whatever
 ``coef_data`` holds.

@@ -170,11 +170,11 @@ read output, for the copy.
 
 Copy. With t0 the cycle in which crossing 3444 starts at the pins, the copy
 reads word 0 of the active set at t0+2 and writes it to the shadow set at t0+3,
-and so on, alternating, until the last write at t0+57. Packet headers that
-arrive at the pins from t0 to t0+55 are dropped as outside the window. At the
-normal pace crossing 3446 starts at t0+56, so only a test that fast-forwards
-through the gap can meet this hold. A start of crossing 0 stops a running copy
-in the next cycle.
+and so on, alternating, until the last write at t0+57. After the first swap,
+packet headers that arrive at the pins from t0 to t0+55 are dropped as outside
+the window. At the normal pace crossing 3446 starts at t0+56, so only a test
+that fast-forwards through the gap can meet this hold. A start of crossing 0
+stops a running copy in the next cycle.
 
 Packet writes. A calibration word is written to its bank two cycles after
 its last word was at the pins. The written bits (224 words and the settings)
@@ -383,11 +383,13 @@ interface, in every run.
      - Runs
    * - Header at most 37 cycles (the RTL's bound) and 40 cycles (the
        interface's) after its crossing's phase 27, while ``out_ready`` has
-       been high since reset or the last gap
+       been high since reset, or since the start of the last abort gap that
+       ran to crossing 3563
      - Assertions at the pins
      - All
    * - Header at most 40 cycles plus the cycles of ``out_ready`` low since the
-       last gap after its crossing's phase 27
+       start of the last abort gap that ran to crossing 3563, after its
+       crossing's phase 27
      - Scoreboard
      - All but ``cases``
    * - ``out_valid``, ``out_data`` and ``out_last`` hold until the word is taken
@@ -399,7 +401,8 @@ interface, in every run.
      - All but ``cases``
    * - Records in crossing order; a crossing is missing only when four earlier
        records were still unsent at its start, and never while ``out_ready``
-       has been high since reset or the last gap
+       has been high since reset, or since the start of the last abort gap
+       that ran to crossing 3563
      - Scoreboard, assertion
      - All but ``cases``
 

@@ -93,17 +93,21 @@ module tsc_top_assertions (
   // Header latency.
   // Transaction: every physics crossing that ends at the pins is followed by
   // its record's header within 40 cycles, as long as the receiver has been
-  // ready since reset or since the last abort gap.
+  // ready since reset, or since the start of the last abort gap that ran to
+  // crossing 3563.
   // Refinement: a crossing ends in the cycle of its phase 27 at the pins, a
   // header arrives in the first cycle in which it is on out_data with
   // out_valid high, and the bound becomes a per-crossing age counter. Only
-  // crossings that end while the receiver has been ready since reset or the
-  // last gap are held to it, since after a stall a record may be dropped.
+  // crossings that end while the receiver has been ready since reset, or since
+  // the start of crossing 3444 of a gap that crossing 0 then followed after
+  // crossing 3563, are held to it, since after a stall a record may be dropped
+  // and a backlog left at the end of a gap drains only in the next one.
   bit          synced = 0;
   bit          running = 0;
   int          phase = 0;
   int          crossing = 0;
   bit          ready_since_gap = 0;
+  bit          ready_since_gap_start = 0;
   bit          header_noted = 0;
   int          pending_crossing [$];
   longint      pending_end [$];
@@ -135,6 +139,7 @@ module tsc_top_assertions (
       synced = 0;
       running = 0;
       ready_since_gap = 0;
+      ready_since_gap_start = 0;
       if (low_run >= RESET_CYCLES) begin
         checking = 1;
         header_noted = 0;
@@ -148,8 +153,10 @@ module tsc_top_assertions (
       low_run = 0;
       if (high_run == 0)
         ready_since_gap = 1;
-      if (!out_ready)
+      if (!out_ready) begin
         ready_since_gap = 0;
+        ready_since_gap_start = 0;
+      end
 
       // header arrival
       if (checking && out_valid && word_index == 0 && !header_noted) begin
@@ -181,10 +188,12 @@ module tsc_top_assertions (
         if (tower0_start && (synced || tower0_orbit)) begin
           if (!synced || tower0_orbit || crossing == LAST_CROSSING) begin
             if (synced && crossing == LAST_CROSSING)
-              ready_since_gap = out_ready;
+              ready_since_gap |= ready_since_gap_start;
             crossing = 0;
           end else
             crossing++;
+          if (crossing == LAST_PHYSICS + 1)
+            ready_since_gap_start = out_ready;
           synced = 1;
           running = 1;
           phase = 0;

@@ -427,7 +427,11 @@ module tsc_top_scoreboard (
   bit checking = 0;
   int low_run = 0;
   int high_run = 0;
+  // Cycles of out_ready low that a header's bound allows: since reset, or
+  // since the start of crossing 3444 of the last gap that ran to crossing
+  // 3563 (stall_cycles_gap counts from that start until crossing 0 follows).
   int stall_cycles = 0;
+  int stall_cycles_gap = 0;
 
   // crossing sequencer
   bit          synced;
@@ -775,7 +779,9 @@ module tsc_top_scoreboard (
         end
 
         if (number == 0 && previous == LAST_CROSSING)
-          stall_cycles = 0;
+          stall_cycles = stall_cycles_gap;
+        if (number == LAST_PHYSICS + 1)
+          stall_cycles_gap = out_ready ? 0 : 1;
         edge_forwarded = number <= LAST_PHYSICS;
         edge_cut = running && phase <= 26 && previous <= LAST_PHYSICS && number > LAST_PHYSICS;
         begin_crossing(number, dropped_event);
@@ -1014,6 +1020,7 @@ module tsc_top_scoreboard (
         high_run = 0;
         reset_model();
         stall_cycles = 0;
+        stall_cycles_gap = 0;
         if (low_run == RESET_CYCLES) begin
           if (checking)
             cut_record();
@@ -1021,8 +1028,10 @@ module tsc_top_scoreboard (
         end
       end else begin
         low_run = 0;
-        if (!out_ready)
+        if (!out_ready) begin
           stall_cycles++;
+          stall_cycles_gap++;
+        end
         if (high_run >= 3)
           step_model();
         else
