@@ -192,7 +192,7 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_balance.odb flow/common/global_route.
     $(TOP_CORNERS)
 	$(call top_stage,5_1_grt,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) GRT_SETUP_AFTER_HOLD=1 \
 	  GRT_ELECTRICAL_MARGIN=$(TOP_GRT_ELECTRICAL_MARGIN) GRT_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) \
-	  GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) GRT_ENDPOINT_HOLD=1 ECO_DELAY_CELLS_BESIDE=1 \
+	  GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) GRT_ENDPOINT_HOLD=1 GRT_HOLD_ON_ROUTES=1 ECO_DELAY_CELLS_BESIDE=1 \
 	  REPORT=$(TOP_BUILD)/reports/5_1_grt.rpt $(TOP_OPENROAD) flow/common/global_route.tcl)
 
 # Tie cells for each tile, hold again after the global route stage's last setup

@@ -41,28 +41,56 @@ set_case_analysis 0 $enable
 set setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 15}]
 set hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN)] ? $::env(GRT_HOLD_MARGIN) : 10}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-# Hold is repaired on these routes' parasitics, and only the changed nets are
-# routed again. On the top, hold repair on the placement estimate followed by a
-# second route of the whole level (run w2) lost the setup met here: +30.8 ps
-# after the repair, -195.4 ps on the second route. With the repair on the
-# routes' parasitics the top's stage took 62 minutes on 8 threads (trial G1),
-# and the incremental route after it, which had once crashed in detailed
-# placement on an earlier top (signal 11 in addDirtyNet), ran through.
-repair_hold $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
-check_placement -verbose
-
-# Delay cells ahead of macro pins that the hold repair left short
-if {[info exists ::env(GRT_ENDPOINT_HOLD)]} {
-  estimate_parasitics -global_routing
-  source [file dirname [info script]]/endpoint_hold.tcl
-  puts "delay cells ahead of macro pins: [repair_endpoint_hold [ord::get_db_block] $hold_margin 8]"
+# Hold
+# Without GRT_HOLD_ON_ROUTES, hold is repaired on the routes' parasitics and
+# only the changed nets are routed again; delay cells ahead of macro pins
+# follow in a second incremental route. With GRT_HOLD_ON_ROUTES=1 (the top),
+# the repair reads every net that it does not change from the global routes,
+# written out and read back, estimates the nets that it changes from their
+# placement, and runs inside one incremental route opened ahead of it, as
+# flow/tsc_top/grt_fix.tcl does: on the routes' own parasitics each of its
+# passes legalised the whole top and routed it again.
+if {[info exists ::env(GRT_HOLD_ON_ROUTES)] && $::env(GRT_HOLD_ON_ROUTES)} {
+  set routes_spef $build_dir/5_1_grt_routes.spef
+  estimate_parasitics -global_routing -spef_file $routes_spef
+  set written [lsort [glob -nocomplain [file rootname $routes_spef]*.spef]]
+  if {![llength $written]} {
+    error "the global routes' parasitics were not written to $routes_spef"
+  }
+  puts "global routes' parasitics: $written"
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set file [lsearch -inline $written *$corner*]
+    read_spef -corner $corner [expr {$file eq "" ? [lindex $written 0] : $file}]
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  global_route -start_incremental
+  repair_hold $hold_margin
+  if {[info exists ::env(GRT_ENDPOINT_HOLD)]} {
+    source [file dirname [info script]]/endpoint_hold.tcl
+    puts "delay cells ahead of macro pins: [repair_endpoint_hold [ord::get_db_block] $hold_margin 8]"
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+  check_placement -verbose
+} else {
+  repair_hold $hold_margin
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_endpoints.rpt
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
   check_placement -verbose
+
+  # Delay cells ahead of macro pins that the hold repair left short
+  if {[info exists ::env(GRT_ENDPOINT_HOLD)]} {
+    estimate_parasitics -global_routing
+    source [file dirname [info script]]/endpoint_hold.tcl
+    puts "delay cells ahead of macro pins: [repair_endpoint_hold [ord::get_db_block] $hold_margin 8]"
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_endpoints.rpt
+    check_placement -verbose
+  }
 }
 
 # Setup again on the routes of the hold cells

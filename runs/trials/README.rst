@@ -26,4 +26,6 @@ File                          Run                       Commit     Record
 ``held-wire/README.rst`` says how those scripts are set up to run.
 ``grt-g1-global_route.tcl`` is ``flow/common/global_route.tcl`` of 5b66d02
 with its hold repair done as in ``flow/tsc_top/grt_fix.tcl``, kept whole as it
-ran, so it repeats most of both files.
+ran, so it repeats most of both files. The flow has done the top's hold
+repair this way since trial g1 (``GRT_HOLD_ON_ROUTES=1`` in ``flow/top.mk``);
+the trial's two scripts stay as they ran.
