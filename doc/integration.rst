@@ -12,12 +12,13 @@ Every figure here comes from run clean-3, the clean rebuild, unless another
 run is named. Since then the clock pin has moved to the west edge at
 y = 187.0 um (the floorplan document's Clock tree section), and the tile's views
 carry an input slew limit of 150 ps; the pin table below is clean-3's, and the
-clock figures are run w6's. The top is not signed off. Run w6, the committed
-flow's latest top, passes every sign-off check but electrical, where one pin
-(``place15567/A``) is 7.1 ps over the 320 ps slew limit at SS, and flat
-timing across the levels fails; the reasons are in ``signoff/pending`` and
-the run's record. The views in ``build/handoff`` are those of the last top
-built; on the machine of run rb1 none has been built yet.
+clock figures are run w6's. The top is not signed off. Run rb2, the committed
+flow's latest top, passes every sign-off check but electrical, where two pins
+of one clock net (``clkbuf_split_92/A``, ``clkbuf_split_88/A``) are up to 1.6
+ps over the 320 ps slew limit at FF, and flat timing across the levels fails
+setup at SS by 7.8 ps; the reasons are in ``signoff/pending`` and the run's
+record. The views in ``build/handoff`` are those of the last top built, run
+rb2's.
 
 Outline
 -------
@@ -60,9 +61,8 @@ obstructions cover the L on M1 to M9). The kit's technology LEF defines no
 one, so the L is not drawn on ``OVERLAP``. A chip placer that keeps macros
 apart by their ``SIZE`` alone still sees the whole box: placing the
 board-link controller in the quarter needs a placer, or a placement by hand,
-that reads the obstructions. The cut and the check ran on the abstract of run
-rb1's floorplan database, whose box and quarter are the final layout's; no
-final database's LEF has been written with them yet (``runs/2026-12-29-rebuild.rst``).
+that reads the obstructions. On run rb2 the check passed in the view stage
+and again in ``make handoff`` on the handed-off LEF of the final database.
 
 Pins
 ----
@@ -271,7 +271,7 @@ clean-3 left it, with the list that the chip expects.
 Expected                        Handed off                State
 ==============================  ========================  ===================================================
 GDS                             ``tsc_top.gds``           Tiles merged in, SRAMs as empty cells
-LEF                             ``tsc_top.lef``           Blocks the whole box, northeast quarter included
+LEF                             ``tsc_top.lef``           Obstructions cut to the L; northeast quarter free
 Liberty at SS, TT and FF        ``tsc_top_slow.lib``,     Each written in a session of its own corner from
                                 ``_typical``, ``_fast``   the ``func`` SDC without ``set_driving_cell``;
                                                           no ``shift`` view

@@ -108,6 +108,15 @@ rb1      5b66d02      top      global rt.  -14.1     -33.1    -35.3  0         n
 rb1      5b66d02      top      GRT fix     -18.7     -152.9   -4.9   n/a       n/a  78,583.7    detailed route running (47)
 g1       scratch      top      global rt.  +25.6     0        -35.0  0         n/a  78,491.9    hold on written-out routes (48)
 g1       scratch      top      GRT fix     -14.7     -53.9    +7.2   n/a       n/a  78,588.2    5_1_fix on g1's routes (48)
+rb2      3f97a19      tile     signoff     +10.2     0        +10.1  0         0    3,672.1     SIGNOFF PASS, rb1's layout (49)
+rb2      3f97a19      top      CTS         -0.3      -0.3     +1.7   n/a       n/a  78,054.6    as rb1 (50)
+rb2      3f97a19      top      global rt.  +15.5     0        -35.1  0         n/a  78,516.0    g1's hold repair, 1,709 s (50)
+rb2      3f97a19      top      GRT fix     -17.0     -99.1    +1.2   n/a       n/a  78,589.4    (50)
+rb2      3f97a19      top      routed      -75.5     -3,901   -5.7   0         0    78,589.4    extracted (50)
+rb2      3f97a19      top      vt swaps    +5.1      0        +3.4   0         0    78,589.4    extracted (50)
+rb2      3f97a19      top      signoff     +5.1      0        +3.6   0         0    78,589.4    FAIL: slew, 2 pins FF; --record (51)
+rb2      3f97a19      top      flat        -7.8      -93.2    +5.9   n/a       n/a  n/a         own check; port registers at SS (51)
+e1       scratch      top      swaps       -20.4     -92.9    -1.7   n/a       n/a  n/a         clock net's slew; not kept (52)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -225,6 +234,17 @@ g1       scratch      top      GRT fix     -14.7     -53.9    +7.2   n/a       n
      estimate. The session landed during the detailed route. Excerpt: ``rb1.top.grt-g1.txt``.
 (48) ``runs/trials/grt-g1.sh`` on rb1's ``4_2_balance.odb``, 6 threads on cores 9 to 14 (2,651 s, then 1,415 s
      for ``5_1_fix``); hold at FF.
+(49) ``make tile-views`` (8 threads, 37 minutes) and ``signoff run signoff/tsc_tile.toml -j 7`` (576 s) on another
+     new machine with an empty build folder; hold at FF. Excerpts: ``rb2.tile.signoff.txt``,
+     ``rb2.tile.own-checks.txt``. See ``2026-12-30-rebuild-g1.rst``.
+(50) ``make top-views`` (14 threads, 2 hours 57 minutes) after the tile's views; hold at FF, on each stage's own
+     estimate or extraction.
+(51) ``signoff run ... --record`` (``-j 8``, 53 minutes) with the pending row of 3f97a19, whose SS slew items no
+     longer failed; ``make flat-timing`` (one core, 21 minutes). Excerpts: ``rb2.top.signoff-record.txt``,
+     ``rb2.flat_timing.txt``.
+(52) ``runs/trials/clock-slew-e1.tcl`` on rb2's ``6_final.odb``, 4 threads: flavour swaps on one clock net;
+     figures after the second swap (driver in SLVT, then one load in RVT), the first with no slew violation,
+     worst over both corners.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
@@ -246,4 +266,6 @@ Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-29-top-swaps.rst`` (threshold swaps that reach every register, margins in the clock steps, the held-wire ECO
 once more, runs w5, w5h and w6),
 ``2026-12-29-rebuild.rst`` (both levels built again on a new machine, run rb1, the hold repair of the global route
-stage on written-out routes, trial g1, and the top's LEF cut to the L).
+stage on written-out routes, trial g1, and the top's LEF cut to the L),
+``2026-12-30-rebuild-g1.rst`` (both levels built again with trial g1's hold repair in the flow, run rb2 to sign-off,
+the clock net over the slew limit at FF and trial e1, the bench's latency checks on bad inputs).

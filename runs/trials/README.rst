@@ -21,6 +21,7 @@ File                          Run                       Commit     Record
                               alone)
 ``grt-g1.sh``,                g1                        5b66d02    ``2026-12-29-rebuild.rst``
 ``grt-g1-global_route.tcl``
+``clock-slew-e1.tcl``         e1                        3f97a19    ``2026-12-30-rebuild-g1.rst``
 ============================  ========================  =========  ==========================================
 
 ``held-wire/README.rst`` says how those scripts are set up to run.

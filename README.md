@@ -11,71 +11,74 @@ SRAM macros: eight calibration banks and four FIFO register files.
 ![Routed top](doc/images/tsc_top_routed.png)
 
 *The routed top, 344.7 x 507.1 um, drawn by `scripts/clock_tree_picture.py`
-from run w4's detailed route, which runs w5 and w6 keep wire for wire: the SRAM
-banks (dark grey) beside the tiles (light grey) in two legs, the FIFO macros by
-the south edge, the top's standard cells (blue-grey), the clock port and tile
-branch (red), the register tree (black), clock gate copies (blue), leaf buffers
-(green) and balance buffers (orange); tree lines run straight from driver to
-load. The northeast quarter is left out.*
+from run rb2's final database: the SRAM banks (dark grey) beside the tiles
+(light grey) in two legs, the FIFO macros by the south edge, the top's standard
+cells (blue-grey), the clock port and tile branch (red), the register tree
+(black), clock gate copies (blue), leaf buffers (green) and balance buffers
+(orange); tree lines run straight from driver to load. The northeast quarter
+is left out.*
 
 ## Results
 
-The build folder of the runs below w6 is gone: this session began on a new
-machine and built both levels again from the committed files (run rb1, commit
-`5b66d02`). The tile is signed off again there (SIGNOFF PASS, rb1). **The top
-is not signed off.** Its last sign-off is run w6's (previous machine, flow of
-`b5fc60f`: w4's detailed route, then the threshold swaps): SIGNOFF OPEN, 28
-checks pass, slack among them, and electrical is open on one pin, 7.1 ps over
-the slew limit at SS (`runs/excerpts/w6.top.signoff-record.txt`, figures in
-`runs/signoff.csv`); flat timing across the levels fails. Rb1's top reached
-the detailed route, which had not ended when this session landed, and is not
-w6's layout again (`runs/2026-12-29-rebuild.rst`).
+Both levels were built from an empty build folder at commit `3f97a19` (run
+rb2, `runs/2026-12-30-rebuild-g1.rst`). The tile is signed off (SIGNOFF PASS).
+**The top is not signed off.** Its sign-off run at `3f97a19` passed every
+check but electrical, which failed on two pins 0.2 and 1.6 ps over the 320 ps
+slew limit at FF, both on one clock net, and on the pending row of the slew at
+SS, under which nothing failed any more (SIGNOFF FAIL). That row is now
+replaced by one keyed to the two FF items alone, with their figures and cause
+(`signoff/pending`); an electrical-only run with it reads the check as open
+(`runs/excerpts/rb2.top.signoff-electrical.txt`), so with the other 28 checks
+the top stands at SIGNOFF OPEN.
+Flat timing across the levels fails setup at SS by 7.8 ps. Excerpts:
+`runs/excerpts/rb2.top.signoff-record.txt`, `runs/excerpts/rb2.flat_timing.txt`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 891 ps at SS, setup and hold >= 0 | setup +10.2 ps SS, hold +10.1 ps FF (signoff) | rb1 |
-| Clock, top | 891 ps at SS, setup and hold >= 0 | setup +5.7 ps SS, hold +4.7 ps FF, +13.1 ps SS (signoff) | w6 |
-| Slew, top | at most 320 ps | 1 pin at 327.1 ps SS (`place15567/A`); none at TT and FF (signoff) | w6 |
-| Flat timing | slack >= 0 across the levels | setup -17.6 ps SS at port paths, hold -0.6 ps FF inside tile 3 (`make flat-timing`) | w6 |
+| Clock, tile | 891 ps at SS, setup and hold >= 0 | setup +10.2 ps SS, hold +10.1 ps FF (signoff) | rb2 |
+| Clock, top | 891 ps at SS, setup and hold >= 0 | setup +5.1 ps SS, hold +3.6 ps, worst corner (signoff) | rb2 |
+| Slew, top | at most 320 ps | 2 pins at FF: 321.6 ps (`clkbuf_split_92/A`), 320.2 ps (`clkbuf_split_88/A`); none at SS and TT (signoff) | rb2 |
+| Flat timing | slack >= 0 across the levels | setup -7.8 ps SS (TNS -93.2), hold +5.9 ps FF (`make flat-timing`) | rb2 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
 | Header latency | at most 40 cycles | 36 cycles worst | bench `workload` |
-| Outline | tile at most 6,810 um2, top at most 180,000 um2 | tile 6,802 um2, top 174,800 um2 | rb1, w6 |
-| Top LEF | the L outline, quarter free | obstructions cut to the L and checked in the view stage and `make handoff`; run on rb1's floorplan abstract only, no final LEF on this machine | rb1 |
-| SLVT share | at most 35% at each level | tile 14.3%, top 9.9% | tile-r2, w6 |
-| Static IR drop | 1% tile, 2% top | tile 0.44%, top 1.08% VDD and 1.25% VSS (signoff ir) | tile-s1, w6 |
-| Clock pins | slew at TT at most 60 ps, port registers within 44.55 ps | tile pass; top pass (signoff clocks) | rb1, w6 |
+| Outline | tile at most 6,810 um2, top at most 180,000 um2 | tile 6,802 um2, top 174,800 um2 | rb2 |
+| Top LEF | the L outline, quarter free | obstructions cut to the L; the check passed in the view stage and in `make handoff` on the final database | rb2 |
+| SLVT share | at most 35% at each level | tile 14.3%, top 9.9% | rb2 |
+| Static IR drop | 1% tile, 2% top | tile 0.44% VDD and 0.38% VSS, top 1.07% VDD and 1.25% VSS (signoff ir) | rb2 |
+| Clock pins | slew at TT at most 60 ps, port registers within 44.55 ps | tile pass; top pass (signoff clocks) | rb2 |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 27 of 30 and 19 of 20, the rest proved equivalent or unreachable (`formal/README.rst`) | w2, scratch run at `7e83410` |
-| Coverage | 90% lines and branches | 100% at both levels (signoff) | rb1, w6 |
-| Scan | every chain flushed | tile 4 chains; top 36 of 36 (`make scan-flush-*`, flop outputs delayed 10 ps in the simulation) | rb1, w6 |
+| Coverage | 90% lines and branches | 100% at both levels (signoff) | rb2 |
+| Scan | every chain flushed | tile 4 chains (rb2); top 36 of 36 on run w6, not yet ended on rb2 | rb2, w6 |
 
 ## Closed and open
 
-- Closed: the tile (rb1); on w6, the top's setup and hold at every corner and
-  mode, its clock checks, DRC, LVS, routing, IR and scan flush; the reference
-  model's output timing; the mutant survivors.
-- Open: the top's sign-off on this machine (rb1's top has no detailed route
-  yet); the top's electrical check (one pin on w6, `signoff/pending`, keyed
-  to the slew items at SS alone); flat timing (the tiles' clock branches
-  arrive late, tile 3's by 111 ps at SS on w6); the hand-off target, whose
-  top LEF now must describe the L but which has not run on a final database
-  since that check came in; `make signoff` in one command from an empty
-  folder, which has not run; release 1.0, which follows the closure.
+- Closed: the tile (rb2); on rb2's top, setup and hold at every corner and
+  mode, the clock checks, DRC, LVS, routing, IR, and every other check of the
+  command but electrical; the top LEF cut to the L and checked at hand-off;
+  the reference model's output timing; the mutant survivors; the interface
+  and specification statements of the unit's latency, counts, marker, window,
+  FIFO and tile outputs.
+- Open: the top's electrical check (two pins at FF, `signoff/pending`); flat
+  timing (setup at SS, -7.8 ps); the top's scan flush on rb2, not yet ended; `make signoff` in one command from an empty
+  folder, which has not run as one command (rb2 ran its steps by hand);
+  release 1.0, which follows the closure.
 - Known weaknesses: the copy select register drives every bank's write data
-  (91 loads) through one buffer tree in the channel west of the tiles; tile
-  3's clock chain is routed up to 2.6 times its length in that channel (w6);
-  the top's global route stage took 3 hours 35 minutes on rb1, most of it in
-  hold repair (trial g1 did it in 44 minutes with better figures, not yet in
-  the flow); a chip placer that keeps macros apart by their LEF size alone
-  still sees the top's whole box (`doc/integration.rst`, Outline).
+  (91 loads) through one buffer tree in the channel west of the tiles; the
+  threshold-swap stage leaves clock-network cells alone, so a clock net over
+  the slew limit is not mended by the flow; a chip placer that keeps macros
+  apart by their LEF size alone still sees the top's whole box
+  (`doc/integration.rst`, Outline); no bench run drives the case of the
+  interface's latency rule in which `out_ready` is low across the end of a
+  gap (the checks follow the rule; it is not exercised); the global route
+  stage and `flow/tsc_top/grt_fix.tcl` repeat the same 14 lines that write
+  out and read back the routes' parasitics (found by `duplicates`).
 
 The open sign-off item has its figure and cause in `signoff/pending`; flat
-timing, an own check, has them in the record of runs w5 and w6,
-`runs/2026-12-29-top-swaps.rst`. Every run that decided something has a row in
-`runs/README.rst` and a record beside it. Run w6 was signed off with the
-pending rows of `23d18a0`, whose electrical row covered the whole check.
-Scripts of ECO and clock tree trials that the layout no longer uses stay in
-`runs/trials`, outside the flow and CI; `runs/trials/README.rst` names the
-commit at which each runs.
+timing, an own check, has its figures in `runs/excerpts/rb2.flat_timing.txt`.
+Every run that decided something has a row in `runs/README.rst` and a record
+beside it. Scripts of ECO and clock tree trials that the layout no longer uses
+stay in `runs/trials`, outside the flow and CI; `runs/trials/README.rst` names
+the commit at which each runs.
 
 ## Build
 
@@ -86,13 +89,12 @@ three sizes, columns, SLVT share) and collects the hand-off views in
 `build/handoff` (see `doc/integration.rst`). The top's stages run on 14
 threads pinned to cores 0 to 13 (`TOP_THREADS`, `TOP_CPUS`); its detailed
 route needs about 35 GB of the machine's 47, so nothing large should run
-beside it. Its steps have not run in one command from an empty folder. On run rb1 they
-ran by hand on this machine: the tile's views in 85 minutes (8 threads), its
-sign-off in 20 beside the top's first stages, and the top's stages up to the
-detailed route in about 4 hours 50 minutes, of which the global route stage
-took 3 hours 35 minutes. From earlier records, the detailed route takes about
-100 minutes, the threshold swaps 9, the top's sign-off 50 minutes (`-j 8`)
-and its scan flush an hour on one core and 9.5 GB.
+beside it. Its steps have not run in one command from an empty folder. On run
+rb2 they ran by hand on this machine: the tile's views in 37 minutes (8
+threads), its sign-off in 10 beside the top's first stages, the top's views in
+2 hours 57 minutes (global route stage 28 minutes, detailed route 96), the
+top's sign-off in 53 minutes (`-j 8`), flat timing in 21 minutes; the top's
+scan flush had run for over an hour on one core and not ended when this landed.
 
 ## Test
 
