@@ -100,8 +100,9 @@ top's (34.0 on w6), with 90.3 ps of skew across both levels at SS (170.2 on
 w6); tile 3's registers are the latest, 528.9 ps on average. Excerpt:
 ``excerpts/rb2.flat_timing.txt``.
 
-The top's scan flush (``make scan-flush-top``, one core) started at 05:00 and had
-not ended when this record landed.
+The top's scan flush (``make scan-flush-top``, one core, 4,022 s) passed: all
+36 chains flushed, 12,208 of the top's own scan flops and the tiles' 2,850
+each. Excerpt: ``excerpts/rb2.scan_flush.txt``.
 
 The header-latency checks of the bench on a bad input
 -----------------------------------------------------

@@ -240,8 +240,8 @@ e1       scratch      top      swaps       -20.4     -92.9    -1.7   n/a       n
 (50) ``make top-views`` (14 threads, 2 hours 57 minutes) after the tile's views; hold at FF, on each stage's own
      estimate or extraction.
 (51) ``signoff run ... --record`` (``-j 8``, 53 minutes) with the pending row of 3f97a19, whose SS slew items no
-     longer failed; ``make flat-timing`` (one core, 21 minutes). Excerpts: ``rb2.top.signoff-record.txt``,
-     ``rb2.flat_timing.txt``.
+     longer failed; ``make flat-timing`` (one core, 21 minutes); ``make scan-flush-top`` passed all 36 chains.
+     Excerpts: ``rb2.top.signoff-record.txt``, ``rb2.flat_timing.txt``, ``rb2.scan_flush.txt``.
 (52) ``runs/trials/clock-slew-e1.tcl`` on rb2's ``6_final.odb``, 4 threads: flavour swaps on one clock net;
      figures after the second swap (driver in SLVT, then one load in RVT), the first with no slew violation,
      worst over both corners.

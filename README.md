@@ -48,18 +48,18 @@ Flat timing across the levels fails setup at SS by 7.8 ps. Excerpts:
 | Clock pins | slew at TT at most 60 ps, port registers within 44.55 ps | tile pass; top pass (signoff clocks) | rb2 |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 27 of 30 and 19 of 20, the rest proved equivalent or unreachable (`formal/README.rst`) | w2, scratch run at `7e83410` |
 | Coverage | 90% lines and branches | 100% at both levels (signoff) | rb2 |
-| Scan | every chain flushed | tile 4 chains (rb2); top 36 of 36 on run w6, not yet ended on rb2 | rb2, w6 |
+| Scan | every chain flushed | tile 4 chains; top 36 of 36 (`make scan-flush-*`, flop outputs delayed 10 ps in the simulation) | rb2 |
 
 ## Closed and open
 
 - Closed: the tile (rb2); on rb2's top, setup and hold at every corner and
   mode, the clock checks, DRC, LVS, routing, IR, and every other check of the
-  command but electrical; the top LEF cut to the L and checked at hand-off;
+  command but electrical; its scan flush (36 of 36 chains); the top LEF cut to the L and checked at hand-off;
   the reference model's output timing; the mutant survivors; the interface
   and specification statements of the unit's latency, counts, marker, window,
   FIFO and tile outputs.
 - Open: the top's electrical check (two pins at FF, `signoff/pending`); flat
-  timing (setup at SS, -7.8 ps); the top's scan flush on rb2, not yet ended; `make signoff` in one command from an empty
+  timing (setup at SS, -7.8 ps); `make signoff` in one command from an empty
   folder, which has not run as one command (rb2 ran its steps by hand);
   release 1.0, which follows the closure.
 - Known weaknesses: the copy select register drives every bank's write data
@@ -93,8 +93,8 @@ beside it. Its steps have not run in one command from an empty folder. On run
 rb2 they ran by hand on this machine: the tile's views in 37 minutes (8
 threads), its sign-off in 10 beside the top's first stages, the top's views in
 2 hours 57 minutes (global route stage 28 minutes, detailed route 96), the
-top's sign-off in 53 minutes (`-j 8`), flat timing in 21 minutes; the top's
-scan flush had run for over an hour on one core and not ended when this landed.
+top's sign-off in 53 minutes (`-j 8`), flat timing in 21 minutes and the top's
+scan flush in 67 minutes on one core.
 
 ## Test
 
