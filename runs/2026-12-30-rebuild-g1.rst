@@ -84,8 +84,10 @@ is now keyed to the two FF items, with these figures. With it, ``signoff run
 ... --only electrical`` (its own output folder, 533 s) read the check as open,
 11 of 13 items passed and the two FF items under the row
 (``excerpts/rb2.top.signoff-electrical.txt``): with the full run's other 28
-checks passing, the top stands at SIGNOFF OPEN on electrical alone. No full
-run with the new row has been made.
+checks passing, the top stands at SIGNOFF OPEN on electrical alone. A full
+run with the new row (``-j 5`` on cores 10 to 14, 5,206 s, own output folder)
+confirmed it: SIGNOFF OPEN, 29 checks passed (record among them), electrical
+open (``excerpts/rb2.top.signoff-open.txt``).
 
 Hand-off. ``make handoff`` passed: both levels' views collected, and the
 top's LEF, cut to the L in the view stage, passed ``scripts/lef_outline.py

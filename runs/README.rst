@@ -115,6 +115,7 @@ rb2      3f97a19      top      GRT fix     -17.0     -99.1    +1.2   n/a       n
 rb2      3f97a19      top      routed      -75.5     -3,901   -5.7   0         0    78,589.4    extracted (50)
 rb2      3f97a19      top      vt swaps    +5.1      0        +3.4   0         0    78,589.4    extracted (50)
 rb2      3f97a19      top      signoff     +5.1      0        +3.6   0         0    78,589.4    FAIL: slew, 2 pins FF; --record (51)
+rb2      315773c      top      signoff     +5.1      0        +3.6   0         0    78,589.4    OPEN: electrical (53)
 rb2      3f97a19      top      flat        -7.8      -93.2    +5.9   n/a       n/a  n/a         own check; port registers at SS (51)
 e1       scratch      top      swaps       -20.4     -92.9    -1.7   n/a       n/a  n/a         clock net's slew; not kept (52)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
@@ -245,6 +246,8 @@ e1       scratch      top      swaps       -20.4     -92.9    -1.7   n/a       n
 (52) ``runs/trials/clock-slew-e1.tcl`` on rb2's ``6_final.odb``, 4 threads: flavour swaps on one clock net;
      figures after the second swap (driver in SLVT, then one load in RVT), the first with no slew violation,
      worst over both corners.
+(53) ``signoff run`` (``-j 5``, 87 minutes, own output folder) on rb2's final database with the pending row of
+     315773c, keyed to the two FF slew items; SIGNOFF OPEN, 29 passed. Excerpt: ``rb2.top.signoff-open.txt``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),

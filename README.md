@@ -27,9 +27,9 @@ check but electrical, which failed on two pins 0.2 and 1.6 ps over the 320 ps
 slew limit at FF, both on one clock net, and on the pending row of the slew at
 SS, under which nothing failed any more (SIGNOFF FAIL). That row is now
 replaced by one keyed to the two FF items alone, with their figures and cause
-(`signoff/pending`); an electrical-only run with it reads the check as open
-(`runs/excerpts/rb2.top.signoff-electrical.txt`), so with the other 28 checks
-the top stands at SIGNOFF OPEN.
+(`signoff/pending`). A full sign-off run with it (`-j 5`, 87 minutes) reads
+SIGNOFF OPEN: 29 checks passed, electrical open
+(`runs/excerpts/rb2.top.signoff-open.txt`).
 Flat timing across the levels fails setup at SS by 7.8 ps. Excerpts:
 `runs/excerpts/rb2.top.signoff-record.txt`, `runs/excerpts/rb2.flat_timing.txt`.
 
