@@ -55,7 +55,7 @@ Crossing and orbit numbers
 
 After reset the unit is not synchronized. It takes no tower and no packet and
 makes no record until the first ``tower0_start`` with ``tower0_orbit``. Phase
-errors are counted from the cycle after that start. That crossing is crossing 0
+errors are counted from the cycle of that start. That crossing is crossing 0
 of orbit 0. From then on every start that the unit takes gives the next
 crossing number:
 
