@@ -58,7 +58,8 @@ top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/checks.func.txt $(TOP_B
            $(TOP_BUILD)/reports/3_place.rpt $(TOP_BUILD)/reports/corridor.txt $(TOP_BUILD)/reports/floorplan.txt
 top-check: $(TOP_BUILD)/reports/floorplan.txt
 top-cts: top-place $(TOP_BUILD)/4_cts.odb
-top-route: top-cts $(TOP_BUILD)/4_2_balance.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_1_fix.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/$(TOP_FINAL_FROM).odb
+top-route: top-cts $(TOP_BUILD)/4_2_balance.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_1_fix.odb $(TOP_BUILD)/5_2_route.odb \
+           $(TOP_BUILD)/5_2_tiles.odb $(TOP_BUILD)/$(TOP_FINAL_FROM).odb
 top-final: top-route $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/vt_share.$(TOP_FINAL_FROM).txt
 top-views: top-final $(TOP_BUILD)/tsc_top.lef $(foreach role,slow typical fast,$(TOP_BUILD)/tsc_top_$(role).lib)
 
@@ -226,8 +227,24 @@ define top_vt_stage
 	$(call top_stage,$(1)_report,$(TOP_CORNER_ENV) OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
 	  REPORT=$(TOP_BUILD)/reports/$(1).rpt $(TOP_OPENROAD) flow/common/routed_report.tcl)
 endef
-$(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_VT_INPUTS)
+$(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/5_2_tiles.odb $(TOP_VT_INPUTS)
 	$(call top_vt_stage,5_3_vt)
+
+# Tiles' clock chains by threshold flavour on the routed top, ahead of the threshold
+# swaps: each tile's registers are brought within 2 ps of the top's registers' mean
+# arrival at SS, with the tile's mean clock latency read from its routed database
+# (flow/tsc_top/tile_clock_vt.tcl says why).
+$(TOP_BUILD)/reports/tile_clock.txt: flow/tsc_top/tile_clock.tcl flow/common/asap7.tcl constraints/tsc_tile.func.sdc \
+    $(call top_newer,$(TILE_DIR)/6_final.odb,$(TOP_BUILD)/reports/tile_clock.txt)
+	@test -f $(TILE_DIR)/6_final.odb || { echo "$(TILE_DIR)/6_final.odb is missing: run make tile-views"; exit 1; }
+	$(call top_stage,tile_clock,LEVEL=tsc_tile TOP_LAYER=M6 INPUT=$(TILE_DIR)/6_final.odb \
+	  SDC=constraints/tsc_tile.func.sdc REPORT=$@ $(TOP_OPENROAD) flow/tsc_top/tile_clock.tcl)
+
+$(TOP_BUILD)/5_2_tiles.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/tile_clock.txt flow/tsc_top/tile_clock_vt.tcl \
+    flow/common/vt_swap.tcl $(TOP_CORNERS)
+	$(call top_stage,5_2_tiles,$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
+	  TILE_CLOCK=$(TOP_BUILD)/reports/tile_clock.txt REPORT=$(TOP_BUILD)/reports/5_2_tiles.txt \
+	  $(TOP_OPENROAD) flow/tsc_top/tile_clock_vt.tcl)
 
 # Final database, fill and stream, with the tile's own GDS; the SRAMs have no layout.
 # The final database comes from the threshold swaps (5_3_vt). A held-wire ECO
