@@ -118,6 +118,10 @@ rb2      3f97a19      top      signoff     +5.1      0        +3.6   0         0
 rb2      315773c      top      signoff     +5.1      0        +3.6   0         0    78,589.4    OPEN: electrical (53)
 rb2      3f97a19      top      flat        -7.8      -93.2    +5.9   n/a       n/a  n/a         own check; port registers at SS (51)
 e1       scratch      top      swaps       -20.4     -92.9    -1.7   n/a       n/a  n/a         clock net's slew; not kept (52)
+rb3      2389284      tile     signoff     +11.3     0        +10.3  0         0    3,671.9     SIGNOFF PASS, tile-s1's layout (54)
+rb3      2389284      top      placed      +33.2     0        n/a    n/a       n/a  n/a         flow stopped here this session (54)
+t1       scratch      top      tree        n/a       n/a      n/a    n/a       n/a  n/a         branch nets listed; no split (55)
+t2       scratch      top      tree        n/a       n/a      n/a    n/a       n/a  n/a         5_2_tiles on the tree, 43 swaps (55)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -248,6 +252,11 @@ e1       scratch      top      swaps       -20.4     -92.9    -1.7   n/a       n
      worst over both corners.
 (53) ``signoff run`` (``-j 5``, 87 minutes, own output folder) on rb2's final database with the pending row of
      315773c, keyed to the two FF slew items; SIGNOFF OPEN, 29 passed. Excerpt: ``rb2.top.signoff-open.txt``.
+(54) ``make tile-views`` (8 threads, 86 minutes) and ``make top-place`` (14 threads) from an empty folder on a machine
+     at rb1's speed; the tile's ``signoff run`` on one core (``-j 1``, 6,401 s). Excerpt: ``rb3.tile.signoff.txt``.
+(55) Scratch runs on rb3's placement: the tree stage with ``TREE_ONLY=1`` and a listing of branch nets
+     (``trials/cts-branch-listing.patch``), then ``flow/tsc_top/tile_clock_vt.tcl`` on its tree with the placement
+     estimate (``trials/tile-chains-t2.tcl``). Excerpts: ``rb3.branch-nets.txt``, ``rb3.tile-chains-scratch.txt``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
@@ -271,4 +280,6 @@ once more, runs w5, w5h and w6),
 ``2026-12-29-rebuild.rst`` (both levels built again on a new machine, run rb1, the hold repair of the global route
 stage on written-out routes, trial g1, and the top's LEF cut to the L),
 ``2026-12-30-rebuild-g1.rst`` (both levels built again with trial g1's hold repair in the flow, run rb2 to sign-off,
-the clock net over the slew limit at FF and trial e1, the bench's latency checks on bad inputs).
+the clock net over the slew limit at FF and trial e1, the bench's latency checks on bad inputs),
+``2026-12-30-rebuild-rb3.rst`` (both levels started again, run rb3 to the top's placement, the FF slew net read on
+the tree, and the stage for the tiles' clock chains).

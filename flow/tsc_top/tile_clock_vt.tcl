@@ -141,29 +141,41 @@ proc earliest_offset {tile_mean} {
   }
   return [tcl::mathfunc::min {*}$offsets]
 }
-set offset [earliest_offset $tile_mean]
-set first $offset
-set changed {}
-foreach inst [shared_chain $block] {
-  if {$offset <= $tolerance} break
-  set old [$inst getMaster]
-  set new [vt_neighbour $old 1]
-  if {$new eq ""} continue
-  $inst swapMaster $new
-  set next [earliest_offset $tile_mean]
-  if {abs($next) >= abs($offset)} {
-    $inst swapMaster $old
-    break
+# Swaps the cells' flavours one at a time in a direction (+1 faster, -1 slower),
+# while the offset that the command gives lies beyond the tolerance on that side;
+# a swap that leaves the offset further from zero is undone and ends the walk.
+# Returns the first and last offsets and the swaps kept.
+proc swap_toward {cells direction offset_command tolerance} {
+  set offset [eval $offset_command]
+  set first $offset
+  set changed {}
+  foreach inst $cells {
+    if {$direction > 0 ? $offset <= $tolerance : $offset >= -$tolerance} break
+    set old [$inst getMaster]
+    set new [vt_neighbour $old $direction]
+    if {$new eq ""} continue
+    $inst swapMaster $new
+    set next [eval $offset_command]
+    if {abs($next) >= abs($offset)} {
+      $inst swapMaster $old
+      break
+    }
+    set offset $next
+    lappend changed "[$inst getName] [$new getName]"
   }
-  set offset $next
-  lappend changed "[$inst getName] [$new getName]"
-  incr swaps
+  return [list $first $offset $changed]
 }
-lappend lines [format "shared root: earliest tile %+.1f ps from the top's mean, %+.1f ps after %d swaps" \
-  $first $offset [llength $changed]]
-foreach swap $changed {
-  lappend lines "  $swap"
+proc add_swaps {text changed} {
+  lappend ::lines $text
+  foreach swap $changed {
+    lappend ::lines "  $swap"
+  }
+  incr ::swaps [llength $changed]
 }
+
+lassign [swap_toward [shared_chain $block] 1 [list earliest_offset $tile_mean] $tolerance] first offset changed
+add_swaps [format "shared root: earliest tile %+.1f ps from the top's mean, %+.1f ps after %d swaps" \
+  $first $offset [llength $changed]] $changed
 
 # The root's input shares the clock port's net with the register tree's root, so
 # a swap of the root moves the top's mean a little (0.4 ps on a scratch run on
@@ -171,34 +183,16 @@ foreach swap $changed {
 set mean [top_mean]
 lappend lines [format "top's registers' mean arrival at SS after the shared part %.1f ps" $mean]
 
+proc tile_offset {number tile_mean mean} {
+  return [expr {[tile_pin_arrival $number] + $tile_mean - $mean}]
+}
 for {set number 0} {$number < 8} {incr number} {
   set chain [tile_chain $block $number]
-  set offset [expr {[tile_pin_arrival $number] + $tile_mean - $mean}]
-  set first $offset
-  set changed {}
-  set direction [expr {$offset > $tolerance ? 1 : ($offset < -$tolerance ? -1 : 0)}]
-  if {$direction} {
-    foreach inst $chain {
-      if {$direction > 0 ? $offset <= $tolerance : $offset >= -$tolerance} break
-      set old [$inst getMaster]
-      set new [vt_neighbour $old $direction]
-      if {$new eq ""} continue
-      $inst swapMaster $new
-      set next [expr {[tile_pin_arrival $number] + $tile_mean - $mean}]
-      if {abs($next) >= abs($offset)} {
-        $inst swapMaster $old
-        break
-      }
-      set offset $next
-      lappend changed "[$inst getName] [$new getName]"
-      incr swaps
-    }
-  }
-  lappend lines [format "tile %d: %d chain buffers, registers %+.1f ps from the top's mean, %+.1f ps after %d swaps" \
-    $number [llength $chain] $first $offset [llength $changed]]
-  foreach swap $changed {
-    lappend lines "  $swap"
-  }
+  set offset [tile_offset $number $tile_mean $mean]
+  set direction [expr {$offset > 0 ? 1 : -1}]
+  lassign [swap_toward $chain $direction [list tile_offset $number $tile_mean $mean] $tolerance] first offset changed
+  add_swaps [format "tile %d: %d chain buffers, registers %+.1f ps from the top's mean, %+.1f ps after %d swaps" \
+    $number [llength $chain] $first $offset [llength $changed]] $changed
 }
 # The top's mean does not move any more: no tile's own chain shares a net with the
 # register tree

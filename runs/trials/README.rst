@@ -22,6 +22,10 @@ File                          Run                       Commit     Record
 ``grt-g1.sh``,                g1                        5b66d02    ``2026-12-29-rebuild.rst``
 ``grt-g1-global_route.tcl``
 ``clock-slew-e1.tcl``         e1                        3f97a19    ``2026-12-30-rebuild-g1.rst``
+``cts-branch-listing.patch``  t1 (on rb3's placement)   2389284    ``2026-12-30-rebuild-rb3.rst``
+                                                        (applied
+                                                        to it)
+``tile-chains-t2.tcl``        t2 (on rb3's tree)        bd5c93b    ``2026-12-30-rebuild-rb3.rst``
 ============================  ========================  =========  ==========================================
 
 ``held-wire/README.rst`` says how those scripts are set up to run.

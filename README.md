@@ -33,9 +33,19 @@ SIGNOFF OPEN: 29 checks passed, electrical open
 Flat timing across the levels fails setup at SS by 7.8 ps. Excerpts:
 `runs/excerpts/rb2.top.signoff-record.txt`, `runs/excerpts/rb2.flat_timing.txt`.
 
+The session of run rb3 (`runs/2026-12-30-rebuild-rb3.rst`) rebuilt the tile
+at `2389284` on a new machine: SIGNOFF PASS again, with setup +11.3 ps, hold
++10.3 ps and 3,671.9 um2 (`runs/excerpts/rb3.tile.signoff.txt`), the figures of
+runs tile-r2 and tile-s1 rather than rb2's, from unchanged files. Its top
+reached placement only, so every top figure here is still rb2's at `3f97a19`.
+Since then the top's flow has a new stage, `5_2_tiles` (commit `bd5c93b`),
+that sets the tiles' clock chains by threshold flavour after the detailed
+route, aimed at the flat timing miss; it has run only in scratch on a clock
+tree database, never on a routed top.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 891 ps at SS, setup and hold >= 0 | setup +10.2 ps SS, hold +10.1 ps FF (signoff) | rb2 |
+| Clock, tile | 891 ps at SS, setup and hold >= 0 | setup +10.2 ps SS, hold +10.1 ps FF (signoff); rebuilt: +11.3 and +10.3 ps | rb2; rb3 |
 | Clock, top | 891 ps at SS, setup and hold >= 0 | setup +5.1 ps SS, hold +3.6 ps, worst corner (signoff) | rb2 |
 | Slew, top | at most 320 ps | 2 pins at FF: 321.6 ps (`clkbuf_split_92/A`), 320.2 ps (`clkbuf_split_88/A`); none at SS and TT (signoff) | rb2 |
 | Flat timing | slack >= 0 across the levels | setup -7.8 ps SS (TNS -93.2), hold +5.9 ps FF (`make flat-timing`) | rb2 |
@@ -58,10 +68,16 @@ Flat timing across the levels fails setup at SS by 7.8 ps. Excerpts:
   the reference model's output timing; the mutant survivors; the interface
   and specification statements of the unit's latency, counts, marker, window,
   FIFO and tile outputs.
-- Open: the top's electrical check (two pins at FF, `signoff/pending`); flat
-  timing (setup at SS, -7.8 ps); `make signoff` in one command from an empty
-  folder, which has not run as one command (rb2 ran its steps by hand);
-  release 1.0, which follows the closure.
+- Open: the top's electrical check (two pins at FF, `signoff/pending`); its
+  cause lies in the net's route, not its placement (trial t1 on rb3's tree:
+  the net's farthest load is 114.7 um away, and six nets that reach farther
+  pass), so a split by distance was not put in the flow, and the route has
+  yet to be read on a routed top; flat timing (setup at SS, -7.8 ps), for
+  which the stage `5_2_tiles` is in the flow but has not run on a routed
+  top; the top rebuilt with the flow at HEAD, whose figures are unknown;
+  `make signoff` in one command from an empty folder, which has not run as
+  one command (rb2 and rb3 ran their steps by hand); release 1.0, which
+  follows the closure.
 - Known weaknesses: the copy select register drives every bank's write data
   (91 loads) through one buffer tree in the channel west of the tiles; the
   threshold-swap stage leaves clock-network cells alone, so a clock net over
@@ -71,7 +87,17 @@ Flat timing across the levels fails setup at SS by 7.8 ps. Excerpts:
   interface's latency rule in which `out_ready` is low across the end of a
   gap (the checks follow the rule; it is not exercised); the global route
   stage and `flow/tsc_top/grt_fix.tcl` repeat the same 14 lines that write
-  out and read back the routes' parasitics (found by `duplicates`).
+  out and read back the routes' parasitics (found by `duplicates`); the
+  tile's flow gave two layouts from the same files on machines of this kind
+  (rb1 and rb2 against tile-s1 and rb3), with 1.1 ps of setup between them,
+  and the cause was not looked for; the stage `5_2_tiles` can only speed a
+  tile's chain by its buffers' flavours, about 3 ps a buffer on the tree of
+  trial t2, so a tile with a short chain can stay late; `duplicates` finds
+  the new stage's slack summary repeating `vt_summary` of
+  `flow/common/vt_eco.tcl`, and the tile clock report's copy of the
+  constraints without the driving cell repeating `flow/common/views.tcl`: both
+  older files are inputs of the tile's built stages, so they were not changed
+  to share the code.
 
 The open sign-off item has its figure and cause in `signoff/pending`; flat
 timing, an own check, has its figures in `runs/excerpts/rb2.flat_timing.txt`.
@@ -94,7 +120,8 @@ rb2 they ran by hand on this machine: the tile's views in 37 minutes (8
 threads), its sign-off in 10 beside the top's first stages, the top's views in
 2 hours 57 minutes (global route stage 28 minutes, detailed route 96), the
 top's sign-off in 53 minutes (`-j 8`), flat timing in 21 minutes and the top's
-scan flush in 67 minutes on one core.
+scan flush in 67 minutes on one core. The machine of run rb3 ran at half
+that speed (the tile's views in 86 minutes), about rb1's.
 
 ## Test
 
