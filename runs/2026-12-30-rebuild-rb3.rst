@@ -93,7 +93,15 @@ its flat timing less the top's) would, by an estimate worked by hand from
 those offsets and chain lengths, come down enough to move the mean of all
 registers by about 8 ps, about the 7.8 ps that flat timing
 missed by: the stage may close it, or leave it within a few picoseconds. It
-has not run on a routed top.
+has not run on a routed top. Its two swap loops were then made one
+procedure, and a third run gave the same report to the byte.
+
+``duplicates --change`` found two repeats of older files in the new ones: the
+stage's slack summary repeats ``vt_summary`` of ``flow/common/vt_eco.tcl``, and
+the tile clock report's copy of the constraints without the driving cell
+repeats ``flow/common/views.tcl``. Both older files are inputs of the tile's
+built stages, which a change would make stale, so the repeats are listed in
+the README rather than removed.
 
 What the next session does
 --------------------------
