@@ -103,10 +103,39 @@ repeats ``flow/common/views.tcl``. Both older files are inputs of the tile's
 built stages, which a change would make stale, so the repeats are listed in
 the README rather than removed.
 
+Run rb3: the top's clock tree and global route, after the landing
+-----------------------------------------------------------------
+
+Once the session had landed (CI passed at 95afef8), ``make top-views`` went on
+from rb3's placement at that commit (14 threads on cores 0 to 13): clock tree
+666 s, balance 635 s, global route stage 2,278 s, ``5_1_fix`` 1,051 s. Its
+detailed route was running when the session's time ran out, so nothing after
+``5_1_fix`` exists. Stage reports (hold at FF):
+
+=============================  ===============  ===============  ===============
+Stage report                   Clock tree       Global route     ``5_1_fix``
+=============================  ===============  ===============  ===============
+Setup, SS (WNS / TNS ps)       +10.0 / 0        +24.6 / 0        -20.3 / -231.2
+Hold, FF (WNS / TNS ps)        +0.9 / 0         -31.3 / -118.9   -19.6 / -20.6
+Cell area (um2)                77,943.6         78,371.4         78,454.8
+=============================  ===============  ===============  ===============
+
+The global route had no overflow on any layer. These are not rb2's figures
+(clock tree -0.3 ps, +1.7 ps, 78,054.6 um2; ``5_1_fix`` -17.0 / -99.1 ps and
++1.2 ps): the top is built on rb3's tile views, which differ from rb2's as the
+tile's layouts do. The balance stage found 590 branches from 470.3 to 584.9 ps
+at SS, median 500.5, and added 23 buffers and removed 143. ``5_1_fix`` leaves
+19.6 ps of hold at FF and 20.3 ps of setup at SS for the detailed route and
+the threshold swaps, more hold than rb2 left them; whether the swaps close it
+is not known.
+
 What the next session does
 --------------------------
 
-``make top-views`` from rb3's placement (the CTS stage onward, about five and
-a half hours on this machine), with ``5_2_tiles`` in it for the first time;
-read ``clknet_3_5_0_clk``'s route on the routed database; the top's sign-off,
+``make top-views`` from rb3's ``5_1_fix`` if the build folder is still there,
+else from its placement (the CTS stage onward, about five and a half hours on
+this machine), with ``5_2_tiles`` in it for the first time;
+read the route of whichever clock net is over the slew limit on the routed
+database (rb3's top is not rb2's layout, so it may not be
+``clknet_3_5_0_clk``, or there may be none); the top's sign-off,
 flat timing and scan flush on the result.

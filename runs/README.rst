@@ -119,7 +119,10 @@ rb2      315773c      top      signoff     +5.1      0        +3.6   0         0
 rb2      3f97a19      top      flat        -7.8      -93.2    +5.9   n/a       n/a  n/a         own check; port registers at SS (51)
 e1       scratch      top      swaps       -20.4     -92.9    -1.7   n/a       n/a  n/a         clock net's slew; not kept (52)
 rb3      2389284      tile     signoff     +11.3     0        +10.3  0         0    3,671.9     SIGNOFF PASS, tile-s1's layout (54)
-rb3      2389284      top      placed      +33.2     0        n/a    n/a       n/a  n/a         flow stopped here this session (54)
+rb3      2389284      top      placed      +33.2     0        n/a    n/a       n/a  n/a         on rb3's tile views (54)
+rb3      95afef8      top      CTS         +10.0     0        +0.9   n/a       n/a  77,943.6    placement estimate (56)
+rb3      95afef8      top      global rt.  +24.6     0        -31.3  0         n/a  78,371.4    stage 2,278 s (56)
+rb3      95afef8      top      GRT fix     -20.3     -231.2   -19.6  n/a       n/a  78,454.8    detailed route cut by session end (56)
 t1       scratch      top      tree        n/a       n/a      n/a    n/a       n/a  n/a         branch nets listed; no split (55)
 t2       scratch      top      tree        n/a       n/a      n/a    n/a       n/a  n/a         5_2_tiles on the tree, 43 swaps (55)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
@@ -257,6 +260,8 @@ t2       scratch      top      tree        n/a       n/a      n/a    n/a       n
 (55) Scratch runs on rb3's placement: the tree stage with ``TREE_ONLY=1`` and a listing of branch nets
      (``trials/cts-branch-listing.patch``), then ``flow/tsc_top/tile_clock_vt.tcl`` on its tree with the placement
      estimate (``trials/tile-chains-t2.tcl``). Excerpts: ``rb3.branch-nets.txt``, ``rb3.tile-chains-scratch.txt``.
+(56) ``make top-views`` from rb3's placement (14 threads), started after the session's landing; hold at FF on each
+     stage's own estimate. The session's end stops its detailed route.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),

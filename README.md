@@ -36,8 +36,11 @@ Flat timing across the levels fails setup at SS by 7.8 ps. Excerpts:
 The session of run rb3 (`runs/2026-12-30-rebuild-rb3.rst`) rebuilt the tile
 at `2389284` on a new machine: SIGNOFF PASS again, with setup +11.3 ps, hold
 +10.3 ps and 3,671.9 um2 (`runs/excerpts/rb3.tile.signoff.txt`), the figures of
-runs tile-r2 and tile-s1 rather than rb2's, from unchanged files. Its top
-reached placement only, so every top figure here is still rb2's at `3f97a19`.
+runs tile-r2 and tile-s1 rather than rb2's, from unchanged files. Its top,
+built on those tile views and so not rb2's layout, reached the global route
+stage's repair (`5_1_fix`: setup -20.3 ps at SS, hold -19.6 ps at FF) before
+the session's time ran out, so every top figure here is still rb2's at
+`3f97a19`.
 Since then the top's flow has a new stage, `5_2_tiles` (commit `bd5c93b`),
 that sets the tiles' clock chains by threshold flavour after the detailed
 route, aimed at the flat timing miss; it has run only in scratch on a clock
