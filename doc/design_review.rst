@@ -67,7 +67,9 @@ First review
      - The gap's first two crossings copy the active set and settings into
        the shadow.
      - ``swap`` (load and arm, then one word and arm, then the third orbit's
-       coefficients)
+       coefficients; a gap with crossings 3444 and 3445 one cycle long, whose
+       headers up to 55 cycles after the start of 3444 are dropped while the
+       copy runs and later ones taken)
    * - R7
      - A packet ending in crossing 3563 reaches the bank while crossing 0
        reads it.

@@ -173,7 +173,10 @@ reads word 0 of the active set at t0+2 and writes it to the shadow set at t0+3,
 and so on, alternating, until the last write at t0+57. After the first swap,
 packet headers that arrive at the pins from t0 to t0+55 are dropped as outside
 the window. At the normal pace crossing 3446 starts at t0+56, so only a test
-that fast-forwards through the gap can meet this hold. A start of crossing 0
+that fast-forwards through the gap can meet this hold: the bench's ``swap`` run
+sends crossings 3444 and 3445 one cycle long and drops a calibration word at
+t0+2 and settings at t0+55, takes settings at t0+56 and an arm at t0+57, and
+before the first swap takes a whole load from t0+2 on. A start of crossing 0
 stops a running copy in the next cycle.
 
 Packet writes. A calibration word is written to its bank two cycles after

@@ -432,9 +432,48 @@ def test_copy_keeps_the_active_set():
     # set the old one plus that word, not the set of two orbits before.
     model = calibrated()
     run_crossing(model)
-    skip_to(model, WINDOW_FIRST)
+    skip_to(model, GAP_FIRST)
+    run_crossing(model)
+    run_crossing(model)
     send(model, calibration_packet(0, 0, uniform_word((0x20,) * 4)) + arm_packet())
     finish_gap(model)
     record = last_record(model, {0: 1500, 64: 1500})
     assert header(record, "active_set") == 0
     assert towers_of(record[10:]) == [(0, 375), (64, 1500)]
+
+
+@pytest.mark.parametrize("offset", [2, 55, 56])
+def test_copy_holds_headers_after_first_swap(offset):
+    # Crossings 3444 and 3445 last one cycle each, so crossing 3446 starts two
+    # cycles after 3444 (t0). A settings packet whose header is at the pins at
+    # t0+2 or t0+55 comes while the copy runs and is dropped; at t0+56 it is
+    # taken. Its threshold of 4000 would stop tower 0. An arm follows at t0+57.
+    model = calibrated()
+    run_crossing(model)
+    skip_to(model, GAP_FIRST)
+    run_crossing(model, length=1)
+    run_crossing(model, length=1)
+    settings = settings_packet(*SETTINGS[:3], 4000)[0]
+    if offset == 2:
+        run_crossing(model, stream0={0: settings})
+        run_crossing(model, stream0={27: arm_packet()[0]})
+    else:
+        run_crossing(model)
+        run_crossing(model, stream0={offset - 30: settings, 27: arm_packet()[0]})
+    finish_gap(model)
+    record = last_record(model, {0: 1500})
+    assert header(record, "active_set") == 0
+    assert header(record, "packet_errors") == (0 if offset == 56 else 1)
+    assert towers_of(record[10:]) == ([] if offset == 56 else [(0, 1500)])
+
+
+def test_copy_hold_not_before_first_swap():
+    # Before the first swap there is no copy: the same packets from t0+2 on
+    # are taken (to_window reaches crossing 3446 two cycles after 3444 starts).
+    model = to_window()
+    assert model.copy_edge is None
+    send(model, full_load() + arm_packet())
+    finish_gap(model)
+    record = last_record(model, {0: 1500})
+    assert header(record, "calibrated") == 1
+    assert header(record, "packet_errors") == 0

@@ -17,6 +17,9 @@ GAP_FIRST = 3444
 WINDOW_FIRST = 3446
 WINDOW_LAST = 3562
 LAST_CROSSING = 3563
+# Headers at the pins in the 56 cycles from the start of crossing 3444 on, while
+# the gap's copy runs, are outside the window (after the first swap only).
+COPY_CYCLES = 56
 
 RECORDS_PER_CYCLE = 10
 RECORDS_PER_CROSSING = 180
@@ -98,6 +101,7 @@ class TscModel:
         self.written_words = set()
         self.settings_written = False
         self.packet = None
+        self.copy_edge = None
 
         self.counts = {"dropped": 0, "phase_errors": 0, "packet_errors": 0}
         self.events = set()
@@ -248,8 +252,11 @@ class TscModel:
         self.crossing = number
         if number == 0 and self.armed:
             self.swap()
+        if number == 0:
+            self.copy_edge = None
         if number == GAP_FIRST and self.swapped:
             self.copy()
+            self.copy_edge = self.edge
 
         self.running = True
         self.phase = 0
@@ -317,7 +324,7 @@ class TscModel:
         packet = {
             "kind": kind,
             "header": word,
-            "in_window": WINDOW_FIRST <= self.crossing <= WINDOW_LAST,
+            "in_window": WINDOW_FIRST <= self.crossing <= WINDOW_LAST and not self.copy_running(),
             "data": [],
         }
         if kind == CALIBRATION_WORD:
@@ -347,6 +354,9 @@ class TscModel:
             self.armed = True
         else:
             self.events.add("packet_errors")
+
+    def copy_running(self):
+        return self.copy_edge is not None and self.edge - self.copy_edge < COPY_CYCLES
 
     def close_window(self):
         if self.packet is not None:

@@ -401,6 +401,9 @@ module tsc_top_scoreboard (
   localparam int LAST_CROSSING = 3563;
   localparam int WINDOW_FIRST = 3446;
   localparam int WINDOW_LAST = 3562;
+  // headers at the pins in this many cycles from the start of crossing 3444,
+  // while the gap's copy runs, are outside the window (after the first swap)
+  localparam int COPY_CYCLES = 56;
   localparam int LEADERS_K = 15;
   localparam int LATENCY_BOUND = 40;
   localparam int RESET_CYCLES = 8;
@@ -450,6 +453,8 @@ module tsc_top_scoreboard (
   bit           swapped;
   bit           written [8][28];
   bit           settings_written;
+  bit           copy_running;
+  longint       copy_cycle;
 
   // packet decoder
   int           packet_words;
@@ -550,6 +555,7 @@ module tsc_top_scoreboard (
     calibrated = 0;
     armed = 0;
     swapped = 0;
+    copy_running = 0;
     /*verilator unroll_disable*/
     foreach (written[t, w])
       written[t][w] = 0;
@@ -575,7 +581,8 @@ module tsc_top_scoreboard (
       logic [3:0] kind = word[87:84];
       if (code != 8'hA5 || kind < 1 || kind > 3 || (kind == 1 && word[4:0] > 27))
         return 1;
-      packet_in_window = crossing >= WINDOW_FIRST && crossing <= WINDOW_LAST;
+      packet_in_window = crossing >= WINDOW_FIRST && crossing <= WINDOW_LAST
+                         && !(copy_running && cycle - copy_cycle < COPY_CYCLES);
       case (kind)
         1: begin
           packet_words = 1;
@@ -770,7 +777,11 @@ module tsc_top_scoreboard (
           armed = 0;
           swapped = 1;
         end
+        if (number == 0)
+          copy_running = 0;
         if (number == LAST_PHYSICS + 1 && swapped) begin
+          copy_running = 1;
+          copy_cycle = cycle;
           /*verilator unroll_disable*/
           for (int t = 0; t < 8; t++)
             for (int w = 0; w < 28; w++)

@@ -269,18 +269,19 @@ module tsc_top_tb;
     push_word({$urandom, data[255:192]}, crossing, phase);
   endfunction
 
-  function automatic void push_settings(int edge0, int edge1, int edge2, int threshold);
+  function automatic void push_settings(int edge0, int edge1, int edge2, int threshold,
+                                        int crossing = WINDOW_FIRST, int phase = 0);
     logic [95:0] header = random_word();
     header[95:84] = {8'hA5, 4'd2};
     header[47:0] = {12'(threshold), 12'(edge2), 12'(edge1), 12'(edge0)};
-    push_word(header);
+    push_word(header, crossing, phase);
   endfunction
 
-  function automatic void push_arm(int crossing = WINDOW_FIRST);
+  function automatic void push_arm(int crossing = WINDOW_FIRST, int phase = 0);
     logic [95:0] header = random_word();
     header[95:84] = {8'hA5, 4'd3};
     header[10:0] = '0;
-    push_word(header, crossing);
+    push_word(header, crossing, phase);
   endfunction
 
   function automatic void push_load(int content, int edge0, int edge1, int edge2, int threshold,
@@ -373,14 +374,17 @@ module tsc_top_tb;
     end
   endtask
 
-  // abort gap; crossings 3444 and 3445 stay whole for the bank copy, and
-  // crossings with no packet due are skipped in one cycle when fast is set
-  task automatic send_gap(bit fast = 1);
+  // abort gap; crossings 3444 and 3445 last copy_length cycles (whole by
+  // default, so that the bank copy ends before crossing 3446), and crossings
+  // with no packet due are skipped in one cycle when fast is set
+  task automatic send_gap(bit fast = 1, int copy_length = 28);
     /*verilator unroll_disable*/
     while (next_number() != 0) begin
       int number = next_number();
       bit due = packet_queue.size() != 0 && packet_queue[0].crossing <= number;
-      if (fast && number >= WINDOW_FIRST && number < WINDOW_LAST && !due)
+      if (number < WINDOW_FIRST)
+        send_crossing(copy_length);
+      else if (fast && number < WINDOW_LAST && !due)
         send_crossing(1);
       else
         send_crossing();
@@ -681,9 +685,11 @@ module tsc_top_tb;
     skip_to(LAST_PHYSICS);
     send_random(1, 20);
 
-    // first arm refused: one word never written
+    // first arm refused: one word never written. Crossings 3444 and 3445
+    // last one cycle, so the load's first header comes two cycles after the
+    // start of 3444: before the first swap there is no copy to wait for.
     push_load(3, 400, 1000, 2200, 120, 5, 17);
-    send_gap();
+    send_gap(1, 1);
     send_random(2, 20);
     skip_to(LAST_PHYSICS);
     send_random(1, 20);
@@ -730,6 +736,27 @@ module tsc_top_tb;
       /*verilator unroll_disable*/
       for (int s = 0; s < 8; s++)
         frame_et[9][s] = {$urandom, $urandom, $urandom};
+      send_crossing();
+    end
+    skip_to(LAST_PHYSICS);
+    send_random(1, 10);
+
+    // after the first swap, headers at the pins in the 56 cycles from the
+    // start of crossing 3444 (t0) come while the copy runs and are dropped.
+    // Crossings 3444 and 3445 last one cycle, so 3446 starts at t0+2 and 3447
+    // at t0+30: a word for bank 6 at t0+2 and settings at t0+55 are dropped,
+    // other settings at t0+56 and an arm at t0+57 are taken.
+    push_calibration(6, 4, calibration_word(9, 6, 4), WINDOW_FIRST, 0);
+    push_settings(150, 800, 3000, 4000, WINDOW_FIRST + 1, 25);
+    push_settings(150, 800, 3000, 200, WINDOW_FIRST + 1, 26);
+    push_arm(WINDOW_FIRST + 1, 27);
+    send_gap(1, 1);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3; k++) begin
+      frame_random(10);
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 8; s++)
+        frame_et[4][s] = {$urandom, $urandom, $urandom};
       send_crossing();
     end
     drain();
