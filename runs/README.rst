@@ -125,6 +125,7 @@ rb3      95afef8      top      global rt.  +24.6     0        -31.3  0         n
 rb3      95afef8      top      GRT fix     -20.3     -231.2   -19.6  n/a       n/a  78,454.8    detailed route cut by session end (56)
 t1       scratch      top      tree        n/a       n/a      n/a    n/a       n/a  n/a         branch nets listed; no split (55)
 t2       scratch      top      tree        n/a       n/a      n/a    n/a       n/a  n/a         5_2_tiles on the tree, 43 swaps (55)
+m1       scratch      top      bench       n/a       n/a      n/a    n/a       n/a  n/a         copy_busy fault: swap run fails (57)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -262,6 +263,8 @@ t2       scratch      top      tree        n/a       n/a      n/a    n/a       n
      estimate (``trials/tile-chains-t2.tcl``). Excerpts: ``rb3.branch-nets.txt``, ``rb3.tile-chains-scratch.txt``.
 (56) ``make top-views`` from rb3's placement (14 threads), started after the session's landing; hold at FF on each
      stage's own estimate. The session's end stops its detailed route.
+(57) ``make bench`` on a scratch copy of the sources at 68a76db with ``copy_busy = copy_start & copy_running`` in
+     the bank control. Excerpt: ``m1.copy-busy-bench.txt``. Record: ``2026-12-31-rb4.rst``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
@@ -287,4 +290,6 @@ stage on written-out routes, trial g1, and the top's LEF cut to the L),
 ``2026-12-30-rebuild-g1.rst`` (both levels built again with trial g1's hold repair in the flow, run rb2 to sign-off,
 the clock net over the slew limit at FF and trial e1, the bench's latency checks on bad inputs),
 ``2026-12-30-rebuild-rb3.rst`` (both levels started again, run rb3 to the top's placement, the FF slew net read on
-the tree, and the stage for the tiles' clock chains).
+the tree, and the stage for the tiles' clock chains),
+``2026-12-31-rb4.rst`` (the copy's hold on packet headers tested, run m1, and the top's hold miss at the input ports
+reported at 62496cc, run rb4).

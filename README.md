@@ -44,12 +44,20 @@ the session's time ran out, so every top figure here is still rb2's at
 Since then the top's flow has a new stage, `5_2_tiles` (commit `bd5c93b`),
 that sets the tiles' clock chains by threshold flavour after the detailed
 route, aimed at the flat timing miss; it has run only in scratch on a clock
-tree database, never on a routed top.
+tree database, never on a routed top here.
+
+`make signoff` from a clean checkout of `62496cc` (the flow as it stands),
+as reported on two machines outside this project's runs, fails the top's
+hold at FF in both modes: -4.7 ps from the port `tower2_et[18]` to
+`u_tower_input.tile_et[210]_reg/D`, 2 of 30,438 endpoints, 6.3 ps in all.
+That miss is now a row of `signoff/pending`, with those figures. It has not
+been repeated here, and its cause has not been read: no top of this flow has
+been routed on this project's machine yet (run rb4, `runs/2026-12-31-rb4.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 891 ps at SS, setup and hold >= 0 | setup +10.2 ps SS, hold +10.1 ps FF (signoff); rebuilt: +11.3 and +10.3 ps | rb2; rb3 |
-| Clock, top | 891 ps at SS, setup and hold >= 0 | setup +5.1 ps SS, hold +3.6 ps, worst corner (signoff) | rb2 |
+| Clock, top | 891 ps at SS, setup and hold >= 0 | setup +5.1 ps SS, hold +3.6 ps, worst corner (signoff); at `62496cc`: hold -4.7 ps FF, 2 endpoints (signoff, reported from two machines) | rb2; `make signoff` at `62496cc` |
 | Slew, top | at most 320 ps | 2 pins at FF: 321.6 ps (`clkbuf_split_92/A`), 320.2 ps (`clkbuf_split_88/A`); none at SS and TT (signoff) | rb2 |
 | Flat timing | slack >= 0 across the levels | setup -7.8 ps SS (TNS -93.2), hold +5.9 ps FF (`make flat-timing`) | rb2 |
 | Throughput | 64 towers a cycle | 64.00 | bench `workload` |
@@ -65,22 +73,26 @@ tree database, never on a routed top.
 
 ## Closed and open
 
-- Closed: the tile (rb2); on rb2's top, setup and hold at every corner and
+- Closed: the tile (rb2); the bench's test of the copy's hold on packet
+  headers (`swap` run; it fails with `copy_busy = copy_start & copy_running`,
+  `runs/excerpts/m1.copy-busy-bench.txt`); on rb2's top, setup and hold at every corner and
   mode, the clock checks, DRC, LVS, routing, IR, and every other check of the
   command but electrical; its scan flush (36 of 36 chains); the top LEF cut to the L and checked at hand-off;
   the reference model's output timing; the mutant survivors; the interface
   and specification statements of the unit's latency, counts, marker, window,
   FIFO and tile outputs.
-- Open: the top's electrical check (two pins at FF, `signoff/pending`); its
+- Open: the top's hold at FF on the flow as it stands (-4.7 ps, two
+  endpoints, reported from `make signoff` at `62496cc`; `signoff/pending`),
+  cause not yet read; the top's electrical check (two pins at FF, `signoff/pending`); its
   cause lies in the net's route, not its placement (trial t1 on rb3's tree:
   the net's farthest load is 114.7 um away, and six nets that reach farther
   pass), so a split by distance was not put in the flow, and the route has
   yet to be read on a routed top; flat timing (setup at SS, -7.8 ps), for
   which the stage `5_2_tiles` is in the flow but has not run on a routed
-  top; the top rebuilt with the flow at HEAD, whose figures are unknown;
-  `make signoff` in one command from an empty folder, which has not run as
-  one command (rb2 and rb3 ran their steps by hand); release 1.0, which
-  follows the closure.
+  top; the top rebuilt here with the flow at HEAD; `make signoff` in one
+  command from an empty folder, which has not run as one command here (rb2
+  and rb3 ran their steps by hand; the run reported at `62496cc` fails on the
+  hold above); release 1.0, which follows the closure.
 - Known weaknesses: the copy select register drives every bank's write data
   (91 loads) through one buffer tree in the channel west of the tiles; the
   threshold-swap stage leaves clock-network cells alone, so a clock net over
@@ -102,7 +114,8 @@ tree database, never on a routed top.
   older files are inputs of the tile's built stages, so they were not changed
   to share the code.
 
-The open sign-off item has its figure and cause in `signoff/pending`; flat
+The open sign-off items have their figures in `signoff/pending`, with the
+electrical item's cause; flat
 timing, an own check, has its figures in `runs/excerpts/rb2.flat_timing.txt`.
 Every run that decided something has a row in `runs/README.rst` and a record
 beside it. Scripts of ECO and clock tree trials that the layout no longer uses
@@ -118,7 +131,9 @@ three sizes, columns, SLVT share) and collects the hand-off views in
 `build/handoff` (see `doc/integration.rst`). The top's stages run on 14
 threads pinned to cores 0 to 13 (`TOP_THREADS`, `TOP_CPUS`); its detailed
 route needs about 35 GB of the machine's 47, so nothing large should run
-beside it. Its steps have not run in one command from an empty folder. On run
+beside it. Its steps have not run in one command from an empty folder here
+(a run of it at `62496cc`, reported from two machines, fails the top's hold;
+see Results). On run
 rb2 they ran by hand on this machine: the tile's views in 37 minutes (8
 threads), its sign-off in 10 beside the top's first stages, the top's views in
 2 hours 57 minutes (global route stage 28 minutes, detailed route 96), the
