@@ -220,9 +220,15 @@ TOP_VT_INPUTS := flow/common/vt_eco.tcl flow/common/vt_swap.tcl flow/common/rout
 # reads hold inside a tile about 8 ps worse than the top reads it at the tile's
 # pin (run w5: -1.3 ps inside tile 3 where the top read +6.6 ps).
 TOP_TILE_HOLD_MARGIN_PS ?= 10
+# The endpoints that the input ports reach aim for TOP_PORT_HOLD_MARGIN_PS: their
+# hold counts from the register that sign-off picks for the port budgets on its
+# own extraction, and sign-off read -4.7 ps at a tower input register of the
+# layout of 62496cc, where this stage aims for 5 ps elsewhere (runs/2026-12-31-rb4.rst).
+TOP_PORT_HOLD_MARGIN_PS ?= 10
 define top_vt_stage
 	$(call top_stage,$(1),$(TOP_CORNER_ENV) INPUT=$< OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
 	  VT_MARGIN_BLOCKS=tsc_tile VT_BLOCK_HOLD_MARGIN_PS=$(TOP_TILE_HOLD_MARGIN_PS) \
+	  VT_PORT_HOLD_MARGIN_PS=$(TOP_PORT_HOLD_MARGIN_PS) \
 	  REPORT=$(TOP_BUILD)/reports/$(1).rpt $(TOP_OPENROAD) flow/common/vt_eco.tcl)
 	$(call top_stage,$(1)_report,$(TOP_CORNER_ENV) OUTPUT=$@ SDC=$(TOP_SDC_FUNC) \
 	  REPORT=$(TOP_BUILD)/reports/$(1).rpt $(TOP_OPENROAD) flow/common/routed_report.tcl)

@@ -48,15 +48,58 @@ The top's hold at the input ports
 As reported from ``make signoff`` at 62496cc: ``slack hold/func/FF`` and
 ``hold/shift/FF`` read -4.7 ps from the port ``tower2_et[18]`` to
 ``u_tower_input.tile_et[210]_reg/D``, 2 of 30,438 endpoints, 6.3 ps in all.
-rb2 (3f97a19) met hold at +3.6 ps; since then the top's flow has the stage
-``5_2_tiles``, and the tile's flow gives the other of its two layouts on
-machines of this kind (rb3), so the top's layout differs. The path has not
-been read here: no top of this flow had been routed on this machine, and the
-build folder was empty. The item is now a row of ``signoff/pending`` with the
-reported figures; no limit and no check changed, and the flow is unchanged.
+rb2 (3f97a19) met hold at +3.6 ps. The item is now a row of
+``signoff/pending`` with the reported figures (commit ca93712); no limit and no
+check changed.
 
 Run rb4: ``make tile-views`` (8 threads on cores 0 to 7) and then ``make
-top-views`` (14 threads on cores 0 to 13) from the empty folder, started at
-62496cc's flow (the commits of this session change no flow file), to read
-the path on the routed top. At rb3's speed the top's detailed route ends
-about seven hours after the tile's start.
+top-views`` (14 threads on cores 0 to 13) from the empty folder, with the flow
+of 62496cc (ca93712 changes no flow file). The tile took 105 minutes (detailed
+route 2,730 s, its ECO stage 1,628 s) and came out as rb1's and rb2's layout,
+not rb3's: ``signoff run signoff/tsc_tile.toml -j 1`` on core 14 (7,871 s) read
+SIGNOFF PASS, 28 checks, setup +10.2 ps, hold +10.1 ps, 3,672.1 um2
+(``excerpts/rb4.tile.signoff.txt``). The top: synthesis 109 s, global
+placement 691 s, the placed report 966 s, clock tree 843 s (setup -0.3 ps,
+hold +1.7 ps at FF, 78,054.6 um2: rb1's figures), balance 602 s, global route
+stage 2,598 s (no overflow; +13.0 / -34.8 ps, 78,538.2 um2) and ``5_1_fix``
+1,196 s (setup -24.9 ps at SS, TNS -201.8; hold +0.2 ps at FF; 78,603.4 um2),
+against rb2's +15.5 / -35.1 and -17.0 / +1.2 ps at those two stages.
+
+Reading p1 (``trials/port-hold-read-p1.tcl``, a session of its own on
+``5_1_fix`` with its global routes' parasitics, as the stages open one): the
+constraints count the port budgets from
+``u_output.u_packer.u_write_queue.g_entry[8].contents[172]_reg/CLK``, and the
+two worst hold endpoints at FF are tower input registers,
+``u_tower_input.tile_et[251]_reg/D`` at +3.4 ps and
+``u_tower_input.tile_et[210]_reg/D`` (the reported one) at +5.2 ps; the next
+is at +14.2 ps. The global route stage's repair aims for 15 ps and left these
+two short of it. The path from ``tower2_et[18]`` runs through two HB3xp67 in R
+and one BUFx2 in L (86 ps at FF), and its setup at SS is +89.3 ps. The
+register's clock arrives 73.7 ps after the reference register's at FF; the
+last part of its way is a BUFx16f (``wire20246``) driving a wire of 52.6 ps
+and 161 ps slew at FF to ``clkbuf_balance_2055``
+(``excerpts/rb4.5_1_fix.port-hold.txt``). So these two endpoints are the ones
+nearest a hold miss already before the detailed route; their hold counts from
+one register that sign-off picks on its own extraction, and their capture
+clock comes over a long wire whose delay rests on that extraction. The
+threshold-swap stage aims every endpoint but the tiles' pins at 5 ps of hold,
+and the reported run left one at -4.7 ps in sign-off's reading. Whether the
+stage's own reading there was below or above 0 is not known here: rb4's
+route had not ended when this was written.
+
+The change (commit of this record): the threshold-swap stage gives the data
+pins that the input ports reach through logic a hold margin of their own,
+``TOP_PORT_HOLD_MARGIN_PS`` = 10 in ``flow/top.mk``, as the tiles' input pins
+have (``vt_set_port_margin`` in ``flow/common/vt_swap.tcl``), with +89 ps of
+setup at SS on the reported path to spend. The walk from the ports is now one
+procedure, ``vt_port_walk``, which the stage's list of port registers uses
+too. Reading p2 (``trials/port-margin-p2.tcl``, on the same database): 892
+endpoints get the margin, the list of port registers is the same 1,122 as
+before, and the endpoints short of their margin are those two, 11.4 ps in all
+(``excerpts/rb4.port-margin-scratch.txt``). ``tests/vt_checks.tcl`` has three
+new cases: the register's pin named as STA names it (the database escapes a
+bus index), a pin that STA does not know (stops the stage), and the larger of
+two margins kept. rb4's make reads ``flow/common/vt_swap.tcl`` and
+``vt_eco.tcl`` when its stages after the detailed route start, so rb4's
+``5_2_tiles`` and ``5_3_vt`` run with this change. Neither the stage nor
+sign-off has yet run with it on a routed top, so the pending row stays.

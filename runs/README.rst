@@ -126,6 +126,12 @@ rb3      95afef8      top      GRT fix     -20.3     -231.2   -19.6  n/a       n
 t1       scratch      top      tree        n/a       n/a      n/a    n/a       n/a  n/a         branch nets listed; no split (55)
 t2       scratch      top      tree        n/a       n/a      n/a    n/a       n/a  n/a         5_2_tiles on the tree, 43 swaps (55)
 m1       scratch      top      bench       n/a       n/a      n/a    n/a       n/a  n/a         copy_busy fault: swap run fails (57)
+rb4      ca93712      tile     signoff     +10.2     0        +10.1  0         0    3,672.1     SIGNOFF PASS, rb2's layout (58)
+rb4      ca93712      top      CTS         -0.3      -0.3     +1.7   n/a       n/a  78,054.6    placement estimate; rb1's figures (58)
+rb4      ca93712      top      global rt.  +13.0     0        -34.8  0         n/a  78,538.2    stage 2,598 s (58)
+rb4      ca93712      top      GRT fix     -24.9     -201.8   +0.2   n/a       n/a  78,603.4    port registers weakest in hold (58)
+p1       scratch      top      GRT fix     -17.7     n/a      +3.4   n/a       n/a  n/a         own session; tile_et[210] +5.2 (59)
+p2       scratch      top      GRT fix     n/a       n/a      +3.4   n/a       n/a  n/a         port margins: 2 ends short of 10 ps (59)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -265,6 +271,12 @@ m1       scratch      top      bench       n/a       n/a      n/a    n/a       n
      stage's own estimate. The session's end stops its detailed route.
 (57) ``make bench`` on a scratch copy of the sources at 68a76db with ``copy_busy = copy_start & copy_running`` in
      the bank control. Excerpt: ``m1.copy-busy-bench.txt``. Record: ``2026-12-31-rb4.rst``.
+(58) ``make tile-views`` (8 threads, cores 0 to 7) and ``make top-views`` (14 threads, cores 0 to 13) from an empty
+     folder, the flow of 62496cc through the detailed route (the stages after it read the port hold margin of the
+     commit that adds (59)); the tile's ``signoff run`` on core 14 (``-j 1``, 7,871 s). Hold at FF on each stage's
+     own estimate. Excerpt: ``rb4.tile.signoff.txt``.
+(59) Scratch sessions on rb4's ``5_1_fix`` with its global routes' parasitics (``trials/port-hold-read-p1.tcl``,
+     ``trials/port-margin-p2.tcl``). Excerpts: ``rb4.5_1_fix.port-hold.txt``, ``rb4.port-margin-scratch.txt``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),

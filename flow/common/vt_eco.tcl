@@ -33,6 +33,15 @@ if {[info exists ::env(VT_MARGIN_BLOCKS)] && [info exists ::env(VT_BLOCK_HOLD_MA
   }
   puts "hold margin of $::env(VT_BLOCK_HOLD_MARGIN_PS) ps at $count input pins of $::env(VT_MARGIN_BLOCKS)"
 }
+# VT_PORT_HOLD_MARGIN_PS: a hold margin of its own at the endpoints that the
+# input ports reach (vt_set_port_margin in flow/common/vt_swap.tcl)
+if {[info exists ::env(VT_PORT_HOLD_MARGIN_PS)]} {
+  set count [vt_set_port_margin $block $::env(VT_PORT_HOLD_MARGIN_PS)]
+  if {!$count} {
+    error "no endpoint reached from an input port found for VT_PORT_HOLD_MARGIN_PS"
+  }
+  puts "hold margin of $::env(VT_PORT_HOLD_MARGIN_PS) ps at $count endpoints reached from input ports"
+}
 
 # Worst slacks and total negative slacks, in ps, with the required times found
 # again in full: after a swap the incremental worst slack can be stale (it read
@@ -128,35 +137,19 @@ proc clock_buffers_above {iterm} {
 # Registers that an input port reaches through logic, or that reach an output
 # port, found as the stage report finds them
 proc port_register_names {block} {
-  set found [dict create]
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
-    set inward [expr {[$bterm getIoType] eq "INPUT"}]
-    set pending [list $net]
-    set seen [dict create]
-    while {[llength $pending]} {
-      set pending [lassign $pending net]
-      if {[dict exists $seen $net]} continue
-      dict set seen $net 1
-      foreach iterm [$net getITerms] {
-        if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isSequential]} {
-          dict set found [$inst getName] 1
-          continue
-        }
-        foreach other [$inst getITerms] {
-          set next [$other getNet]
-          if {$next ne "NULL" && [$next getSigType] eq "SIGNAL"
-              && ($inward ? [$other isOutputSignal] : [$other isInputSignal])} {
-            lappend pending $next
-          }
-        }
-      }
-    }
+  set ::vt_walk_found [dict create]
+  foreach bterm [vt_signal_ports $block] {
+    vt_port_walk $bterm port_register_visit
   }
-  return $found
+  return $::vt_walk_found
+}
+proc port_register_visit {iterm} {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isSequential]} {
+    return 0
+  }
+  dict set ::vt_walk_found [$inst getName] 1
+  return 1
 }
 set ::port_registers [port_register_names $block]
 # The latest port register's clock arrival after the mean, in ps, worst corner

@@ -101,28 +101,107 @@ proc vt_pin_slack {pin_name kind} {
   return $slack
 }
 
-# Hold margins of their own at the input pins of some blocks: the top's flat
-# timing reads hold inside a tile about 8 ps worse than the top reads it at the
-# tile's pin from the tile's view (run w5: -1.3 ps at u_tile3/u_input.pin_et[72]_reg/D
-# where the top read +6.6 ps at u_tile3/tw_et[72]). Set by vt_set_block_margin.
+# Hold margins of their own at some endpoints, by STA's pin name: the input pins
+# of some blocks (vt_set_block_margin) and the data pins that an input port
+# reaches (vt_set_port_margin). ::vt_block_hold_margin is the largest of them.
+# Blocks: the top's flat timing reads hold inside a tile about 8 ps worse than
+# the top reads it at the tile's pin from the tile's view (run w5: -1.3 ps at
+# u_tile3/u_input.pin_et[72]_reg/D where the top read +6.6 ps at u_tile3/tw_et[72]).
 set ::vt_block_pins [dict create]
 set ::vt_block_hold_margin 0.0
+proc vt_set_pin_margin {name margin} {
+  if {![dict exists $::vt_block_pins $name] || [dict get $::vt_block_pins $name] < $margin} {
+    dict set ::vt_block_pins $name $margin
+  }
+  set ::vt_block_hold_margin [expr {max($::vt_block_hold_margin, $margin)}]
+}
 proc vt_set_block_margin {block masters margin} {
-  set ::vt_block_hold_margin $margin
+  set count 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $masters} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        dict set ::vt_block_pins [$inst getName]/[[$iterm getMTerm] getName] 1
+        vt_set_pin_margin [$inst getName]/[[$iterm getMTerm] getName] $margin
+        incr count
       }
     }
   }
-  return [dict size $::vt_block_pins]
+  return $count
+}
+# Ports: the data pins of registers and blocks that an input port reaches
+# through logic alone, the clock and the scan enable left out. Their hold counts
+# from the register that the port budgets name, which sign-off picks again on
+# its own extraction. On run rb4's global routes the two worst hold endpoints
+# were tower input registers (+3.4 and +5.2 ps at FF), with +89 ps of setup at
+# SS, whose clock comes over a wire of 52.6 ps at FF (161 ps slew); sign-off
+# read -4.7 ps at one of them on the layout of 62496cc, as reported from a run
+# outside this project. Returns the number of endpoints.
+proc vt_set_port_margin {block margin} {
+  set ::vt_walk_found [dict create]
+  foreach bterm [vt_signal_ports $block] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      vt_port_walk $bterm vt_port_pin_visit
+    }
+  }
+  dict for {name unused} $::vt_walk_found {
+    vt_set_pin_margin $name $margin
+  }
+  return [dict size $::vt_walk_found]
+}
+proc vt_port_pin_visit {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock]} {
+    return 0
+  }
+  # STA's name: the database escapes a bus index in an instance name
+  set name [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+  if {![llength [get_pins -quiet $name]]} {
+    error "vt_set_port_margin: STA has no pin $name"
+  }
+  dict set ::vt_walk_found $name 1
+  return 1
+}
+# The ports with a signal net, the clock and the scan enable left out
+proc vt_signal_ports {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni {clk scan_en}} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+# Walks the signal nets from a port through the cells on the way, forward from
+# an input or backward from an output, and calls visit with each pin met that
+# faces the walk (an input going forward, an output going back); the walk stops
+# at a pin for which visit returns 1 and goes through that pin's cell otherwise.
+proc vt_port_walk {bterm visit} {
+  set inward [expr {[$bterm getIoType] eq "INPUT"}]
+  set pending [list [$bterm getNet]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      if {[$visit $iterm]} continue
+      foreach other [[$iterm getInst] getITerms] {
+        set next [$other getNet]
+        if {$next ne "NULL" && [$next getSigType] eq "SIGNAL"
+            && ($inward ? [$other isOutputSignal] : [$other isInputSignal])} {
+          lappend pending $next
+        }
+      }
+    }
+  }
 }
 # The margin that an endpoint aims for, in ps
 proc vt_endpoint_margin {kind name margin} {
   if {$kind eq "min" && [dict exists $::vt_block_pins $name]} {
-    return [expr {max($margin, $::vt_block_hold_margin)}]
+    return [expr {max($margin, [dict get $::vt_block_pins $name])}]
   }
   return $margin
 }

@@ -26,6 +26,10 @@ File                          Run                       Commit     Record
                                                         (applied
                                                         to it)
 ``tile-chains-t2.tcl``        t2 (on rb3's tree)        bd5c93b    ``2026-12-30-rebuild-rb3.rst``
+``port-hold-read-p1.tcl``     p1 (on rb4's 5_1_fix)     ca93712    ``2026-12-31-rb4.rst``
+``port-margin-p2.tcl``        p2 (on rb4's 5_1_fix)     the one    ``2026-12-31-rb4.rst``
+                                                        that adds
+                                                        it
 ============================  ========================  =========  ==========================================
 
 ``held-wire/README.rst`` says how those scripts are set up to run.

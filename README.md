@@ -51,8 +51,15 @@ as reported on two machines outside this project's runs, fails the top's
 hold at FF in both modes: -4.7 ps from the port `tower2_et[18]` to
 `u_tower_input.tile_et[210]_reg/D`, 2 of 30,438 endpoints, 6.3 ps in all.
 That miss is now a row of `signoff/pending`, with those figures. It has not
-been repeated here, and its cause has not been read: no top of this flow has
-been routed on this project's machine yet (run rb4, `runs/2026-12-31-rb4.rst`).
+been repeated here. Run rb4 (`runs/2026-12-31-rb4.rst`) is building both
+levels from an empty folder with the same flow: its tile reads SIGNOFF PASS
+with rb2's figures (`runs/excerpts/rb4.tile.signoff.txt`), and on its top's
+global routes the reported register and one other tower input register are
+the two worst hold endpoints at FF (+5.2 and +3.4 ps, with +89 ps of setup at
+SS; `runs/excerpts/rb4.5_1_fix.port-hold.txt`). The threshold-swap stage now
+aims the endpoints that the input ports reach at 10 ps of hold, as the tiles'
+pins, instead of 5 (`TOP_PORT_HOLD_MARGIN_PS`); this has not yet run on a
+routed top nor been signed off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -81,9 +88,9 @@ been routed on this project's machine yet (run rb4, `runs/2026-12-31-rb4.rst`).
   the reference model's output timing; the mutant survivors; the interface
   and specification statements of the unit's latency, counts, marker, window,
   FIFO and tile outputs.
-- Open: the top's hold at FF on the flow as it stands (-4.7 ps, two
-  endpoints, reported from `make signoff` at `62496cc`; `signoff/pending`),
-  cause not yet read; the top's electrical check (two pins at FF, `signoff/pending`); its
+- Open: the top's hold at FF (-4.7 ps, two endpoints, reported from
+  `make signoff` at `62496cc`; `signoff/pending`), whose change in the
+  threshold-swap stage has not yet run on a routed top; the top's electrical check (two pins at FF, `signoff/pending`); its
   cause lies in the net's route, not its placement (trial t1 on rb3's tree:
   the net's farthest load is 114.7 um away, and six nets that reach farther
   pass), so a split by distance was not put in the flow, and the route has
@@ -112,7 +119,9 @@ been routed on this project's machine yet (run rb4, `runs/2026-12-31-rb4.rst`).
   `flow/common/vt_eco.tcl`, and the tile clock report's copy of the
   constraints without the driving cell repeating `flow/common/views.tcl`: both
   older files are inputs of the tile's built stages, so they were not changed
-  to share the code.
+  to share the code; `duplicates` also finds the walk from the ports in
+  `flow/common/vt_swap.tcl` repeating `flow/common/stage_report.tcl`, which
+  every top stage after placement reads, so it was left as it is.
 
 The open sign-off items have their figures in `signoff/pending`, with the
 electrical item's cause; flat
