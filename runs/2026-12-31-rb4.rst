@@ -103,3 +103,11 @@ two margins kept. rb4's make reads ``flow/common/vt_swap.tcl`` and
 ``vt_eco.tcl`` when its stages after the detailed route start, so rb4's
 ``5_2_tiles`` and ``5_3_vt`` run with this change. Neither the stage nor
 sign-off has yet run with it on a routed top, so the pending row stays.
+
+After the landing (CI passed at 49ccb6d), rb4's detailed route went on: 31,343
+violations after its first iteration (58 minutes), 8,037 after the second (about
+60 minutes), and it was in its third at 20:28, when the session ended
+without its threshold-swap stage having run. The build folder holds rb4's
+databases up to ``5_1_fix``; a later session that finds it can go on from there
+with ``make top-views``, then sign off the top (the tile's sign-off is in
+``build/signoff/tsc_tile``).
