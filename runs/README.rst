@@ -132,6 +132,11 @@ rb4      ca93712      top      global rt.  +13.0     0        -34.8  0         n
 rb4      ca93712      top      GRT fix     -24.9     -201.8   +0.2   n/a       n/a  78,603.4    port registers weakest in hold (58)
 p1       scratch      top      GRT fix     -17.7     n/a      +3.4   n/a       n/a  n/a         own session; tile_et[210] +5.2 (59)
 p2       scratch      top      GRT fix     n/a       n/a      +3.4   n/a       n/a  n/a         port margins: 2 ends short of 10 ps (59)
+rb5      611669e      tile     signoff     +11.3     0        +10.3  0         0    3,671.9     SIGNOFF PASS, rb3's layout (60)
+rb5      611669e      top      CTS         +10.0     0        +0.9   n/a       n/a  77,943.6    placement estimate; rb3's figures (60)
+rb5      611669e      top      global rt.  +22.7     0        -31.3  0         n/a  78,392.9    stage 2,327 s (60)
+rb5      611669e      top      GRT fix     -20.0     -63.4    -6.3   n/a       n/a  78,486.7    (60)
+v1       scratch      top      vt swaps    +11.8     0        +9.8   n/a       n/a  n/a         swap stage on global routes (61)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
 (1) The RTL of that commit with ``LEADERS_K`` at its earlier default of 8.
@@ -277,6 +282,12 @@ p2       scratch      top      GRT fix     n/a       n/a      +3.4   n/a       n
      own estimate. Excerpt: ``rb4.tile.signoff.txt``.
 (59) Scratch sessions on rb4's ``5_1_fix`` with its global routes' parasitics (``trials/port-hold-read-p1.tcl``,
      ``trials/port-margin-p2.tcl``). Excerpts: ``rb4.5_1_fix.port-hold.txt``, ``rb4.port-margin-scratch.txt``.
+(60) ``make tile-views`` (8 threads, cores 0 to 7, 90 minutes) and ``make top-views`` (14 threads, cores 0 to 13)
+     from an empty folder with the flow of 49ccb6d; the tile's ``signoff run`` on core 14 (``-j 1``, 6,646 s). Hold at
+     FF on each stage's own estimate. Excerpt: ``rb5.tile.signoff.txt``. Record: ``2026-12-31-rb5.rst``.
+(61) ``flow/common/vt_eco.tcl`` as the flow runs it, with the port margin, on rb5's ``5_1_fix`` with its global
+     routes' parasitics in place of an extraction (``trials/vt-port-margin-v1.tcl``), a session of its own on one
+     thread; hold at FF. Excerpt: ``rb5.vt-port-margin-v1.txt``.
 
 Records: ``2026-12-25-tile-sizing.rst`` (first synthesis and ``LEADERS_K``),
 ``2026-12-25-tile-placement.rst`` (tile placed at ``LEADERS_K`` 15),
@@ -304,4 +315,6 @@ the clock net over the slew limit at FF and trial e1, the bench's latency checks
 ``2026-12-30-rebuild-rb3.rst`` (both levels started again, run rb3 to the top's placement, the FF slew net read on
 the tree, and the stage for the tiles' clock chains),
 ``2026-12-31-rb4.rst`` (the copy's hold on packet headers tested, run m1, and the top's hold miss at the input ports
-reported at 62496cc, run rb4).
+reported at 62496cc, run rb4),
+``2026-12-31-rb5.rst`` (both levels built again, run rb5, and the threshold-swap stage's port margin on the global
+routes, trial v1).

@@ -30,6 +30,9 @@ File                          Run                       Commit     Record
 ``port-margin-p2.tcl``        p2 (on rb4's 5_1_fix)     the one    ``2026-12-31-rb4.rst``
                                                         that adds
                                                         it
+``vt-port-margin-v1.tcl``     v1 (on rb5's 5_1_fix)     the one    ``2026-12-31-rb5.rst``
+                                                        that adds
+                                                        it
 ============================  ========================  =========  ==========================================
 
 ``held-wire/README.rst`` says how those scripts are set up to run.

@@ -58,12 +58,21 @@ global routes the reported register and one other tower input register are
 the two worst hold endpoints at FF (+5.2 and +3.4 ps, with +89 ps of setup at
 SS; `runs/excerpts/rb4.5_1_fix.port-hold.txt`). The threshold-swap stage now
 aims the endpoints that the input ports reach at 10 ps of hold, as the tiles'
-pins, instead of 5 (`TOP_PORT_HOLD_MARGIN_PS`); this has not yet run on a
-routed top nor been signed off.
+pins, instead of 5 (`TOP_PORT_HOLD_MARGIN_PS`). The next session found the
+build folder empty, so run rb5 (`runs/2026-12-31-rb5.rst`) built both levels
+again from an empty folder with that flow (611669e): the tile reads SIGNOFF
+PASS with rb3's figures (`runs/excerpts/rb5.tile.signoff.txt`), and trial v1
+ran the threshold-swap stage's script, unchanged, on rb5's top after the
+global route stage, with the global routes' parasitics in place of the
+detailed route's extraction: hold +9.8 ps at FF, setup +11.8 ps at SS, one
+port endpoint 0.15 ps short of its 10 ps aim
+(`runs/excerpts/rb5.vt-port-margin-v1.txt`). That is an estimate: the stage
+has not yet run on a routed top with the port margin, and the top has not been
+signed off with it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 891 ps at SS, setup and hold >= 0 | setup +10.2 ps SS, hold +10.1 ps FF (signoff); rebuilt: +11.3 and +10.3 ps | rb2; rb3 |
+| Clock, tile | 891 ps at SS, setup and hold >= 0 | setup +10.2 ps SS, hold +10.1 ps FF (signoff); rebuilt: +11.3 and +10.3 ps | rb2 and rb4; rb3 and rb5 |
 | Clock, top | 891 ps at SS, setup and hold >= 0 | setup +5.1 ps SS, hold +3.6 ps, worst corner (signoff); at `62496cc`: hold -4.7 ps FF, 2 endpoints (signoff, reported from two machines) | rb2; `make signoff` at `62496cc` |
 | Slew, top | at most 320 ps | 2 pins at FF: 321.6 ps (`clkbuf_split_92/A`), 320.2 ps (`clkbuf_split_88/A`); none at SS and TT (signoff) | rb2 |
 | Flat timing | slack >= 0 across the levels | setup -7.8 ps SS (TNS -93.2), hold +5.9 ps FF (`make flat-timing`) | rb2 |
@@ -90,7 +99,8 @@ routed top nor been signed off.
   FIFO and tile outputs.
 - Open: the top's hold at FF (-4.7 ps, two endpoints, reported from
   `make signoff` at `62496cc`; `signoff/pending`), whose change in the
-  threshold-swap stage has not yet run on a routed top; the top's electrical check (two pins at FF, `signoff/pending`); its
+  threshold-swap stage has run only on the global routes (trial v1 on rb5,
+  +9.8 ps), not yet on a routed top; the top's electrical check (two pins at FF, `signoff/pending`); its
   cause lies in the net's route, not its placement (trial t1 on rb3's tree:
   the net's farthest load is 114.7 um away, and six nets that reach farther
   pass), so a split by distance was not put in the flow, and the route has
