@@ -74,3 +74,17 @@ aimed such endpoints at 5 ps, ended with one at -4.7 ps in sign-off's
 reading, and the stage's own reading there is not known. So the trial does
 not show the hold met. The pending row stays until a signed-off top
 shows it.
+
+After the landing
+-----------------
+
+CI passed at d3ff867 (25 minutes). rb5's detailed route (started 00:35 on 14
+threads) left 30,820 violations after its first iteration (about 52
+minutes), 7,501 after the second (about 78 minutes), 6,235 after the third and
+760 after the fourth, at 04:00; its fifth was under way at 04:05, with the
+session's eight hours ending at 05:06. The threshold-swap stage with the port
+margin, the final database and the top's sign-off had not run by then. The
+build folder holds rb5's databases up to ``5_1_fix`` and the tile's sign-off
+(``build/signoff/tsc_tile``); a later session that finds it can go on with
+``make top-views`` (the detailed route starts again from ``5_1_fix``), then
+sign off the top.

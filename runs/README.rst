@@ -284,7 +284,8 @@ v1       scratch      top      vt swaps    +11.8     0        +9.8   n/a       n
      ``trials/port-margin-p2.tcl``). Excerpts: ``rb4.5_1_fix.port-hold.txt``, ``rb4.port-margin-scratch.txt``.
 (60) ``make tile-views`` (8 threads, cores 0 to 7, 90 minutes) and ``make top-views`` (14 threads, cores 0 to 13)
      from an empty folder with the flow of 49ccb6d; the tile's ``signoff run`` on core 14 (``-j 1``, 6,646 s). Hold at
-     FF on each stage's own estimate. Excerpt: ``rb5.tile.signoff.txt``. Record: ``2026-12-31-rb5.rst``.
+     FF on each stage's own estimate. Excerpt: ``rb5.tile.signoff.txt``. Record: ``2026-12-31-rb5.rst``. The detailed
+     route left 760 violations after its fourth iteration and was cut by the session's end.
 (61) ``flow/common/vt_eco.tcl`` as the flow runs it, with the port margin, on rb5's ``5_1_fix`` with its global
      routes' parasitics in place of an extraction (``trials/vt-port-margin-v1.tcl``), a session of its own on one
      thread; hold at FF. Excerpt: ``rb5.vt-port-margin-v1.txt``.
