@@ -81,9 +81,13 @@ After the landing
 CI passed at d3ff867 (25 minutes). rb5's detailed route (started 00:35 on 14
 threads) left 30,820 violations after its first iteration (about 52
 minutes), 7,501 after the second (about 78 minutes), 6,235 after the third and
-760 after the fourth, at 04:00; its fifth was under way at 04:05, with the
-session's eight hours ending at 05:06. The threshold-swap stage with the port
-margin, the final database and the top's sign-off had not run by then. The
+760 after the fourth, at 04:00, and none after its ninth (14,321 s in all).
+On the extraction (``5_2_route``): setup -109.7 ps at SS (TNS -14,635.0), hold
+-18.6 ps at FF (TNS -40.8), 78,486.7 um2; rb2's routed top read -75.5 and
+-5.7 ps there before its swaps. ``5_2_tiles`` (171 s) left -109.7 and -18.5
+ps. The threshold-swap stage with the port margin started at about 04:37,
+with the session's eight hours ending at 05:06; its figures, the final
+database and the top's sign-off were not read in this session. The
 build folder holds rb5's databases up to ``5_1_fix`` and the tile's sign-off
 (``build/signoff/tsc_tile``); a later session that finds it can go on with
 ``make top-views`` (the detailed route starts again from ``5_1_fix``), then

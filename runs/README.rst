@@ -136,6 +136,7 @@ rb5      611669e      tile     signoff     +11.3     0        +10.3  0         0
 rb5      611669e      top      CTS         +10.0     0        +0.9   n/a       n/a  77,943.6    placement estimate; rb3's figures (60)
 rb5      611669e      top      global rt.  +22.7     0        -31.3  0         n/a  78,392.9    stage 2,327 s (60)
 rb5      611669e      top      GRT fix     -20.0     -63.4    -6.3   n/a       n/a  78,486.7    (60)
+rb5      611669e      top      routed      -109.7    -14,635  -18.6  0         0    78,486.7    extracted; swaps not read (60)
 v1       scratch      top      vt swaps    +11.8     0        +9.8   n/a       n/a  n/a         swap stage on global routes (61)
 =======  ===========  =======  ==========  ========  =======  =====  ========  ===  ==========  =====================================
 
@@ -285,7 +286,7 @@ v1       scratch      top      vt swaps    +11.8     0        +9.8   n/a       n
 (60) ``make tile-views`` (8 threads, cores 0 to 7, 90 minutes) and ``make top-views`` (14 threads, cores 0 to 13)
      from an empty folder with the flow of 49ccb6d; the tile's ``signoff run`` on core 14 (``-j 1``, 6,646 s). Hold at
      FF on each stage's own estimate. Excerpt: ``rb5.tile.signoff.txt``. Record: ``2026-12-31-rb5.rst``. The detailed
-     route left 760 violations after its fourth iteration and was cut by the session's end.
+     route ended clean after nine iterations (14,321 s); the session ended during the threshold-swap stage.
 (61) ``flow/common/vt_eco.tcl`` as the flow runs it, with the port margin, on rb5's ``5_1_fix`` with its global
      routes' parasitics in place of an extraction (``trials/vt-port-margin-v1.tcl``), a session of its own on one
      thread; hold at FF. Excerpt: ``rb5.vt-port-margin-v1.txt``.
